@@ -1,0 +1,798 @@
+=====================================
+Fatsia-BPM interface specification
+=====================================
+
+Seen from its pins, Fatsia-BPM takes samples of four electrodes from two
+dual-channel ADCs, starts a train of 256 bunches on each trigger, and sends
+X, Y and intensity of every bunch of the train on the east bus once the train
+is complete. A serial register ring sets it up and reads its status and
+counters. This document gives everything that a testbench needs to predict
+the chip bit for bit. How the design works, and where its sizes and margins
+come from, is in the Design Specification.
+
+The top level is bpm_top with the parameter LANES (default 7, legal 3 to 8).
+T = 12 x LANES is the number of taps per electrode.
+
+
+Ports
+=====
+
+Every signal passes a kit IO cell. Input delays are taken at the pad against
+the named clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 6 6 19 7 49
+
+   * - Port
+     - Dir
+     - Width
+     - IO cell
+     - Side
+     - Timing
+   * - adca_clk
+     - in
+     - 1
+     - sg13g2_IOPadIn
+     - west
+     - 20 ns from ADC A, asynchronous to every other clock
+   * - adca_data
+     - in
+     - 12
+     - sg13g2_IOPadIn
+     - west
+     - changes 1.0 to 4.5 ns after either edge of adca_clk, captured on the
+       next edge
+   * - adcb_clk
+     - in
+     - 1
+     - sg13g2_IOPadIn
+     - south
+     - 20 ns from ADC B, asynchronous to every other clock
+   * - adcb_data
+     - in
+     - 12
+     - sg13g2_IOPadIn
+     - south
+     - as adca_data, against adcb_clk
+   * - out_clk
+     - out
+     - 1
+     - sg13g2_IOPadOut16mA
+     - east
+     - 12.8 ns, core_clk / 2, 8 pF
+   * - out_data
+     - out
+     - 16
+     - sg13g2_IOPadOut16mA
+     - east
+     - changes 1.0 to 7.0 ns after the rising edge of out_clk, 8 pF
+   * - out_valid
+     - out
+     - 1
+     - sg13g2_IOPadOut16mA
+     - east
+     - as out_data
+   * - core_clk
+     - in
+     - 1
+     - sg13g2_IOPadIn
+     - north
+     - 6.4 ns
+   * - ring_clk
+     - in
+     - 1
+     - sg13g2_IOPadIn
+     - north
+     - 100 ns, asynchronous
+   * - rst_n
+     - in
+     - 1
+     - sg13g2_IOPadIn
+     - north
+     - asynchronous, active low, at least 100 ns
+   * - trig
+     - in
+     - 1
+     - sg13g2_IOPadIn
+     - north
+     - asynchronous, high and low for at least 60 ns each
+   * - ring_in
+     - in
+     - 1
+     - sg13g2_IOPadIn
+     - north
+     - valid 45 ns after the rising edge of ring_clk, sampled on the next
+   * - ring_frame
+     - in
+     - 1
+     - sg13g2_IOPadIn
+     - north
+     - as ring_in
+   * - ring_out
+     - out
+     - 1
+     - sg13g2_IOPadOut4mA
+     - north
+     - changes after the rising edge of ring_clk, valid 40 ns before the
+       next
+   * - test_mode
+     - in
+     - 1
+     - sg13g2_IOPadIn
+     - north
+     - static, 0 in function
+   * - scan_en
+     - in
+     - 1
+     - sg13g2_IOPadIn
+     - north
+     - static, 0 in function
+
+In scan shift (test_mode and scan_en at 1) adca_data[11:0] and adcb_data[3:0]
+are the inputs of chains 0 to 15 and out_data[15:0] their outputs, with every
+clock taken from the core_clk pad at 40 ns. Scan timing is in the Design
+Specification, section Scan.
+
+
+ADC samples
+===========
+
+Samples are 12-bit two's complement. Each channel uses six pins,
+adca_data[5:0] for channel 0 and adca_data[11:6] for channel 1 (adcb_data
+likewise). On pin k of a channel the ADC drives sample bit k in the half
+period after a rising edge of its clock, which the chip captures on the
+falling edge, and bit k+6 in the half period after the falling edge, captured
+on the next rising edge. A sample is complete at that rising edge. Its bits
+11:6 are those captured there and its bits 5:0 those captured at the falling
+edge just before. Each ADC clock brings one sample per channel.
+
+For example, channel 0 sending 0x5A3 drives 0x23 (bits 5:0) on adca_data[5:0]
+after a rising edge and 0x16 (bits 11:6) after the following falling edge.
+The sample is complete at the next rising edge.
+
+Electrode 0 is ADC A channel 0 (+x), electrode 1 ADC A channel 1 (-x),
+electrode 2 ADC B channel 0 (+y) and electrode 3 ADC B channel 1 (-y).
+
+Write index and FIFO word
+-------------------------
+
+Each ADC side counts the samples it has written since its reset in a 15-bit
+write index. The first sample completed after the reset is released has index
+0. A sample is stored at FIFO address index[7:0] in a 32-bit word.
+
+.. list-table:: FIFO word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Contents
+   * - 11:0
+     - channel 0 sample
+   * - 23:12
+     - channel 1 sample
+   * - 24
+     - trigger mark
+   * - 31:25
+     - lap, write index bits 14:8
+
+The reader compares the lap field with bits 14:8 of the index it expects, so
+a word overwritten one lap later is detected as an overrun.
+
+Trigger and mark
+----------------
+
+trig is synchronized into each ADC domain. Let R1 be the first rising edge of
+the ADC clock at which trig, at the core side of its pad, is high. The marked
+sample is the one completed at rising edge R1 + 3, and its write index is the
+mark T. A trig pulse that is high at no rising edge is not seen. Each rising
+edge of the synchronized trig increments that side's 2-bit event count, and
+the event (count and T) goes to train_control. Because the two ADCs are
+asynchronous, one trigger can give marks up to one sample apart in time on the
+two sides. STATUS holds T mod 4 of both sides for the last paired event.
+
+
+Output bus
+==========
+
+When a train's result buffer is complete, the chip sends 768 words, for
+n = 0 to 255 the words X(n), Y(n) and I(n) in that order, one word per
+out_clk_int cycle without gaps, with out_valid high. Otherwise out_valid is
+low and out_data is 0. Data changes within 1.0 to 7.0 ns after a rising edge
+of out_clk (about 3 ns by design), and the receiver captures each word at the
+rising edge of out_clk that follows the change.
+
+.. list-table:: Output words
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Word
+     - Meaning
+   * - X(n)
+     - horizontal position (E0 - E1) / (E0 + E1) scaled by 2^15, signed, or
+       0x8000 when the x sum is at or below POSITION_THRESHOLD
+   * - Y(n)
+     - vertical position from electrodes 2 and 3, the same way
+   * - I(n)
+     - intensity, the mean of the four amplitudes, signed, never 0x8000 in a
+       normal bunch
+
+A bunch whose train was aborted before it was processed is sent as the
+triplet 0x8000, 0x8000, 0x8000. I is clamped to -32767, so only an aborted
+bunch has I = 0x8000, and X or Y alone at 0x8000 means no position in that
+plane.
+
+Buffers alternate. The output of one train takes 9.8 us, well inside the
+20.5 us of the next. If both buffers were full, the next train would wait,
+which can not happen at the specified trigger rate.
+
+
+Register ring
+=============
+
+The ring is a 48-bit shift register SR between ring_in and ring_out, clocked
+by ring_clk. Every rising edge of ring_clk at which ring_frame is high shifts
+SR left by one, with ring_in entering at SR[0]. ring_out is SR[47].
+
+.. list-table:: Frame
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bits
+     - Command (sent)
+     - Response (returned)
+   * - 47
+     - 1 write, 0 read
+     - 1 done, 0 not done
+   * - 46:32
+     - address
+     - address
+   * - 31:0
+     - write data
+     - read data, 0 after a write or for an unmapped address
+
+The master raises ring_frame, drives bit 47 first and bit 0 last, one bit per
+ring_clk cycle for 48 cycles, and lowers ring_frame. At rising edge k of the
+frame (k = 1 to 48) it sees response bit 48 - k on ring_out. The command is
+taken when ring_frame is sampled low after being high. After a frame of any
+length, SR holds the last 48 bits shifted in. In a chain of chips the master
+shifts 48 bits per chip.
+
+The command then crosses to core_clk and the response is written into SR
+before the next frame starts. Frames must be separated by at least 16
+ring_clk cycles with ring_frame low, which covers the slowest command (a tap
+read, or a tap write behind a posted one, at most two slots plus both
+crossings). If a response is not back when the next frame starts, SR is
+shifted out as received with bit 47 at 0, and the command still completes.
+
+
+Registers
+=========
+
+Registers are 32 bits wide. Unused bits read 0, writes to read-only bits are
+ignored, and every register resets to 0 except ID. "Shadow" registers are
+copied at the start of a train, so a write during a train applies from the
+next one. "Live" fields act at once.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 14 22 24 8 8 24
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Takes effect
+   * - 0x0000
+     - ID
+     - 0xB9A0_0000 + LANES
+     - RO
+     - 0xB9A0_0007
+     -
+   * - 0x0001
+     - CONTROL
+     - see below
+     - RW
+     - 0
+     - [0] live, [4:1] shadow
+   * - 0x0002
+     - SOFT_RESET
+     - [3:0]
+     - RW
+     - 0
+     - at once
+   * - 0x0003
+     - STATUS
+     - see below
+     - RO
+     - 0
+     - write clears sticky bits
+   * - 0x0004
+     - TRIGGER_DROPS
+     - [15:0] dropped events, [31:16] trains started
+     - RO
+     - 0
+     -
+   * - 0x0005
+     - LMS_SKIPS
+     - [15:0] skipped pilot bunches
+     - RO
+     - 0
+     -
+   * - 0x0006
+     - OFFSET
+     - [7:0] pre-trigger offset P
+     - RW
+     - 0
+     - live, at pairing
+   * - 0x0007
+     - SLOT_PHASE
+     - [1:0] ADC A, [3:2] ADC B
+     - RW
+     - 0
+     - live, at pairing
+   * - 0x0008 to 0x000F
+     - MF_WEIGHT0 to 7
+     - [15:0] m(i), signed
+     - RW
+     - 0
+     - shadow
+   * - 0x0010
+     - LMS_STEP
+     - [5:0] mu
+     - RW
+     - 0
+     - shadow
+   * - 0x0011
+     - LMS_THRESHOLD
+     - [15:0] unsigned, on abs(a)
+     - RW
+     - 0
+     - shadow
+   * - 0x0012
+     - POSITION_THRESHOLD
+     - [16:0] unsigned
+     - RW
+     - 0
+     - shadow
+   * - 0x1000 + 0x400 e + 0x80 s + t
+     - TAP
+     - [15:0] h(t), signed
+     - RW
+     - unknown
+     - at once, see Tap access
+
+.. list-table:: CONTROL
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 0
+     - enable. While 0, paired trigger events start nothing and are not
+       counted as drops. A running or held train is not affected.
+   * - 1
+     - pilot. Trains are pilot trains and run LMS.
+   * - 4:2
+     - tap set 0 to 4, values 5 to 7 act as 4
+
+.. list-table:: SOFT_RESET
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 0
+     - ADC A domain
+   * - 1
+     - ADC B domain
+   * - 2
+     - core datapath
+   * - 3
+     - output domain
+
+Writing 1 to a bit starts a reset pulse of exactly 32 core_clk cycles, and the
+bit reads 1 while it runs. Writing 0, or writing 1 again during the pulse,
+has no effect. The soft resets are gated off in test_mode.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Kind
+     - Field
+   * - 0
+     - sticky
+     - a train was aborted
+   * - 1
+     - sticky
+     - overrun on side A
+   * - 2
+     - sticky
+     - overrun on side B
+   * - 3
+     - live
+     - a train is running
+   * - 4
+     - live
+     - a train is held
+   * - 5
+     - live
+     - the c table of some engine is stale
+   * - 7:6
+     - held
+     - T mod 4 of side A, last paired event
+   * - 9:8
+     - held
+     - T mod 4 of side B, last paired event
+   * - 10
+     - sticky
+     - write pointer watchdog, side A
+   * - 11
+     - sticky
+     - write pointer watchdog, side B
+
+A write of any value to STATUS clears the sticky bits. An event that sets a
+sticky bit in the same cycle as the clearing write leaves it set.
+TRIGGER_DROPS[15:0] and LMS_SKIPS[15:0] saturate at 0xFFFF, and
+TRIGGER_DROPS[31:16] wraps. OFFSET values above 250 act as 250.
+
+Tap access
+----------
+
+TAP addresses select engine e (0 to 3), set s (0 to 4) and tap t (0 to 95).
+A tap with t at or above T, a set above 4 or a t above 95 reads 0 and ignores
+writes. Taps power up unknown. A tap read completes within two slots. A tap
+write is posted: the ring response returns at once and the engine performs a
+read-modify-write of the 64-bit SRAM word later. Each engine holds one posted
+write. A second tap access to the same engine waits until that write is done
+(at most two slots), which keeps the accesses of one engine in ring order. A
+tap read after a tap write therefore returns the written value.
+No ring access waits for trains to end.
+
+
+Arithmetic
+==========
+
+Every engine computes the same way on its own channel. Products are exact,
+``>>>`` is an arithmetic shift (floor), and sat16 clamps to -32768 to 32767.
+
+Amplitude
+---------
+
+Symbols, with k the sample number within the train:
+
+* x(k), the 12-bit sample of the engine's channel.
+* h(t), t = 0 to T-1, the taps of the selected set, read when the lanes use
+  them.
+* m(i), i = 0 to 7, the shadowed matched-filter weights.
+* a_line(j), the amplitude that bunch j adds to the line.
+
+::
+
+    q(j, t)  = (a_line(j) * h(t) + 2^12) >>> 13                      19-bit signed
+    P_n(k)   = sum of q(j, k - 4j) over bunches j <= n
+               with 0 <= k - 4j < T, modulo 2^24
+    r_n(k)   = (16 * x(k) - P_n(k)) modulo 2^24, as 24-bit signed
+    s(n)     = sum over i = 0..7 of m(i) * r_(n-2)(4n + i)           43 bits
+    c        = sum over i = 0..7 of m(i) * h(4 + i)                  35 bits
+    u(n)     = s(n) - ((c * a_line(n-1) + 2^12) >>> 13)
+    a(n)     = sat16((u(n) + 2^13) >>> 14)
+
+Window n takes its residuals with the line as it stands after bunch n-2, and
+the share of bunch n-1 in the window (its taps 4 to 11) enters only through
+the correction term. a_line(n) equals a(n), except in a pilot train where
+abs(a(n)) is below LMS_THRESHOLD. That bunch adds nothing to the line and the
+next correction uses 0. The amplitude reported to the position unit is always
+a(n).
+
+q needs 19 bits only for a_line = h = -32768, where it is 2^17, and it must
+not wrap there. At a train start that is not contiguous the line is 0 and
+a_line(-1) is 0. At a contiguous start the old train's bunches count as
+bunches -256 to -1 of the new one, both in the line and in a_line(-1).
+
+LMS
+---
+
+In a pilot train, bunch n with abs(a(n)) at or above LMS_THRESHOLD starts an
+update of the selected set if no update is pending and
+n + 3 x LANES - 1 <= 255 (n <= 235 at LANES = 7). Otherwise it is skipped and
+LMS_SKIPS counts it, and it still adds to the line.
+
+::
+
+    e(k)      = (16 * x(k) - P_final(k)) modulo 2^24, as 24-bit signed
+    R         = 2^(mu - 1) for mu > 0, 0 for mu = 0
+    new h(t)  = sat16(h(t) + ((e(4n + t) * a(n) + R) >>> mu))     t = 0 .. T-1
+
+P_final holds every bunch of the train, and e(4n+t) is final once bunch
+n + floor(t/4) has been added. h(t) is the value that bunch n's lanes read.
+The new set, with its new c, is written back in the lane pass of the first
+bunch j >= n + 3 x LANES that adds nothing to the line. Bunches up to j use
+the old taps and old c, and bunch j+1 is the first whose lane pass and
+correction use the new ones. The update is pending until that write-back, so
+the earliest later bunch that can start one is j+1, which makes the minimum
+spacing of two updating pilot bunches 3 x LANES + 1 (22 at LANES = 7) with a
+bunch that adds nothing between them. An update that is not written back by
+the end or abort of the train is dropped without counting.
+
+The c table holds c for all five sets, from the live weights. It is
+recomputed after reset, after any MF_WEIGHT write and after any tap write,
+and STATUS[5] is set until it is done. An LMS write-back loads its set's new
+c directly.
+
+Position and intensity
+----------------------
+
+For bunch n, E0 to E3 are the four engines' a(n).
+
+::
+
+    SX = E0 + E1,  DX = E0 - E1                                   17-bit signed
+    X  = 0x8000                                  if SX <= POSITION_THRESHOLD
+    X  = clamp(trunc(DX * 2^15 / SX), -32767, 32767)  otherwise, trunc toward 0
+    Y  = the same from E2, E3
+    I  = clamp((E0 + E1 + E2 + E3) >>> 2, -32767, 32767)
+
+The comparison with POSITION_THRESHOLD is signed with the threshold taken as
+non-negative, so a negative sum always gives 0x8000. The result SRAM holds
+{I, Y, X} in bits 47:32, 31:16 and 15:0.
+
+.. list-table:: Examples (POSITION_THRESHOLD = 0)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - E0, E1
+     - X
+     - Why
+   * - 3000, 1000
+     - 0x4000
+     - 2000 x 32768 / 4000 = 16384
+   * - 1, 2
+     - 0xD556
+     - -1 x 32768 / 3 = -10922.7, truncated toward zero to -10922
+   * - -1, 4
+     - 0x8001
+     - -5 x 32768 / 3 = -54613, clamped to -32767
+   * - 40, -38
+     - 0x7FFF
+     - 78 x 32768 / 2 exceeds 32767
+   * - 100, -100
+     - 0x8000
+     - sum 0
+   * - 32767, -32768
+     - 0x8000
+     - sum -1
+
+
+Trains
+======
+
+Sample 0 of a train is its start index S, and bunch n (0 to 255) has slot
+samples 4n to 4n+3 and window 4n to 4n+7. A train uses samples S to
+S + 1027. All index arithmetic is modulo 2^15.
+
+Pairing
+-------
+
+train_control keeps at most one pending event per side and a 2-bit alignment
+d, which is 0 after a reset of either ADC domain or of the core.
+
+* When both sides have an event and (cA - cB) mod 4 = d, the two are paired.
+* When both sides have events whose counts do not match, or one side has had
+  an event alone for 64 core cycles, every pending event is dropped and
+  counted, and d becomes (last cA seen - last cB seen) mod 4.
+* A new event on a side that already has one pending replaces it, and the old
+  one is dropped and counted.
+
+For example, a glitch seen by ADC A alone gives an event with cA = 2 while
+cB stays at 1. It is dropped after 64 cycles and d becomes 1. The next real
+trigger gives cA = 3 and cB = 2, which pair again.
+
+Start index
+-----------
+
+Each side computes its own start from its mark T, the offset P and its
+slot-phase value. OFFSET and SLOT_PHASE are read when the event is paired.
+
+::
+
+    S = T - P
+    S = S - ((S - phase) mod 4)
+
+S therefore lies 0 to 3 samples before T - P, and (S - phase) mod 4 = 0 in
+absolute index. The marked sample sits at position (T - phase) mod 4 of its
+slot whatever the offset. With T mod 4 read from STATUS, a phase of
+(T - 2) mod 4 puts it mid-slot.
+
+Decision
+--------
+
+The decision is taken once, at pairing, for both planes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - State at pairing
+     - Outcome
+   * - no train running or held
+     - start now
+   * - a train running, none held
+     - hold if 1024 <= (S_new - S_run) mod 2^15 < 16384 on both sides,
+       otherwise drop and count
+   * - a train running and one held
+     - drop and count (third trigger)
+
+A held train starts when the running train ends, that is when both readers
+have delivered sample S_run + 1027, if on both sides (write index - S_new)
+mod 2^15 <= 254. Otherwise it is dropped and counted. The write index here is
+the number of samples written. A train does not start while any c table is
+stale. It waits, and its checks are made when it actually starts.
+
+For example, with P = 100 a second trigger 500 samples after the first gives
+S_new - S_run = 500 and is dropped. A trigger exactly 1024 samples after the
+first is held and starts the moment the first train ends.
+
+Contiguous trains
+-----------------
+
+If S_new = S_run + 1024 on both sides, the new train continues the old one.
+The engines keep their prediction line and a_line of the last bunch, and the
+readers
+do not deliver samples S_new to S_new + 3 again, because they were the old
+train's last window. Any other start clears the line and the amplitudes.
+
+Start latency
+-------------
+
+The first read of each plane comes before that plane's sample S + 256 is
+written. At P = 250 with the largest rounding, S + 256 = T + 3, and the first
+read must come before sample T + 3 is written, 60 ns after the mark, counting
+the wait for the other side's event. The derivation is in the Design
+Specification, section FIFO depth and start latency.
+
+Reading and abort
+-----------------
+
+The reader reads word S + k only when (write index - (S + k)) mod 2^15 is
+between 1 and 256, and checks its lap field. A wrong lap flags an overrun.
+train_control aborts the running train in both planes when:
+
+* either ADC domain is in reset,
+* an overrun is flagged,
+* a side's write pointer does not move for 64 core cycles during the train
+  (watchdog).
+
+On abort the engines and readers stop at once, STATUS records the cause, a
+held train is dropped and counted, and the result buffer is completed with
+marker triplets from the first bunch not yet written, then sent as usual.
+After an ADC reset the reader starts again from the synchronized write
+pointer.
+
+
+Conflicts and ordering
+======================
+
+The table lists every place where two requests can meet on one register,
+address or resource, and what happens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - lanes, LMS write-back, c recomputation and ring tap access on an
+       engine's tap SRAMs
+     - The lanes own cycles 0 to 11 of a slot whose bunch adds to the line.
+       The LMS write-back takes the twelve cycles of a slot whose bunch adds
+       nothing. The c job and tap jobs use free cycles, or cycle 12 of a
+       13-cycle slot when there is none. Between the c job and a tap job the
+       order is free. A tap change during a c recomputation makes it start
+       again, and the table always ends equal to the SRAM contents.
+   * - ring tap write to the set that the running train uses
+     - The new value is used from the first lane pass after the write is
+       performed. The slot is not predictable from the ring, so such a train
+       can not be checked bit for bit. The running train keeps the c it
+       took at its start, and the next train gets the new c.
+   * - ring tap write to a set with a pending LMS update
+     - If the write is performed between bunch n's lane reads and the
+       write-back, the write-back overwrites it. If performed after, it
+       stands. The order is free.
+   * - ring tap read during a train
+     - Returns the SRAM word at the time of the read, old or new around an
+       LMS write-back. The order is free.
+   * - two tap writes, or a write and a read, to one engine
+     - Performed in ring order. The second waits for the first (at most two
+       slots).
+   * - write to a shadow register during a train
+     - Applies to the next train. A write in the same cycle as a train start
+       applies to the train after.
+   * - write to MF_WEIGHT or to a tap during a train
+     - The c table is recomputed during the train in 13-cycle slots. Above an
+       offset of 243 this can let the ADC overtake the reader in the first
+       40 slots, which ends in an overrun abort.
+   * - write to OFFSET or SLOT_PHASE during a train
+     - Applies to events paired after the write.
+   * - CONTROL[0] cleared during a train
+     - The running and held trains go on. Events paired after the write are
+       discarded.
+   * - trigger during a train
+     - Held or dropped as in Trains, section Decision.
+   * - third trigger
+     - Dropped and counted.
+   * - ring read of a counter or status bit that changes in the same cycle
+     - The read returns the value before the change.
+   * - ring write to STATUS and a sticky event in the same cycle
+     - The bit stays set.
+   * - ring write and ring read of the same register
+     - Can not meet, because the ring carries one command per frame.
+   * - ADC write and reader on one FIFO word
+     - The reader takes a word only between 1 and 256 samples behind the
+       write index. A word overwritten before it is read fails the lap check
+       and aborts the train.
+   * - position unit and output unit on the result SRAMs
+     - Each bank is written by one train and read only once that train is
+       complete. It is written again only after it has been sent.
+
+
+Resets
+======
+
+Every reset asserts asynchronously and is released by a two-flop
+synchronizer in its own domain. No port accepts a transfer while the logic
+behind it is in reset. The capture writes nothing into its FIFO and makes no
+trigger event, out_valid is 0 and out_data is 0, and the ring shifts nothing
+with ring_out at 0. The first clock edge after a release is an ordinary edge,
+so a frame, trigger or sample that comes at that edge is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - What it does alone
+     - Length
+   * - rst_n
+     - Resets every domain. After release each domain leaves reset two to
+       three of its own clock edges later, and a domain whose clock is
+       stopped stays in reset. The c tables are recomputed before the first
+       train.
+     - At least 100 ns. Assertion is asynchronous, so the logic needs only
+       the pulse to reach every reset synchronizer. 100 ns, one ring_clk
+       period, leaves margin for the pad and the reset tree.
+   * - SOFT_RESET[0], [1] (ADC A, B)
+     - Clears that side's write index, event count and mark. The FIFO keeps
+       its contents. A running train aborts, d becomes 0, and the reader
+       starts again from the synchronized write pointer. The reset makes no
+       trigger event and no read of an old word.
+     - 32 core cycles (204.8 ns). train_control must see the reset through
+       its synchronizer (three cycles) and abort (one more), so the pulse
+       needs at least four cycles. The side leaves reset two ADC edges
+       after the pulse.
+   * - SOFT_RESET[2] (core datapath)
+     - Clears the readers, train_control (pending events, d = 0), the
+       engines, the position unit and the result buffer write side. A
+       running or held train is lost without output or abort status. The
+       buffer being filled and a full one still waiting are not sent, while
+       one being sent completes. A posted tap write not yet performed is
+       lost. Registers, counters
+       and STATUS keep their values. A tap read waits and completes after
+       the reset, and the c tables are recomputed.
+     - 32 core cycles. The logic needs less than one cycle, since assertion
+       is asynchronous and the release takes two to three cycles. The event
+       synchronizers must not produce an event on release.
+   * - SOFT_RESET[3] (output)
+     - Clears output_port and the result buffer read side. out_clk keeps
+       running, with out_valid at 0. A buffer whose sending was cut off is
+       sent again from its first word after the reset, and the trains behind
+       it wait as usual.
+     - 32 core cycles. The logic needs less than one cycle. The release
+       takes two to three out_clk_int edges (at most 38.4 ns).
+
+A tap read or any register access during a soft reset completes within the
+frame gap, because the longest case (core reset of 32 cycles plus two slots)
+is about 60 core cycles, under 0.4 us.
