@@ -1,0 +1,150 @@
+// Loop correction constants of the five tap sets
+// A stale set is recomputed from taps 4 to 11 in SRAM 0 and the live weights, one read per
+// free SRAM cycle. The stale bit is cleared when the job starts, so a write to the set or to a
+// weight while the job runs marks it stale again and the set is done once more.
+module c_table (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [127:0]       weight_live,
+  input  logic               stale_all,
+  input  logic               stale_tap,
+  input  logic [2:0]         stale_tap_set,
+  input  logic               stale_update,
+  input  logic [2:0]         stale_update_set,
+  output logic               request,
+  output logic [5:0]         request_address,
+  input  logic               grant,
+  input  logic [15:0]        read_tap,
+  input  logic [2:0]         lookup_set,
+  output logic signed [34:0] lookup_value,
+  output logic               lookup_fresh,
+  output logic               busy
+);
+
+  logic [4:0] stale;
+  logic       active;
+  logic [2:0] job_set;
+  logic [3:0] issued;
+
+  // Next set to compute
+  logic [2:0] first_stale;
+
+  always_comb begin
+    first_stale = 3'd0;
+    for (int set = 4; set >= 0; set--)
+      if (stale[set])
+        first_stale = 3'(set);
+  end
+
+  logic start;
+  logic finish;
+
+  assign start = !active && stale != 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= 5'b11111;
+    end else begin
+      for (int set = 0; set < 5; set++) begin
+        if (stale_all || (stale_tap && stale_tap_set == 3'(set)) || (stale_update && stale_update_set == 3'(set)))
+          stale[set] <= 1'b1;
+        else if (start && first_stale == 3'(set))
+          stale[set] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active  <= 1'b0;
+      job_set <= '0;
+      issued  <= '0;
+    end else if (start) begin
+      active  <= 1'b1;
+      job_set <= first_stale;
+      issued  <= '0;
+    end else begin
+      if (grant)
+        issued <= issued + 4'd1;
+      if (finish)
+        active <= 1'b0;
+    end
+  end
+
+  assign request         = active && issued != 4'd8;
+  assign request_address = 6'(12 * job_set + 4) + 6'(issued);
+
+  // Read data reaches the output register three cycles after the grant
+  logic [2:0] returning;
+  logic [2:0] term;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returning <= '0;
+      term      <= '0;
+    end else begin
+      returning <= {returning[1:0], grant};
+      if (start)
+        term <= '0;
+      else if (returning[2])
+        term <= term + 3'd1;
+    end
+  end
+
+  // Operands are registered first because the live weights arrive from another unit
+  logic signed [15:0] tap_stage;
+  logic signed [15:0] weight_stage;
+  logic signed [31:0] product;
+
+  always_ff @(posedge clk) begin
+    tap_stage    <= read_tap;
+    weight_stage <= weight_live[16 * term +: 16];
+  end
+
+  pipelined_multiplier #(
+    .A_WIDTH   (16),
+    .B_WIDTH   (16),
+    .LOW_WIDTH (8),
+    .P_WIDTH   (32)
+  ) u_multiplier (
+    .clk     (clk),
+    .a       (tap_stage),
+    .b       (weight_stage),
+    .addend  (32'sd0),
+    .product (product)
+  );
+
+  logic [2:0] summing;
+  logic [2:0] last_term;
+  logic [2:0] first_term;
+  logic signed [34:0] sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      summing <= '0;
+    else
+      summing <= {summing[1:0], returning[2]};
+  end
+
+  always_ff @(posedge clk) begin
+    last_term  <= {last_term[1:0], term == 3'd7};
+    first_term <= {first_term[1:0], term == 3'd0};
+    if (summing[2])
+      sum <= (first_term[2] ? 35'sd0 : sum) + 35'(product);
+  end
+
+  assign finish = summing[2] && last_term[2];
+
+  // Table
+  logic signed [4:0][34:0] value;
+
+  always_ff @(posedge clk) begin
+    if (finish)
+      value[job_set] <= (first_term[2] ? 35'sd0 : sum) + 35'(product);
+  end
+
+  assign lookup_value = value[lookup_set];
+  assign lookup_fresh = !stale[lookup_set] && !(active && job_set == lookup_set);
+  assign busy         = active || stale != 5'd0;
+
+endmodule

@@ -1,0 +1,17 @@
+// Clock tree root mux, test clock on input 1
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  (* dont_touch = "true" *)
+  sg13g2_mux2_2 u_mux (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule

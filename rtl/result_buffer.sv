@@ -1,0 +1,118 @@
+// Result buffer.
+// Two banks take turns: the position unit fills one while the output port reads the
+// other. A bank is full after its 256th word and stays full until the output port
+// reports that it has sent the whole bank. The output port runs on the half-rate
+// output clock, whose edges line up with ours, so it drives the read requests
+// directly and finds the data two of its cycles later.
+module result_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        res_valid,
+  input  logic [47:0] res_data,
+  output logic        res_ready,
+  input  logic        train_start,
+  output logic        train_ready,
+  output logic        ready_bank,
+  output logic [47:0] read_data,
+  input  logic        fetch,
+  input  logic [7:0]  fetch_address,
+  input  logic        send_bank,
+  input  logic        send_busy,
+  input  logic        send_done
+);
+
+  // Write side
+  logic [1:0] bank_full;
+  logic       write_bank;
+  logic [7:0] write_address;
+  logic       write_go;
+
+  assign res_ready = !bank_full[write_bank] && !(send_busy && send_bank == write_bank);
+  assign write_go = res_valid && res_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_bank <= 1'b0;
+      write_address <= '0;
+    end else if (write_go) begin
+      write_address <= write_address + 8'd1;
+      if (write_address == 8'd255) begin
+        write_bank <= !write_bank;
+      end
+    end
+  end
+
+  // A bank being sent is never written, so setting and clearing one flag cannot meet.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_full
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_full[bank] <= 1'b0;
+      end else if (write_go && write_bank == bank && write_address == 8'd255) begin
+        bank_full[bank] <= 1'b1;
+      end else if (send_done && send_bank == bank) begin
+        bank_full[bank] <= 1'b0;
+      end
+    end
+  end
+
+  // Oldest full bank
+  assign train_ready = |bank_full;
+  assign ready_bank = bank_full[write_bank] ? write_bank : !write_bank;
+
+  // Memory input registers
+  // These have no reset, so a core reset on its own does not cut off a bank that the
+  // output port is still sending.
+  logic [1:0]  memory_enable;
+  logic [1:0]  memory_write;
+  logic [1:0]  memory_read;
+  logic [7:0]  memory_address [2];
+  logic [47:0] memory_data [2];
+  logic [47:0] memory_out [2];
+  logic [47:0] read_hold [2];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_port
+    logic write_here;
+    logic read_here;
+
+    assign write_here = write_go && write_bank == bank;
+    assign read_here = fetch && send_bank == bank;
+
+    always_ff @(posedge clk) begin
+      memory_enable[bank] <= write_here || read_here;
+      memory_write[bank] <= write_here;
+      memory_read[bank] <= read_here;
+      memory_address[bank] <= write_here ? write_address : fetch_address;
+      if (write_here) begin
+        memory_data[bank] <= res_data;
+      end
+    end
+
+    // Read register at the macro pins
+    always_ff @(posedge clk) begin
+      read_hold[bank] <= memory_out[bank];
+    end
+  end
+
+  result_sram u_bank0 (
+    .clk          (clk),
+    .enable       (memory_enable[0]),
+    .write_enable (memory_write[0]),
+    .read_enable  (memory_read[0]),
+    .address      (memory_address[0]),
+    .write_data   (memory_data[0]),
+    .read_data    (memory_out[0])
+  );
+
+  result_sram u_bank1 (
+    .clk          (clk),
+    .enable       (memory_enable[1]),
+    .write_enable (memory_write[1]),
+    .read_enable  (memory_read[1]),
+    .address      (memory_address[1]),
+    .write_data   (memory_data[1]),
+    .read_data    (memory_out[1])
+  );
+
+  assign read_data = send_bank ? read_hold[1] : read_hold[0];
+
+endmodule
