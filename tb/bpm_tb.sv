@@ -1,0 +1,1461 @@
+// Top-level testbench of bpm_top, checked against the reference model
+`timescale 1ns/1ps
+
+module bpm_tb;
+
+  import bpm_model_pkg::*;
+  import signal_gen_pkg::*;
+
+  // Register map
+  localparam logic [14:0] REG_ID = 15'h0000;
+  localparam logic [14:0] REG_CONTROL = 15'h0001;
+  localparam logic [14:0] REG_SOFT_RESET = 15'h0002;
+  localparam logic [14:0] REG_STATUS = 15'h0003;
+  localparam logic [14:0] REG_TRIGGER_DROPS = 15'h0004;
+  localparam logic [14:0] REG_LMS_SKIPS = 15'h0005;
+  localparam logic [14:0] REG_OFFSET = 15'h0006;
+  localparam logic [14:0] REG_SLOT_PHASE = 15'h0007;
+  localparam logic [14:0] REG_MF_WEIGHT = 15'h0008;
+  localparam logic [14:0] REG_LMS_STEP = 15'h0010;
+  localparam logic [14:0] REG_LMS_THRESHOLD = 15'h0011;
+  localparam logic [14:0] REG_POSITION_THRESHOLD = 15'h0012;
+  localparam int TAP_BASE = 'h1000;
+
+  // STATUS bits
+  localparam logic [31:0] ABORTED = 32'h0000_0001;
+  localparam logic [31:0] OVERRUN_A = 32'h0000_0002;
+  localparam logic [31:0] OVERRUN_B = 32'h0000_0004;
+  localparam logic [31:0] RUNNING = 32'h0000_0008;
+  localparam logic [31:0] HELD = 32'h0000_0010;
+  localparam logic [31:0] STALE = 32'h0000_0020;
+  localparam logic [31:0] WATCHDOG_A = 32'h0000_0400;
+  localparam logic [31:0] WATCHDOG_B = 32'h0000_0800;
+  localparam logic [31:0] STICKY_BITS = ABORTED | OVERRUN_A | OVERRUN_B | WATCHDOG_A | WATCHDOG_B;
+
+  localparam int LANES = 7;
+  localparam int TAPS = 12 * LANES;
+  localparam int WORDS = 3 * BUNCHES;
+
+  // Ports
+  logic        core_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        trig = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  wire         adca_clk;
+  wire  [11:0] adca_data;
+  wire         adcb_clk;
+  wire  [11:0] adcb_data;
+  wire         ring_clk;
+  wire         ring_in;
+  wire         ring_frame;
+  wire         ring_out;
+  wire         out_clk;
+  wire  [15:0] out_data;
+  wire         out_valid;
+
+  bpm_top dut (
+    .adca_clk   (adca_clk),
+    .adca_data  (adca_data),
+    .adcb_clk   (adcb_clk),
+    .adcb_data  (adcb_data),
+    .out_clk    (out_clk),
+    .out_data   (out_data),
+    .out_valid  (out_valid),
+    .core_clk   (core_clk),
+    .ring_clk   (ring_clk),
+    .rst_n      (rst_n),
+    .trig       (trig),
+    .ring_in    (ring_in),
+    .ring_frame (ring_frame),
+    .ring_out   (ring_out),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en)
+  );
+
+  adc_driver adc_a (
+    .adc_clk  (adca_clk),
+    .adc_data (adca_data),
+    .trig     (trig)
+  );
+
+  adc_driver adc_b (
+    .adc_clk  (adcb_clk),
+    .adc_data (adcb_data),
+    .trig     (trig)
+  );
+
+  ring_master ring (
+    .ring_clk   (ring_clk),
+    .ring_in    (ring_in),
+    .ring_frame (ring_frame),
+    .ring_out   (ring_out)
+  );
+
+  longint core_cycle = 0;
+  bit     checking_output = 1'b0;
+
+  output_monitor monitor (
+    .out_clk    (out_clk),
+    .out_data   (out_data),
+    .out_valid  (out_valid),
+    .core_cycle (core_cycle),
+    .checking   (checking_output)
+  );
+
+  // Core clock
+  real core_period = 6.4;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period) == 0)
+      core_period = 6.4;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  always @(posedge core_clk) core_cycle++;
+
+  // Results
+  string test_name = "normal";
+  int    errors = 0;
+  int    trains_checked = 0;
+  int    words_compared = 0;
+  int    word_mismatches = 0;
+  int    markers_seen = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 60)
+      $display("[%0t] ERROR %s", $realtime, text);
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%0t] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // Register mirror
+  shortint weights_live [WEIGHTS];
+  bit      control_enable = 1'b0;
+  bit      control_pilot = 1'b0;
+  int      control_set = 0;
+  int      offset_reg = 0;
+  int      phase_reg [2] = '{0, 0};
+  int      step_reg = 0;
+  int      lms_threshold_reg = 0;
+  int      position_threshold_reg = 0;
+
+  engine_model engine [4];
+  signal_gen   channel;
+
+  // Beam, as bunch amplitudes per electrode at the sample where each pulse starts
+  real beam_intensity = 9000.0;
+  real beam_spread = 0.25;
+  real beam_noise = 1.0;
+  int  beam_every = 1;
+  int  beam_phase [2] = '{1, 3};
+  int  window_from [2] = '{0, 0};
+  int  window_to [2] = '{0, 0};
+  real pattern [4][int];
+  int  next_index [2] = '{1, 1};
+
+  function automatic longint unsigned mix(input longint unsigned value);
+    value += 64'h9e37_79b9_7f4a_7c15;
+    value = (value ^ (value >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+    value = (value ^ (value >> 27)) * 64'h94d0_49bb_1331_11eb;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic real uniform(input int stream, input int k);
+    longint unsigned bits = mix({32'(stream), 32'(k)});
+    return real'(bits >> 11) / 9007199254740992.0;
+  endfunction
+
+  function automatic real bunch_amplitude(input int electrode, input int k);
+    int  adc = electrode / 2;
+    real size;
+    real shift;
+    if (k >= window_from[adc] && k < window_to[adc])
+      return pattern[electrode].exists(k) ? pattern[electrode][k] : 0.0;
+    if (k < 0 || ((k - beam_phase[adc]) & 3) != 0 || ((k - beam_phase[adc]) / 4) % beam_every != 0)
+      return 0.0;
+    size = beam_intensity * (1.0 + beam_spread * (2.0 * uniform(adc, k) - 1.0));
+    shift = 0.5 * beam_spread * (2.0 * uniform(adc + 2, k) - 1.0);
+    return (electrode % 2 == 0) ? size * (1.0 + shift) : size * (1.0 - shift);
+  endfunction
+
+  function automatic logic [11:0] adc_sample(input int electrode, input int k);
+    real value = 0.0;
+    int  count;
+    for (int t = 0; t < signal_gen_pkg::CHANNEL_TAPS; t++) begin
+      real amplitude = bunch_amplitude(electrode, k - t);
+      if (amplitude != 0.0)
+        value += amplitude * channel.response[electrode][t];
+    end
+    if (beam_noise > 0.0)
+      value += beam_noise * 1.7320508 * (uniform(10 + electrode, k) + uniform(20 + electrode, k)
+                                         + uniform(30 + electrode, k) + uniform(40 + electrode, k) - 2.0);
+    count = (value >= 0.0) ? $rtoi(value + 0.5) : -$rtoi(0.5 - value);
+    if (count > 2047)
+      count = 2047;
+    if (count < -2048)
+      count = -2048;
+    return count[11:0];
+  endfunction
+
+  task automatic feed(input int adc);
+    while ((adc == 0 ? adc_a.queued.size() : adc_b.queued.size()) < 3) begin
+      int k = next_index[adc];
+      bit [23:0] word = {adc_sample(2 * adc + 1, k), adc_sample(2 * adc, k)};
+      if (adc == 0)
+        adc_a.push(word);
+      else
+        adc_b.push(word);
+      next_index[adc]++;
+    end
+  endtask
+
+  always @(posedge adca_clk) feed(0);
+  always @(posedge adcb_clk) feed(1);
+
+  // Bunches of one train, placed on its slots: amplitudes per electrode, or none
+  function automatic void place_bunch(input int start_a, input int start_b, input int n, input real amplitude[4]);
+    for (int e = 0; e < 4; e++)
+      pattern[e][(e < 2 ? start_a : start_b) + 4 * n] = amplitude[e];
+  endfunction
+
+  // Only placed bunches appear in [from, to) of each ADC
+  function automatic void pattern_window(input int from_a, input int to_a, input int from_b, input int to_b);
+    window_from[0] = from_a;
+    window_to[0] = to_a;
+    window_from[1] = from_b;
+    window_to[1] = to_b;
+  endfunction
+
+  // Registers
+  task automatic write_reg(input logic [14:0] address, input logic [31:0] data);
+    ring.write(address, data);
+    case (address)
+      REG_CONTROL: begin
+        control_enable = data[0];
+        control_pilot = data[1];
+        control_set = data[4:2] > 4 ? 4 : int'(data[4:2]);
+      end
+      REG_OFFSET: offset_reg = data[7:0];
+      REG_SLOT_PHASE: begin
+        phase_reg[0] = data[1:0];
+        phase_reg[1] = data[3:2];
+      end
+      REG_LMS_STEP: step_reg = data[5:0];
+      REG_LMS_THRESHOLD: lms_threshold_reg = data[15:0];
+      REG_POSITION_THRESHOLD: position_threshold_reg = data[16:0];
+      default: begin
+        if (address >= REG_MF_WEIGHT && address < REG_MF_WEIGHT + 8) begin
+          weights_live[address - REG_MF_WEIGHT] = data[15:0];
+          foreach (engine[e])
+            engine[e].set_weight(address - REG_MF_WEIGHT, shortint'(data[15:0]));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic read_reg(input logic [14:0] address, output logic [31:0] data);
+    ring.read(address, data);
+  endtask
+
+  task automatic check_reg(input logic [14:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+  endtask
+
+  function automatic logic [31:0] control_word(input bit enable, input bit pilot, input int set);
+    return {27'b0, 3'(set), pilot, enable};
+  endfunction
+
+  task automatic write_control(input bit enable, input bit pilot, input int set);
+    write_reg(REG_CONTROL, control_word(enable, pilot, set));
+  endtask
+
+  task automatic write_weights(input shortint weights[WEIGHTS]);
+    for (int i = 0; i < WEIGHTS; i++)
+      write_reg(REG_MF_WEIGHT + i, 32'(unsigned'(weights[i])));
+  endtask
+
+  function automatic logic [14:0] tap_address(input int e, input int set, input int t);
+    return 15'(TAP_BASE + e * 'h400 + set * 'h80 + t);
+  endfunction
+
+  task automatic write_tap(input int e, input int set, input int t, input int value);
+    ring.write(tap_address(e, set, t), 32'(value & 16'hffff));
+    engine[e].set_tap(set, t, value);
+  endtask
+
+  // Tap set of the true channel, scaled echoes, or the bare pulse
+  function automatic int tap_value(input int e, input int t, input real echo_gain);
+    if (t < signal_gen_pkg::PULSE_TAPS)
+      return channel.tap(e, t);
+    return $rtoi(real'(channel.tap(e, t)) * echo_gain);
+  endfunction
+
+  real b_phase = 8.9;
+
+  // Bulk loads run the ring faster; the register ring is still exercised at its true rate elsewhere
+  real load_period = 25.0;
+
+  task automatic load_taps(input int set, input real echo_gain);
+    real saved = ring.period;
+    ring.period = load_period;
+    for (int t = 0; t < TAPS; t++)
+      for (int e = 0; e < 4; e++)
+        write_tap(e, set, t, tap_value(e, t, echo_gain));
+    ring.flush();
+    ring.period = saved;
+  endtask
+
+  task automatic wait_fresh();
+    logic [31:0] status;
+    for (int i = 0; i < 20; i++) begin
+      read_reg(REG_STATUS, status);
+      if ((status & STALE) == 0)
+        return;
+    end
+    fail("c table still stale after 20 status reads");
+  endtask
+
+  // Trigger bookkeeping
+  int delta [2] = '{0, 0};
+  bit delta_known [2] = '{1'b0, 1'b0};
+  int count [2] = '{0, 0};
+  int alignment = 0;
+  int drops = 0;
+  int starts = 0;
+  // A paired trigger that the decision drops counts as one event
+  int decision_drop_events = 1;
+
+  // Last train expected, by start sample on each plane
+  int  last_start [2] = '{0, 0};
+
+  typedef struct packed {
+    int         start_a;
+    int         start_b;
+    bit         contiguous;
+    bit         pilot;
+    int         tap_set;
+    int         step;
+    int         lms_threshold;
+    int         position_threshold;
+    logic [127:0] weights;
+    bit         may_abort;
+    bit         must_abort;
+    int         number;
+  } train_t;
+
+  train_t expected [$];
+  int     trains_expected = 0;
+
+  function automatic logic [127:0] pack_weights(input shortint weights[WEIGHTS]);
+    logic [127:0] packed_weights;
+    for (int i = 0; i < WEIGHTS; i++)
+      packed_weights[16*i +: 16] = weights[i];
+    return packed_weights;
+  endfunction
+
+  // Shadow registers as the next train start will take them
+  function automatic train_t next_train(input int start_a, input int start_b, input bit contiguous);
+    train_t train;
+    train.start_a = start_a;
+    train.start_b = start_b;
+    train.contiguous = contiguous;
+    train.pilot = control_pilot;
+    train.tap_set = control_set;
+    train.step = step_reg;
+    train.lms_threshold = lms_threshold_reg;
+    train.position_threshold = position_threshold_reg;
+    train.weights = pack_weights(weights_live);
+    train.may_abort = 1'b0;
+    train.must_abort = 1'b0;
+    train.number = trains_expected;
+    return train;
+  endfunction
+
+  function automatic void expect_train(input train_t train);
+    note($sformatf("train %0d expected from samples %0d/%0d%s", train.number, train.start_a, train.start_b,
+                   train.contiguous ? ", contiguous" : ""));
+    expected.push_back(train);
+    trains_expected++;
+    starts++;
+    last_start[0] = train.start_a;
+    last_start[1] = train.start_b;
+  endfunction
+
+  // Start sample of a plane for a mark, as train control computes it
+  function automatic int start_for(input int adc, input int mark);
+    int offset = offset_reg > MAX_OFFSET ? MAX_OFFSET : offset_reg;
+    int start = mark - offset;
+    return start - ((start + delta[adc] - phase_reg[adc]) & 3);
+  endfunction
+
+  function automatic realtime rise_time(input int adc, input int k);
+    return adc == 0 ? adc_a.rise_time(k) : adc_b.rise_time(k);
+  endfunction
+
+  function automatic int mark_for(input int adc, input realtime when);
+    int last = adc == 0 ? int'(adc_a.edges) - 1 : int'(adc_b.edges) - 1;
+    real period = adc == 0 ? adc_a.period : adc_b.period;
+    int k = last + $rtoi((when - rise_time(adc, last)) / period);
+    while (rise_time(adc, k) <= when)
+      k++;
+    while (k > last + 1 && rise_time(adc, k - 1) > when)
+      k--;
+    return k + 3;
+  endfunction
+
+  // Trigger time inside both windows that mark samples in the given ranges
+  function automatic bit plan_marks(input int low_a, input int high_a, input int low_b, input int high_b,
+                                    output realtime when);
+    realtime low = rise_time(0, low_a - 4) + 1.0;
+    realtime high = rise_time(0, high_a - 3) - 1.0;
+    realtime low_b_time = rise_time(1, low_b - 4) + 1.0;
+    realtime high_b_time = rise_time(1, high_b - 3) - 1.0;
+    if (low_b_time > low)
+      low = low_b_time;
+    if (high_b_time < high)
+      high = high_b_time;
+    when = (low + high) / 2.0;
+    return high > low && low > $realtime + 20.0;
+  endfunction
+
+  // Nearest time at or after a moment that keeps clear of every rising ADC edge
+  function automatic realtime clear_time(input realtime when);
+    for (int i = 0; i < 100; i++) begin
+      bit near = 1'b0;
+      for (int adc = 0; adc < 2; adc++) begin
+        int k = mark_for(adc, when) - 3;
+        if (rise_time(adc, k) - when < 1.5 || when - rise_time(adc, k - 1) < 1.5)
+          near = 1'b1;
+      end
+      if (!near)
+        return when;
+      when += 0.9;
+    end
+    return when;
+  endfunction
+
+  // Drives trig high for a width from a given time, and returns what each ADC marked (-1 for none)
+  task automatic pulse_trig(input realtime when, input real width, output int mark_a, output int mark_b);
+    if (when > $realtime)
+      #(when - $realtime);
+    adc_a.forget_marks();
+    adc_b.forget_marks();
+    trig = 1'b1;
+    #(width);
+    trig = 1'b0;
+    #(25.0);
+    mark_a = adc_a.marks.size() > 0 ? int'(adc_a.marks[0]) : -1;
+    mark_b = adc_b.marks.size() > 0 ? int'(adc_b.marks[0]) : -1;
+    if (adc_a.marks.size() > 1 || adc_b.marks.size() > 1)
+      fail("one trig pulse marked two samples");
+    if (mark_a >= 0)
+      count[0] = (count[0] + 1) & 3;
+    if (mark_b >= 0)
+      count[1] = (count[1] + 1) & 3;
+  endtask
+
+  // Fires a normal trigger and checks that the marks are the predicted ones
+  task automatic fire(input realtime when, input real width, output int mark_a, output int mark_b);
+    int predicted_a = mark_for(0, when);
+    int predicted_b = mark_for(1, when);
+    pulse_trig(when, width, mark_a, mark_b);
+    if (mark_a != predicted_a || mark_b != predicted_b)
+      fail($sformatf("bench: marks %0d/%0d, predicted %0d/%0d", mark_a, mark_b, predicted_a, predicted_b));
+  endtask
+
+  // Whether a trigger seen by both sides pairs; a count mismatch drops both events
+  function automatic bit pairs();
+    if (((count[0] - count[1]) & 3) == alignment)
+      return 1'b1;
+    drops += 2;
+    alignment = (count[0] - count[1]) & 3;
+    return 1'b0;
+  endfunction
+
+  // Reads STATUS after a pairing; learns or checks each plane's mark modulo 4
+  task automatic check_marks(input int mark_a, input int mark_b);
+    logic [31:0] status;
+    int seen [2];
+    int marks [2] = '{mark_a, mark_b};
+    read_reg(REG_STATUS, status);
+    seen[0] = status[7:6];
+    seen[1] = status[9:8];
+    for (int adc = 0; adc < 2; adc++) begin
+      int implied = (seen[adc] - marks[adc]) & 3;
+      if (!delta_known[adc]) begin
+        delta[adc] = implied;
+        delta_known[adc] = 1'b1;
+      end else if (implied != delta[adc]) begin
+        fail($sformatf("STATUS gives mark %s mod 4 = %0d, expected %0d", adc ? "B" : "A", seen[adc],
+                       (marks[adc] + delta[adc]) & 3));
+      end
+    end
+  endtask
+
+  // Fires near a moment, once more if the pairing rule drops the first
+  task automatic trigger_pair(input realtime when, output int mark_a, output int mark_b);
+    fire(clear_time(when), 100.0, mark_a, mark_b);
+    if (!pairs()) begin
+      note("trigger dropped on a count mismatch, as the pairing rule says; firing again");
+      fire(clear_time($realtime + 500.0), 100.0, mark_a, mark_b);
+      if (!pairs())
+        fail("a trigger after a count mismatch did not pair");
+    end
+  endtask
+
+  // One train from an idle start
+  task automatic single_train(input realtime when, output int start_a, output int start_b);
+    int mark_a;
+    int mark_b;
+    trigger_pair(when, mark_a, mark_b);
+    check_marks(mark_a, mark_b);
+    start_a = start_for(0, mark_a);
+    start_b = start_for(1, mark_b);
+    expect_train(next_train(start_a, start_b, 1'b0));
+  endtask
+
+  // Train from an idle start when both marks modulo 4 are known, so no STATUS read delays it
+  task automatic quick_train(input realtime when, output int start_a, output int start_b);
+    int mark_a;
+    int mark_b;
+    if (!delta_known[0] || !delta_known[1])
+      fail("bench: a quick train needs both marks modulo 4");
+    trigger_pair(when, mark_a, mark_b);
+    start_a = start_for(0, mark_a);
+    start_b = start_for(1, mark_b);
+    expect_train(next_train(start_a, start_b, 1'b0));
+  endtask
+
+  // Train from an idle start with both marks at the first sample of a slot, so that trains can follow it back to back
+  task automatic chain_start(output int start_a, output int start_b);
+    realtime when = clear_time($realtime + 15000.0);
+    int offset = offset_reg > MAX_OFFSET ? MAX_OFFSET : offset_reg;
+    int phase_a = (mark_for(0, when) + delta[0] - offset) & 3;
+    int phase_b = (mark_for(1, when) + delta[1] - offset) & 3;
+    write_reg(REG_SLOT_PHASE, 4 * phase_b + phase_a);
+    quick_train(when, start_a, start_b);
+  endtask
+
+  // Next train held behind the running one and continuing it; needs offset 0
+  task automatic contiguous_train(input bit read_status, input real width, output int start_a, output int start_b);
+    realtime when;
+    int mark_a;
+    int mark_b;
+    int target_a = last_start[0] + 4 * BUNCHES;
+    int target_b = last_start[1] + 4 * BUNCHES;
+    if (!plan_marks(target_a, target_a, target_b, target_b, when))
+      if (!plan_marks(target_a, target_a + 1, target_b, target_b + 1, when))
+        fail("bench: no trigger time marks both planes at the train boundary");
+    fire(when, width, mark_a, mark_b);
+    if (!pairs())
+      fail("bench: a contiguous trigger did not pair");
+    start_a = start_for(0, mark_a);
+    start_b = start_for(1, mark_b);
+    expect_train(next_train(start_a, start_b, start_a == target_a && start_b == target_b));
+    if (read_status)
+      check_marks(mark_a, mark_b);
+  endtask
+
+  // Train whose slots carry only the given bunches, planned before the trigger
+  task automatic pattern_train(input int slots [$], input real amplitudes [$], output int start_a, output int start_b);
+    realtime when = clear_time($realtime + 3000.0);
+    int mark_a = mark_for(0, when);
+    int mark_b = mark_for(1, when);
+    start_a = start_for(0, mark_a);
+    start_b = start_for(1, mark_b);
+    foreach (pattern[e])
+      pattern[e].delete();
+    pattern_window(start_a - 90, start_a + TRAIN_SAMPLES + 90, start_b - 90, start_b + TRAIN_SAMPLES + 90);
+    foreach (slots[i]) begin
+      real bunch [4];
+      for (int e = 0; e < 4; e++)
+        bunch[e] = amplitudes[4 * i + e];
+      place_bunch(start_a, start_b, slots[i], bunch);
+    end
+    fire(when, 100.0, mark_a, mark_b);
+    if (!pairs())
+      fail("bench: a planned trigger did not pair");
+    expect_train(next_train(start_a, start_b, 1'b0));
+  endtask
+
+  // The train most recently expected will not come out
+  function automatic void lose_train(input bit started);
+    train_t train = expected.pop_back();
+    note($sformatf("train %0d is lost", train.number));
+    if (!started)
+      starts--;
+  endfunction
+
+  // Short pulse around a rising edge of one ADC only
+  task automatic glitch(input int adc, output int mark_a, output int mark_b);
+    int k = mark_for(adc, $realtime + 200.0);
+    realtime t;
+    for (int i = 0; i < 200; i++, k++) begin
+      int j;
+      t = rise_time(adc, k);
+      j = mark_for(1 - adc, t) - 3;
+      if (rise_time(1 - adc, j) - t > 4.0 && t - rise_time(1 - adc, j - 1) > 4.0)
+        break;
+    end
+    pulse_trig(t - 2.0, 4.0, mark_a, mark_b);
+  endtask
+
+  // A lone event is dropped after 64 core cycles and moves the alignment
+  task automatic lone_drop();
+    #(800.0);
+    drops++;
+    alignment = (count[0] - count[1]) & 3;
+  endtask
+
+  // Brings the ADC B event count to 0 mod 4 with B-only glitches
+  task automatic clear_count_b();
+    int mark_a;
+    int mark_b;
+    while (count[1] != 0) begin
+      glitch(1, mark_a, mark_b);
+      if (mark_a >= 0 || mark_b < 0)
+        fail("bench: a B-only glitch was not seen by B alone");
+      lone_drop();
+    end
+  endtask
+
+  // ADC reset seen by the pairing logic
+  function automatic void adc_reset(input int adc);
+    count[adc] = 0;
+    alignment = 0;
+    delta_known[adc] = 1'b0;
+  endfunction
+
+  task automatic wait_output_started();
+    realtime since = $realtime;
+    while (monitor.count < 40 && $realtime - since < 40000.0)
+      #(100.0);
+  endtask
+
+  // Model of one train, as 768 output words
+  task automatic predict(input train_t train, output logic [15:0] words [WORDS]);
+    shortint weights [WEIGHTS];
+    shortint amplitudes [4][BUNCHES];
+    for (int i = 0; i < WEIGHTS; i++)
+      weights[i] = train.weights[16*i +: 16];
+    for (int e = 0; e < 4; e++) begin
+      int start = e < 2 ? train.start_a : train.start_b;
+      engine[e].amplitudes.delete();
+      engine[e].start_train(train.contiguous, weights, train.tap_set, train.pilot, train.step, train.lms_threshold);
+      for (int k = train.contiguous ? 4 : 0; k < TRAIN_SAMPLES; k++)
+        engine[e].push_sample(shortint'(e < 2 ? adc_a.channel(start + k, e % 2) : adc_b.channel(start + k, e % 2)));
+      engine[e].end_train();
+      for (int n = 0; n < BUNCHES; n++)
+        amplitudes[e][n] = engine[e].amplitudes[n];
+    end
+    for (int n = 0; n < BUNCHES; n++) begin
+      shortint bunch [4];
+      logic [47:0] result;
+      for (int e = 0; e < 4; e++)
+        bunch[e] = amplitudes[e][n];
+      result = position_word(bunch, train.position_threshold);
+      words[3*n] = result[15:0];
+      words[3*n+1] = result[31:16];
+      words[3*n+2] = result[47:32];
+    end
+  endtask
+
+  // Compares one received train; returns the bunch where markers begin (256 for none)
+  function automatic int compare(input train_t train, input logic [WORDS*16-1:0] got, input logic [15:0] model [WORDS],
+                                 output int mismatches);
+    int abort_at = BUNCHES;
+    string names [3] = '{"X", "Y", "I"};
+    mismatches = 0;
+    for (int n = 0; n < BUNCHES; n++)
+      if (got[48*n +: 48] == MARKER_WORD) begin
+        abort_at = n;
+        break;
+      end
+    for (int w = 0; w < WORDS; w++) begin
+      logic [15:0] value = got[16*w +: 16];
+      logic [15:0] wanted = (w / 3 >= abort_at) ? NO_POSITION : model[w];
+      if (value !== wanted) begin
+        mismatches++;
+        if (mismatches <= 6)
+          $display("[%0t] mismatch train %0d bunch %0d %s: got 0x%04h expected 0x%04h", $realtime, train.number,
+                   w / 3, names[w % 3], value, wanted);
+      end
+    end
+    return abort_at;
+  endfunction
+
+  longint output_cycles [$];
+
+  task automatic check_next();
+    logic [WORDS*16-1:0] got = monitor.trains.pop_front();
+    output_cycles.push_back(monitor.first_cycles.pop_front());
+    begin
+      train_t train;
+      logic [15:0] model [WORDS];
+      int mismatches;
+      int abort_at;
+      if (expected.size() == 0) begin
+        fail("an output train came with none expected");
+        return;
+      end
+      train = expected.pop_front();
+      predict(train, model);
+      abort_at = compare(train, got, model, mismatches);
+      trains_checked++;
+      words_compared += WORDS;
+      word_mismatches += mismatches;
+      if (abort_at < BUNCHES)
+        markers_seen++;
+      if (mismatches > 0)
+        fail($sformatf("train %0d: %0d of %0d words differ from the model", train.number, mismatches, WORDS));
+      else if (abort_at < BUNCHES && !train.may_abort)
+        fail($sformatf("train %0d: markers from bunch %0d without an abort", train.number, abort_at));
+      else if (abort_at == BUNCHES && train.must_abort)
+        fail($sformatf("train %0d: expected an abort, got a full train", train.number));
+      else
+        note($sformatf("train %0d matches the model%s", train.number,
+                       abort_at < BUNCHES ? $sformatf(" up to its abort at bunch %0d", abort_at) : ""));
+    end
+  endtask
+
+  initial begin
+    forever begin
+      #(200.0);
+      while (monitor.trains.size() > 0)
+        check_next();
+    end
+  end
+
+  // Waits until every expected train has come out, or until nothing more comes
+  task automatic drain(input realtime limit = 60000.0);
+    realtime since = $realtime;
+    int left = expected.size();
+    while (expected.size() > 0 && $realtime - since < limit) begin
+      #(500.0);
+      if (expected.size() != left) begin
+        left = expected.size();
+        since = $realtime;
+      end
+    end
+    if (expected.size() > 0)
+      fail($sformatf("%0d expected trains never came out (first: train %0d)", expected.size(), expected[0].number));
+    expected.delete();
+  endtask
+
+  task automatic check_counters();
+    check_reg(REG_TRIGGER_DROPS, {16'(starts), 16'(drops)});
+  endtask
+
+  task automatic check_status(input logic [31:0] expected_bits, input logic [31:0] mask);
+    check_reg(REG_STATUS, expected_bits, mask);
+  endtask
+
+  task automatic clear_status();
+    ring.write(REG_STATUS, 32'h0);
+  endtask
+
+  task automatic check_lms_skips();
+    int total = 0;
+    foreach (engine[e])
+      total += engine[e].lms_skips;
+    check_reg(REG_LMS_SKIPS, total);
+  endtask
+
+  task automatic check_tap(input int e, input int set, input int t);
+    logic [31:0] data;
+    read_reg(tap_address(e, set, t), data);
+    if (data !== 32'(unsigned'(engine[e].get_tap(set, t))))
+      fail($sformatf("tap e%0d s%0d t%0d reads 0x%08h, model 0x%04h", e, set, t, data, engine[e].get_tap(set, t)));
+  endtask
+
+  task automatic check_taps(input int set, input int taps [$]);
+    foreach (taps[i])
+      for (int e = 0; e < 4; e++)
+        check_tap(e, set, taps[i]);
+  endtask
+
+  // Bring-up
+  task automatic configure(input bit pilot);
+    shortint weights [WEIGHTS];
+    channel.weights(weights);
+    write_weights(weights);
+    write_reg(REG_LMS_STEP, 14);
+    write_reg(REG_LMS_THRESHOLD, 3000);
+    write_reg(REG_POSITION_THRESHOLD, 200);
+    write_control(1'b1, pilot, 0);
+  endtask
+
+  task automatic power_on(input real reset_ns, input real echo_gain);
+    adc_a.period = 20.0;
+    adc_a.phase = 1.3;
+    adc_b.period = 19.998;
+    adc_b.phase = b_phase;
+    feed(0);
+    feed(1);
+    fork
+      adc_a.start();
+      adc_b.start();
+    join_none
+    rst_n = 1'b0;
+    #(reset_ns);
+    rst_n = 1'b1;
+    ring.forget();
+    #(50.0);
+    checking_output = 1'b1;
+
+    check_reg(REG_ID, 32'hB9A0_0000 + LANES);
+    load_taps(0, echo_gain);
+    configure(1'b0);
+    wait_fresh();
+  endtask
+
+  // Mirror after rst_n
+  function automatic void forget_registers();
+    control_enable = 1'b0;
+    control_pilot = 1'b0;
+    control_set = 0;
+    offset_reg = 0;
+    phase_reg = '{0, 0};
+    step_reg = 0;
+    lms_threshold_reg = 0;
+    position_threshold_reg = 0;
+    foreach (weights_live[i])
+      weights_live[i] = 0;
+    foreach (engine[e])
+      for (int i = 0; i < WEIGHTS; i++)
+        engine[e].set_weight(i, 0);
+    delta_known = '{1'b0, 1'b0};
+    count = '{0, 0};
+    alignment = 0;
+    drops = 0;
+    starts = 0;
+  endfunction
+
+  // Nothing may leave the chip while rst_n is low
+  always #(17.3) begin
+    if (checking_output && rst_n === 1'b0 && (ring_out !== 1'b0 || out_valid !== 1'b0 || out_data !== 16'h0))
+      fail($sformatf("during rst_n: ring_out %b out_valid %b out_data 0x%04h", ring_out, out_valid, out_data));
+  end
+
+  // Releases rst_n just after a falling ring_clk edge, so the frame that follows is sampled from the third rising edge
+  task automatic release_reset();
+    @(negedge ring_clk);
+    #(5.0);
+    rst_n = 1'b1;
+    ring.forget();
+  endtask
+
+  // Restarts the stopped ADC A; a trigger at its first ordinary edge starts a train at index 0
+  task automatic first_edge_train(output int start_a, output int start_b);
+    int base;
+    int mark_a;
+    int mark_b;
+    realtime restart;
+    write_reg(REG_OFFSET, 3);
+    write_reg(REG_SLOT_PHASE, 0);
+    #(1000.0);
+    restart = $realtime;
+    base = adc_a.edges + 2;
+    adc_a.running = 1'b1;
+    pulse_trig(restart + 25.0, 100.0, mark_a, mark_b);
+    if (mark_a != base + 3)
+      fail($sformatf("bench: first-edge trigger marked %0d, planned %0d", mark_a, base + 3));
+    if (!pairs())
+      fail("the trigger at the first edge after reset did not pair");
+    check_marks(mark_a, mark_b);
+    if (((mark_a + delta[0]) & 3) != 3)
+      fail($sformatf("mark A after reset is %0d mod 4, expected 3 (index 0 at the first edge after release)",
+                     (mark_a + delta[0]) & 3));
+    start_a = start_for(0, mark_a);
+    start_b = start_for(1, mark_b);
+    if (start_a != base)
+      fail($sformatf("bench: first-edge train starts at %0d, planned %0d", start_a, base));
+    expect_train(next_train(start_a, start_b, 1'b0));
+    drain();
+    write_reg(REG_OFFSET, 0);
+  endtask
+
+  // Tests
+
+  task automatic test_normal();
+    int start_a;
+    int start_b;
+    power_on(200.0, 1.0);
+    write_reg(REG_OFFSET, 12);
+    write_reg(REG_SLOT_PHASE, 32'h9);
+    single_train($realtime + 100.0, start_a, start_b);
+    check_status(RUNNING, STICKY_BITS | RUNNING | HELD | STALE);
+    drain();
+    check_counters();
+    check_status(32'h0, STICKY_BITS | RUNNING | HELD | STALE);
+  endtask
+
+  task automatic test_workload();
+    int start_a;
+    int start_b;
+    int trains = 6;
+    real cycles_per_bunch;
+    power_on(200.0, 1.0);
+    beam_noise = 2.0;
+    beam_spread = 0.3;
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    chain_start(start_a, start_b);
+    for (int i = 1; i < trains; i++)
+      contiguous_train(1'b1, 100.0, start_a, start_b);
+    drain();
+    check_counters();
+    if (output_cycles.size() < trains + 1) begin
+      fail("workload trains missing");
+      return;
+    end
+    cycles_per_bunch = real'(output_cycles[trains] - output_cycles[1]) / real'(BUNCHES * (trains - 1));
+    $display("FIGURE bunch_cycles %0.1f", cycles_per_bunch);
+    if (cycles_per_bunch > 12.5)
+      fail($sformatf("sustained rate %0.3f core cycles a bunch, over 12.5", cycles_per_bunch));
+  endtask
+
+  task automatic test_pilot();
+    int start_a;
+    int start_b;
+    power_on(200.0, 0.5);
+    beam_every = 24;
+    beam_spread = 0.1;
+    write_control(1'b1, 1'b1, 0);
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    chain_start(start_a, start_b);
+    beam_phase = '{start_a & 3, start_b & 3};
+    contiguous_train(1'b0, 100.0, start_a, start_b);
+    write_control(1'b1, 1'b0, 0);
+    beam_every = 1;
+    contiguous_train(1'b0, 100.0, start_a, start_b);
+    drain();
+    check_lms_skips();
+    check_taps(0, '{4, 9, 17, 40, 83});
+    check_counters();
+  endtask
+
+  task automatic test_lms_edges();
+    int start_a;
+    int start_b;
+    real size [$];
+    power_on(200.0, 0.7);
+    write_reg(REG_LMS_STEP, 13);
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    write_control(1'b1, 1'b1, 0);
+
+    // Updates at 0, 22 and 50; 71 is one slot short; 235 is the last that fits and is never written back
+    size = {};
+    repeat (5) size = {size, 9000.0, 8500.0, 9500.0, 8800.0};
+    pattern_train('{0, 22, 50, 71, 235}, size, start_a, start_b);
+    drain();
+
+    // Windows of 236 and 255 run past the train
+    size = {};
+    repeat (3) size = {size, 8000.0, 9000.0, 8600.0, 9400.0};
+    pattern_train('{100, 236, 255}, size, start_a, start_b);
+    drain();
+
+    write_control(1'b1, 1'b0, 0);
+    pattern_window(0, 0, 0, 0);
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_lms_skips();
+    check_taps(0, '{0, 5, 11, 19, 44, 83});
+    check_counters();
+  endtask
+
+  task automatic test_ring();
+    int start_a;
+    int start_b;
+    logic [31:0] data;
+    power_on(200.0, 1.0);
+
+    // Field widths and read-only registers
+    write_reg(REG_OFFSET, 32'hFFFF_FFFF);
+    check_reg(REG_OFFSET, 32'hFF);
+    write_reg(REG_SLOT_PHASE, 32'hFFFF_FFFF);
+    check_reg(REG_SLOT_PHASE, 32'hF);
+    write_reg(REG_LMS_STEP, 32'hFFFF_FFFF);
+    check_reg(REG_LMS_STEP, 32'h3F);
+    write_reg(REG_LMS_THRESHOLD, 32'hFFFF_FFFF);
+    check_reg(REG_LMS_THRESHOLD, 32'hFFFF);
+    write_reg(REG_POSITION_THRESHOLD, 32'hFFFF_FFFF);
+    check_reg(REG_POSITION_THRESHOLD, 32'h1_FFFF);
+    write_reg(REG_MF_WEIGHT + 3, 32'hFFFF_8001);
+    check_reg(REG_MF_WEIGHT + 3, 32'h8001);
+    write_reg(REG_CONTROL, 32'hFFFF_FFE1);
+    check_reg(REG_CONTROL, 32'h1);
+    write_reg(REG_ID, 32'h0);
+    check_reg(REG_ID, 32'hB9A0_0000 + LANES);
+    write_reg(REG_TRIGGER_DROPS, 32'hFFFF_FFFF);
+    check_reg(REG_TRIGGER_DROPS, 32'h0);
+    write_reg(REG_LMS_SKIPS, 32'hFFFF_FFFF);
+    check_reg(REG_LMS_SKIPS, 32'h0);
+    check_reg(REG_SOFT_RESET, 32'h0);
+
+    // Unmapped addresses and taps beyond the engine
+    write_reg(15'h0013, 32'h1234_5678);
+    check_reg(15'h0013, 32'h0);
+    check_reg(15'h0FFF, 32'h0);
+    check_reg(15'h7FFF, 32'h0);
+    ring.write(tap_address(1, 0, TAPS + 2), 32'h0000_1234);
+    check_reg(tap_address(1, 0, TAPS + 2), 32'h0);
+    check_reg(tap_address(2, 0, 95), 32'h0);
+    ring.write(tap_address(3, 5, 3), 32'h0000_4321);
+    check_reg(tap_address(3, 5, 3), 32'h0);
+    write_tap(2, 3, 10, 16'h9234);
+    check_reg(tap_address(2, 3, 10), 32'h0000_9234);
+    configure(1'b0);
+    write_reg(REG_OFFSET, 0);
+    write_reg(REG_SLOT_PHASE, 0);
+    wait_fresh();
+
+    // Tap accesses while trains run back to back
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    chain_start(start_a, start_b);
+    contiguous_train(1'b0, 100.0, start_a, start_b);
+    check_tap(1, 0, 17);
+    contiguous_train(1'b0, 100.0, start_a, start_b);
+    write_tap(0, 3, 40, -1234);
+    write_tap(3, 3, 41, 4321);
+    contiguous_train(1'b0, 100.0, start_a, start_b);
+    check_tap(0, 3, 40);
+    contiguous_train(1'b0, 100.0, start_a, start_b);
+    read_reg(REG_STATUS, data);
+    if ((data & RUNNING) == 0)
+      fail("STATUS does not show the running train");
+    drain();
+    check_tap(3, 3, 41);
+    check_counters();
+    if (ring.not_done > 0)
+      fail($sformatf("%0d ring responses were not done", ring.not_done));
+  endtask
+
+  task automatic test_resets();
+    int start_a;
+    int start_b;
+    int mark_a;
+    int mark_b;
+    logic [31:0] response_data;
+    bit response_done;
+    power_on(200.0, 1.0);
+
+    // Output reset while a train is sent; the buffer goes out again in full
+    single_train($realtime + 300.0, start_a, start_b);
+    wait_output_started();
+    monitor.allow_cut = 1'b1;
+    write_reg(REG_SOFT_RESET, 32'h8);
+    monitor.allow_cut = 1'b0;
+    drain();
+    if (monitor.abandoned != 1)
+      fail($sformatf("output reset cut %0d trains, expected 1", monitor.abandoned));
+    check_reg(REG_SOFT_RESET, 32'h0);
+
+    // Core reset mid-train: the train is lost without output or status
+    single_train($realtime + 300.0, start_a, start_b);
+    write_reg(REG_SOFT_RESET, 32'h4);
+    lose_train(1'b1);
+    alignment = 0;
+    #(30000.0);
+    check_status(32'h0, STICKY_BITS | RUNNING | HELD);
+    check_counters();
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+
+    // ADC A reset mid-train aborts it
+    single_train($realtime + 300.0, start_a, start_b);
+    expected[$].may_abort = 1'b1;
+    expected[$].must_abort = 1'b1;
+    write_reg(REG_SOFT_RESET, 32'h1);
+    adc_reset(0);
+    drain();
+    check_status(ABORTED, STICKY_BITS);
+    clear_status();
+    check_status(32'h0, STICKY_BITS);
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+
+    // ADC B reset mid-train
+    single_train($realtime + 300.0, start_a, start_b);
+    expected[$].may_abort = 1'b1;
+    expected[$].must_abort = 1'b1;
+    write_reg(REG_SOFT_RESET, 32'h2);
+    adc_reset(1);
+    drain();
+    check_status(ABORTED, STICKY_BITS);
+    clear_status();
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_counters();
+
+    // ADC A reset with its clock stopped; a trigger at the first edge after release
+    clear_count_b();
+    adc_a.stop();
+    #(200.0);
+    write_reg(REG_SOFT_RESET, 32'h1);
+    adc_reset(0);
+    first_edge_train(start_a, start_b);
+    check_counters();
+
+    // rst_n mid-train; a frame during reset is not taken and ring_out stays low
+    single_train($realtime + 300.0, start_a, start_b);
+    #(4000.0);
+    monitor.allow_cut = 1'b1;
+    adc_a.stop();
+    adc_b.stop();
+    rst_n = 1'b0;
+    lose_train(1'b1);
+    ring.forget();
+    ring.write(REG_OFFSET, 32'h44);
+    ring.forget();
+    ring.access(1'b0, REG_ID, 32'h0, response_data, response_done);
+    if (response_done !== 1'b0 || response_data !== 32'h0)
+      fail("the ring answered during rst_n");
+    release_reset();
+    forget_registers();
+    monitor.allow_cut = 1'b0;
+    @(negedge ring_clk);
+    write_reg(REG_OFFSET, 32'h3);
+    check_reg(REG_OFFSET, 32'h3);
+    check_counters();
+    configure(1'b0);
+    wait_fresh();
+    adc_b.running = 1'b1;
+    first_edge_train(start_a, start_b);
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic test_reset_min();
+    int start_a;
+    int start_b;
+    power_on(100.0, 1.0);
+
+    // All four soft resets together, mid-train
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    single_train($realtime + 300.0, start_a, start_b);
+    write_reg(REG_SOFT_RESET, 32'hF);
+    lose_train(1'b1);
+    adc_reset(0);
+    adc_reset(1);
+    #(30000.0);
+    check_status(32'h0, STICKY_BITS | RUNNING | HELD);
+    check_counters();
+
+    // rst_n of minimum length while the soft pulses run
+    ring.gap = 0;
+    ring.write(REG_SOFT_RESET, 32'hF);
+    ring.gap = 16;
+    #(150.0);
+    rst_n = 1'b0;
+    #(100.0);
+    rst_n = 1'b1;
+    ring.forget();
+    forget_registers();
+    #(2000.0);
+    check_reg(REG_SOFT_RESET, 32'h0);
+    configure(1'b0);
+    wait_fresh();
+
+    // ADC resets at eight phases against the pointer crossing, moved by skewing the ring clock
+    for (int i = 0; i < 8; i++) begin
+      int adc = i % 2;
+      ring.skew(2.5 * i + 0.7);
+      single_train($realtime + 300.0, start_a, start_b);
+      expected[$].may_abort = 1'b1;
+      expected[$].must_abort = 1'b1;
+      write_reg(REG_SOFT_RESET, adc == 0 ? 32'h1 : 32'h2);
+      adc_reset(adc);
+      #(1000.0);
+    end
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_counters();
+    clear_status();
+
+    // rst_n in each cycle of a ring command's trip to the core and back
+    for (int i = 0; i < 12; i++) begin
+      real delay = i < 8 ? 5.0 * i : 100.0 * (i - 7);
+      ring.gap = 0;
+      ring.write(REG_OFFSET, 32'h10 + i);
+      ring.gap = 16;
+      #(delay);
+      rst_n = 1'b0;
+      #(100.0);
+      release_reset();
+      forget_registers();
+      @(negedge ring_clk);
+      write_reg(REG_OFFSET, 32'h20 + i);
+      check_reg(REG_OFFSET, 32'h20 + i);
+    end
+  endtask
+
+  task automatic test_trigger();
+    int start_a;
+    int start_b;
+    int mark_a;
+    int mark_b;
+    realtime when;
+    b_phase = 17.9;
+    power_on(200.0, 1.0);
+    write_reg(REG_OFFSET, 8);
+
+    // Trigger edge swept across one ADC A period
+    single_train($realtime + 300.0, start_a, start_b);
+    for (int i = 0; i < 8; i++) begin
+      int k = start_a + 1100 + 8;
+      when = rise_time(0, k) + 1.25 + 2.5 * i;
+      while (when < $realtime + 100.0) begin
+        k += 10;
+        when = rise_time(0, k) + 1.25 + 2.5 * i;
+      end
+      single_train(when, start_a, start_b);
+    end
+    drain();
+
+    // Glitches: one seen by A alone is dropped and moves the alignment; one seen by neither is nothing
+    glitch(0, mark_a, mark_b);
+    if (mark_a < 0 || mark_b >= 0)
+      fail("bench: an A-only glitch was not seen by A alone");
+    lone_drop();
+    begin
+      int k = mark_for(0, $realtime + 300.0) - 3;
+      realtime t = rise_time(0, k) + 8.0;
+      for (int i = 0; i < 6; i++) begin
+        int j = mark_for(1, t) - 3;
+        if (rise_time(1, j) - t > 4.0 && t - rise_time(1, j - 1) > 2.0)
+          break;
+        t += 1.5;
+      end
+      pulse_trig(t, 2.0, mark_a, mark_b);
+      if (mark_a >= 0 || mark_b >= 0)
+        fail("bench: a short glitch between edges was seen");
+    end
+    #(1000.0);
+    check_counters();
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+
+    // Back to back with B lagging A by most of a period
+    write_reg(REG_OFFSET, 0);
+    chain_start(start_a, start_b);
+    contiguous_train(1'b1, 100.0, start_a, start_b);
+    contiguous_train(1'b0, 100.0, start_a, start_b);
+
+    // Spacing limit: one sample under is dropped, and a third trigger behind a held one too
+    begin
+      int target_a = last_start[0] + 4 * BUNCHES;
+      int target_b = last_start[1] + 4 * BUNCHES;
+      if (!plan_marks(target_a - 1, target_a - 1, target_b, target_b + 1, when))
+        if (!plan_marks(target_a, target_a + 1, target_b - 1, target_b - 1, when))
+          fail("bench: no trigger time one sample under the limit");
+      fire(when, 100.0, mark_a, mark_b);
+      if (!pairs())
+        fail("bench: the under-limit trigger did not pair");
+      drops += decision_drop_events;
+    end
+    drain();
+    check_counters();
+    chain_start(start_a, start_b);
+    contiguous_train(1'b0, 100.0, start_a, start_b);
+    #(300.0);
+    fire(clear_time($realtime + 100.0), 100.0, mark_a, mark_b);
+    if (!pairs())
+      fail("bench: the third trigger did not pair");
+    drops += decision_drop_events;
+    drain();
+    check_counters();
+
+    // Offset 250 with the largest rounding, and a register value above 250
+    for (int i = 0; i < 2; i++) begin
+      realtime t = clear_time($realtime + 20000.0);
+      int mark = mark_for(0, t);
+      int rounding = i == 0 ? 3 : 0;
+      int phase_a = (mark + delta[0] - MAX_OFFSET - rounding) & 3;
+      int phase_b = (mark_for(1, t) + delta[1] - MAX_OFFSET) & 3;
+      write_reg(REG_OFFSET, i == 0 ? MAX_OFFSET : 255);
+      write_reg(REG_SLOT_PHASE, 4 * phase_b + phase_a);
+      single_train(t, start_a, start_b);
+      if (start_a != mark - MAX_OFFSET - rounding)
+        fail($sformatf("bench: offset train starts at %0d, planned %0d", start_a, mark - MAX_OFFSET - rounding));
+      drain();
+    end
+    check_counters();
+  endtask
+
+  task automatic test_faults();
+    int start_a;
+    int start_b;
+    power_on(200.0, 1.0);
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+
+    // Forced overrun: ADC A runs at 100 MHz until the reader is overtaken
+    quick_train($realtime + 300.0, start_a, start_b);
+    expected[$].may_abort = 1'b1;
+    expected[$].must_abort = 1'b1;
+    #(1000.0);
+    adc_a.period = 10.0;
+    drain();
+    adc_a.period = 20.0;
+    check_status(ABORTED | OVERRUN_A, STICKY_BITS);
+    clear_status();
+    check_status(32'h0, STICKY_BITS);
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+
+    // ADC B clock stopped mid-train: the watchdog aborts it
+    quick_train($realtime + 300.0, start_a, start_b);
+    expected[$].may_abort = 1'b1;
+    expected[$].must_abort = 1'b1;
+    #(5000.0);
+    adc_b.stop();
+    #(3000.0);
+    adc_b.running = 1'b1;
+    drain();
+    check_status(ABORTED | WATCHDOG_B, STICKY_BITS);
+    clear_status();
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+
+    // A held train is dropped when the running one aborts
+    chain_start(start_a, start_b);
+    expected[$].may_abort = 1'b1;
+    expected[$].must_abort = 1'b1;
+    contiguous_train(1'b0, 60.0, start_a, start_b);
+    adc_a.stop();
+    lose_train(1'b0);
+    drops++;
+    #(2000.0);
+    adc_a.running = 1'b1;
+    drain();
+    check_status(ABORTED | WATCHDOG_A, STICKY_BITS);
+    clear_status();
+    check_counters();
+
+    // ADC B reset mid-train
+    quick_train($realtime + 300.0, start_a, start_b);
+    expected[$].may_abort = 1'b1;
+    expected[$].must_abort = 1'b1;
+    #(3000.0);
+    write_reg(REG_SOFT_RESET, 32'h2);
+    adc_reset(1);
+    drain();
+    check_status(ABORTED, STICKY_BITS);
+    clear_status();
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic test_config();
+    int start_a;
+    int start_b;
+    shortint weights [WEIGHTS];
+    real size [$];
+    int slots [$];
+    power_on(200.0, 1.0);
+    load_taps(1, 0.0);
+    wait_fresh();
+
+    // New weights between trains
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    channel.weights(weights);
+    foreach (weights[i])
+      weights[i] = shortint'((int'(weights[i]) * 3) / 4);
+    write_weights(weights);
+    wait_fresh();
+    single_train($realtime + 300.0, start_a, start_b);
+
+    // Weights and tap set written during a train take effect at the next
+    #(2000.0);
+    channel.weights(weights);
+    write_weights(weights);
+    write_control(1'b1, 1'b0, 1);
+    drain();
+    wait_fresh();
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    write_control(1'b1, 1'b0, 0);
+
+    // Position corner cases, bunch by bunch
+    write_reg(REG_POSITION_THRESHOLD, 150);
+    beam_noise = 0.5;
+    for (int n = 0; n < BUNCHES; n++) begin
+      case (n % 8)
+        0: size = {size, 9000.0, 6000.0, 7000.0, 8000.0};
+        1: continue;
+        2: size = {size, 6000.0, -5000.0, -4000.0, 4500.0};
+        3: size = {size, 4000.0, -4000.0, -3000.0, 3000.0};
+        4: size = {size, 40000.0, 40000.0, 40000.0, 40000.0};
+        5: size = {size, -45000.0, -45000.0, -45000.0, -45000.0};
+        6: size = {size, 150.0, 60.0, 100.0, 70.0};
+        7: size = {size, -3000.0, -2000.0, 2500.0, 3500.0};
+      endcase
+      slots.push_back(n);
+    end
+    pattern_train(slots, size, start_a, start_b);
+    drain();
+    pattern_window(0, 0, 0, 0);
+    check_counters();
+  endtask
+
+  // Watchdog
+  initial begin
+    #(3.0e6);
+    fail("watchdog: the test did not finish in 3 ms");
+    finish();
+  end
+
+  task automatic finish();
+    errors += ring.errors + monitor.errors;
+    $display("%s: %0d trains checked, %0d words compared, %0d mismatched, %0d with abort markers, %0d ring frames, %0d errors",
+             test_name, trains_checked, words_compared, word_mismatches, markers_seen, ring.frames, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    string name;
+    channel = new(1, 0.0);
+    foreach (engine[e])
+      engine[e] = new(LANES);
+    foreach (weights_live[i])
+      weights_live[i] = 0;
+    if ($value$plusargs("test=%s", name))
+      test_name = name;
+
+    case (test_name)
+      "normal": test_normal();
+      "workload": test_workload();
+      "pilot": test_pilot();
+      "ring": test_ring();
+      "resets": test_resets();
+      "reset_min": test_reset_min();
+      "trigger": test_trigger();
+      "faults": test_faults();
+      "config": test_config();
+      "lms_edges": test_lms_edges();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+endmodule
