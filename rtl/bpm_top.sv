@@ -1,6 +1,6 @@
 // Fatsia-BPM chip top with its pad ring
 module bpm_top #(
-  parameter int LANES = 7
+  parameter int LANES = 3
 ) (
   input  logic        adca_clk,
   input  logic [11:0] adca_data,
