@@ -1,0 +1,47 @@
+# Tool command lines, included by the top Makefile
+
+# Synthesis
+SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Layout stages: $(call LAYOUT_STAGE,script,log name)
+LAYOUT_STAGE = laypnr -exit -no_splash -threads $(THREADS) -log $(REPORTS_DIR)/$(2).log $(1)
+
+# Testbench in the simulator: $(call SIMULATE,file list,plusargs)
+SIMULATE = poppy sim -f $(1) --top $(BENCH_TOP) --threads $(THREADS) --seed 1 +notimingchecks $(2)
+
+# Equivalence of the synthesized netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# build folder with its inputs one level below. Synthesis leaves its inner stages as hints.
+EQUIV_DIR = $(shell readlink -f $(BUILD_DIR))/equiv
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
+	$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+comma := ,
+
+define PROVE_SYNTHESIS
+rm -rf $(EQUIV_DIR)
+mkdir -p $(EQUIV_DIR)/in
+gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) \
+	--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+cp -al "$$(readlink -f $(SYNTH_DIR))/stages" $(EQUIV_DIR)/in/stages
+ln "$$(readlink -f $(DESIGN_NETLIST))" $(EQUIV_DIR)/in/$(TOP).v
+printf '%s\n' "input_paths:" \
+	"  - ['in/ref.v', 'in/ref.v.boxes']" \
+	"  - ['in/$(TOP).v', 'in/ref.v.boxes']" \
+	"verilog_design1_top: $(TOP)" \
+	"verilog_design2_top: $(TOP)" \
+	"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+	"mode: replace" \
+	"golden_x: dont_care" \
+	"coarse_cells: true" \
+	"clock: [core_clk, adca_clk, adcb_clk, ring_clk]" \
+	"control_rule: off" \
+	"hints: ['in/stages']" \
+	"threads: $(THREADS)" \
+	"budget_wall_s: 1800" \
+	"report_json: report.json" \
+	"log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
+cd $(EQUIV_DIR) && eqcheck --config job.yaml
+endef
