@@ -1,0 +1,140 @@
+# Fatsia-BPM build from RTL to the placed design
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := bpm_top
+LANES ?= 3
+THREADS ?= 8
+
+BUILD_DIR := build
+SYNTH_DIR := $(BUILD_DIR)/synth
+RESULTS_DIR := $(BUILD_DIR)/pnr
+REPORTS_DIR := $(BUILD_DIR)/reports
+SUMS_DIR := $(BUILD_DIR)/sums
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+DESIGN_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d$(1)))')
+RTL_FILES := $(call design_field,["files"])
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(call design_field,["bench"]["files"])
+
+export TOP LANES THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT DESIGN_NETLIST RESULTS_DIR REPORTS_DIR SYNTH_DIR RTL_FILES
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place early check check-bad picture equiv bench test clean FORCE
+
+all: place
+
+# Content sums
+# A stage is redone when the sum over its inputs and settings changes, so a file that was only
+# touched, or a step that wrote the same bytes again, leaves the stages after it alone.
+.SECONDEXPANSION:
+$(SUMS_DIR)/%.sum: $$($$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$($*_settings)"; sha256sum $($*_inputs); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+synth_inputs = design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+synth_settings = LANES=$(LANES)
+
+synth: $(DESIGN_NETLIST)
+
+$(DESIGN_NETLIST): $(SUMS_DIR)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE)
+
+# Floorplan, scan flops and power grid
+flow_common = flow/settings.tcl flow/queries.tcl
+floorplan_inputs = $(DESIGN_NETLIST) $(SDC_FUNC) flow/floorplan.tcl $(flow_common)
+scan_inputs = $(RESULTS_DIR)/1_floorplan.odb $(SDC_FUNC) flow/scan_insert.tcl $(flow_common)
+pdn_inputs = $(RESULTS_DIR)/2_scan.odb $(SDC_FUNC) flow/pdn.tcl $(flow_common)
+
+floorplan: $(RESULTS_DIR)/3_pdn.odb
+
+$(RESULTS_DIR)/1_floorplan.odb: $(SUMS_DIR)/floorplan.sum
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR)
+	$(call LAYOUT_STAGE,flow/floorplan.tcl,1_floorplan)
+
+$(RESULTS_DIR)/2_scan.odb: $(SUMS_DIR)/scan.sum
+	$(call LAYOUT_STAGE,flow/scan_insert.tcl,2_scan)
+
+$(RESULTS_DIR)/3_pdn.odb: $(SUMS_DIR)/pdn.sum
+	$(call LAYOUT_STAGE,flow/pdn.tcl,3_pdn)
+
+# Placement with chain stitching
+place_inputs = $(RESULTS_DIR)/3_pdn.odb $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl $(flow_common)
+
+place: $(RESULTS_DIR)/6_placed.def
+
+$(RESULTS_DIR)/6_placed.def: $(SUMS_DIR)/place.sum
+	$(call LAYOUT_STAGE,flow/place.tcl,6_placed)
+
+# Checks on the placed design
+early: $(RESULTS_DIR)/6_placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_DIR)/early
+
+check: $(RESULTS_DIR)/6_placed.def
+	$(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_floorplan)
+
+# The check must also be seen to fail, once on a turned FIFO macro and once on settings that
+# allow signals on the top metals. A crash does not count as a failure here.
+check-bad: $(RESULTS_DIR)/6_placed.def
+	$(call LAYOUT_STAGE,tests/cases/bad_macro_rotation.tcl,bad_macro_rotation)
+	! CHECK_DB=$(RESULTS_DIR)/bad_macro_rotation.odb $(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_bad_macro)
+	grep -q '^FAIL' $(REPORTS_DIR)/check_bad_macro.log
+	! CHECK_SETTINGS=tests/cases/bad_settings.tcl $(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_bad_settings)
+	grep -q '^FAIL' $(REPORTS_DIR)/check_bad_settings.log
+
+# Placement picture
+picture: doc/placement.png
+
+doc/placement.png: $(RESULTS_DIR)/6_placed.def flow/picture.tcl
+	PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+
+# Equivalence
+equiv: $(DESIGN_NETLIST)
+	$(PROVE_SYNTHESIS)
+
+# Testbench
+# Kit cells and SRAMs are simulated from the PDK's own models.
+kit_models = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(kit_models)/sg13g2_stdcell/verilog/sg13g2_udp.v $(kit_models)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(kit_models)/sg13g2_io/verilog/sg13g2_io.v \
+	$(foreach sram,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+		RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(kit_models)/sg13g2_sram/verilog/$(sram).v)
+
+$(BUILD_DIR)/bench/files.f: design.json
+	@mkdir -p $(@D)
+	@printf -- '-v %s\n' $(KIT_MODELS) > $@
+	@printf '%s\n' $(RTL_FILES) $(wildcard $(BENCH_FILES)) -y tb +libext+.sv >> $@
+
+# A run passes when its last line is BENCH PASS, as in sign-off. Every run is tried before the
+# target fails.
+bench: $(BUILD_DIR)/bench/files.f
+	@failed=0; \
+	while read -r run; do \
+		log=$(BUILD_DIR)/bench/$${run//[^a-z0-9_=]/}.log; \
+		if $(call SIMULATE,$<,$$run +period_ns=6.4) > $$log 2>&1 && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+			echo "PASS $$run"; \
+		else \
+			echo "FAIL $$run, see $$log"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	[ $$failed -eq 0 ]
+
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/test
+
+clean:
+	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv

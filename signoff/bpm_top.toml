@@ -1,0 +1,114 @@
+include = "signoff/bpm_top.limits.toml"
+design = "design.json"
+patience = 3
+related_clocks = [["core_clk", "out_clk_int", "out_clk"]]
+
+[files]
+synth = "build/synth/bpm_top.v"
+def = "build/pnr/6_placed.def"
+gds = "build/pnr/bpm_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpm_top_shift.sdc"]
+
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[timing.port]]
+name = "ring_out"
+modes = ["func"]
+load_ff = 8000
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [2.0, 16.0]
+output_ns = [0.0, 16.0]
+load_ff = 8000
+
+[[timing.macro_pin]]
+name = ["u_pad_out_data_*.g_drive16.u_cell/pad", "u_pad_out_valid.g_drive16.u_cell/pad", "u_pad_out_clk.g_drive16.u_cell/pad", "u_pad_ring_out.g_drive4.u_cell/pad"]
+reason = "Every output pad drives 8 pF on the board, above the Liberty limit of the pads (2.1 pF at 16 mA, 0.66 pF at 4 mA), whose tables reach that load."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_capture_a.write_gray", "u_adc_capture_b.write_gray"]
+reason = "Gray-coded count of written samples, one bit changes per write"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_capture_a.event_toggle", "u_adc_capture_b.event_toggle"]
+reason = "toggle that announces a trigger event"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_capture_a.event_index", "u_adc_capture_a.event_count", "u_adc_capture_b.event_index", "u_adc_capture_b.event_count"]
+reason = "marked index and event count, held until the next trigger event and read after its toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["trig"]
+reason = "outside pin, synchronized in each ADC domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_reset_adca.reset_stage2", "u_clock_reset.u_reset_adcb.reset_stage2"]
+reason = "reset state of an ADC domain, watched by the train control on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_toggle", "u_regs.response_toggle"]
+reason = "toggle handshake of the register ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_data", "u_regs.response_data"]
+reason = "command and response words, held from one toggle of the handshake to the next"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_regs.soft_reset"]
+modes = ["func"]
+reason = "pad reset and soft resets, released through the reset synchronizer of each domain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "Scan flops, chains and lockup latches are added after the floorplan, and the scan-out muxes pass the functional data while test_mode is low."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock trees on the scan chains"
