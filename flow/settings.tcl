@@ -1,0 +1,93 @@
+# Layout settings of bpm_top, read by every stage of the flow
+
+set design_top bpm_top
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $results_dir $reports_dir
+
+# Libraries
+set sram_masters {
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set lef_files [list \
+  $platform_dir/lef/sg13g2_tech.lef \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef]
+set slow_liberty_files [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+  lappend lef_files $sram_dir/lef/$master.lef
+  lappend slow_liberty_files $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan
+# With die_side auto the core is sized from the netlist for core_utilization.
+# A number in its place fixes the outline. The core offset is a multiple of
+# 30.24 um, so the 3.78 um rows and the 0.48/0.42 um tracks start on one
+# grid, and the die side is a whole number of microns, so the pad rows fill
+# with I/O fillers.
+set die_side auto
+set core_utilization 66.0
+set core_utilization_max 70.0
+set layout_growth 1.08
+set core_offset 362.88
+set pad_ring_offset 140
+set macro_halo 20
+set min_channel 40
+set macro_pin_strip 60
+set region_density 0.75
+set min_column 300
+
+# Pads by side, in order from the south-west corner (west and east count
+# upward, south and north to the right). Supply pads are named by kind and
+# number on their side (vdd0 on the west side is u_pad_vdd_west0).
+set adca_low {adca_data[0] adca_data[1] adca_data[2] adca_data[3] adca_data[4] adca_data[5]}
+set adca_high {adca_data[6] adca_data[7] adca_data[8] adca_data[9] adca_data[10] adca_data[11]}
+set adcb_low {adcb_data[0] adcb_data[1] adcb_data[2] adcb_data[3] adcb_data[4] adcb_data[5]}
+set adcb_high {adcb_data[6] adcb_data[7] adcb_data[8] adcb_data[9] adcb_data[10] adcb_data[11]}
+set pad_sides [dict create \
+  west [concat vss0 vdd0 $adca_low iovss0 adca_clk iovdd0 $adca_high vdd1 vss1] \
+  south [concat vss0 vdd0 $adcb_low iovss0 adcb_clk iovdd0 $adcb_high vdd1 vss1] \
+  east [list vss0 vdd0 iovss0 iovdd0 \
+    {out_data[0]} {out_data[1]} {out_data[2]} {out_data[3]} \
+    {out_data[4]} {out_data[5]} {out_data[6]} {out_data[7]} \
+    iovss1 out_clk out_valid iovdd1 \
+    {out_data[8]} {out_data[9]} {out_data[10]} {out_data[11]} \
+    {out_data[12]} {out_data[13]} {out_data[14]} {out_data[15]} \
+    vdd1 vss1] \
+  north [list vss0 vdd0 test_mode scan_en rst_n trig iovss0 core_clk \
+    iovdd0 ring_clk ring_in ring_frame ring_out vdd1 vss1]]
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+  sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set io_min_gap 1
+
+# Routing layers
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set power_layers {TopMetal1 TopMetal2}
+
+# Scan
+set scan_chain_count 16
+set scan_balance 0.10
+set scan_flop_map {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_lockup_master sg13g2_dllrq_1
+set scan_tie_high_master sg13g2_tiehi
+set scan_first_stage_patterns {*sync_stage1* *reset_stage1*}
+
+# Placement
+# SRAM read registers are fixed within read_register_reach of their pins,
+# which is the halo and two rows in front of it.
+set place_density 0.72
+set read_register_reach 40
