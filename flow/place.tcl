@@ -17,17 +17,18 @@ dict for {key sram} [srams] {
 
 # The forwarded clock leaves through the forwarding register and its 16 mA
 # pad, which ideal clocks leave out, so each out_data path would look about
-# 4.5 ns late. The register's clock-to-Q (0.45 ns) and the pad's delay into
-# 8 pF (3.9 ns), both slow corner with the late derate, stand in as source
-# latency until the tree stage times the real path. The slower fall of the
-# core_clk input pad would add about 0.55 ns more and is left out, which
-# keeps the estimate on the safe side for setup.
+# 4.5 ns late. The register's clock-to-Q (0.45 ns) and the pad's rise into
+# 8 pF (3.9 ns) at the slow corner, with the 5% late derate, stand in as
+# source latency until the tree stage times the real path. The slower fall
+# of the core_clk input pad would add about 0.55 ns more. It is left out to
+# keep the estimate on the safe side for setup.
 set_clock_latency -source [expr {$register_latency + 4.5}] [get_clocks out_clk]
 
 # Fixed register sites
 # A register is put on the free site nearest to a point and fixed there.
 # Rows are already cut around the macros, so only placement blockages and
-# cells fixed before it are kept clear.
+# cells fixed before it are kept clear. Fixed registers also keep their
+# size, because a larger flop would overlap its fixed neighbour.
 set block [ord::get_db_block]
 set rows [list]
 foreach row [$block getRows] {
@@ -109,6 +110,9 @@ proc fix_near {inst x y} {
       }
     }
   }
+  if {![info exists best]} {
+    error "place: no free site for [$inst getName]"
+  }
   lassign $best row left bottom
   dict lappend ::taken $row [list $left [expr {$left + $width}]]
   $inst setOrient [$row getOrient]
@@ -144,7 +148,7 @@ if {$farthest > $read_register_reach} {
 # Output registers
 # Registers that drive an east pad (the output bus, out_valid and the
 # forwarding register of out_clk) are fixed at the core edge nearest to the
-# pad. Where a result SRAM stands between, they land in front of its pins.
+# pad. Where a result SRAM stands between, they land beside it.
 set core [$block getCoreArea]
 foreach entry [dict get $pad_sides east] {
   if {[regexp {^(vdd|vss|iovdd|iovss)\d+$} $entry]} {
@@ -174,8 +178,10 @@ dict for {register pin} $read_registers {
   if {$net eq [$pin getNet] || $driver ne $pin || $inversions % 2} {
     continue
   }
+  $register setDoNotTouch 0
   $data disconnect
   $data connect [$pin getNet]
+  $register setDoNotTouch 1
   while {$net ne [$pin getNet] && [llength [$net getITerms]] == 1} {
     set cell [[$net getFirstOutput] getInst]
     set next [[$cell findITerm A] getNet]
@@ -195,8 +201,8 @@ write_stage 4_gplace
 
 # Scan chains
 # Chain ends can lie far from their pads, so the new scan wires get a
-# second electrical repair. The fixed registers are let go of for the
-# stitching alone, which could not connect their scan inputs otherwise.
+# second electrical repair. Stitching cannot connect the scan input of a
+# dont_touch cell, so the fixed registers drop that mark while it runs.
 foreach inst $fixed_registers {
   $inst setDoNotTouch 0
 }
@@ -208,8 +214,12 @@ repair_design
 write_stage 5_stitched
 
 # Detailed placement
+# The annealing pass after legalization brings back gates that global
+# placement left beside a fixed register, far from the rest of their logic.
 join_regions
 detailed_placement
+estimate_parasitics -placement
+improve_placement
 check_placement -verbose
 
 # Reports

@@ -87,7 +87,9 @@ set scan_tie_high_master sg13g2_tiehi
 set scan_first_stage_patterns {*sync_stage1* *reset_stage1*}
 
 # Placement
-# SRAM read registers are fixed within read_register_reach of their pins,
-# which is the halo and two rows in front of it.
 set place_density 0.72
+
+# SRAM read registers are fixed within read_register_reach (um) of their
+# pins. It covers the halo and the few rows in front of it that the
+# registers of one SRAM fill.
 set read_register_reach 40
