@@ -60,11 +60,6 @@ foreach adc {adca adcb} {
 set_output_delay -clock out_clk -max 5.8 [get_ports {out_data[*] out_valid}]
 set_output_delay -clock out_clk -min -1.0 [get_ports {out_data[*] out_valid}]
 
-# Scan inputs
-# The first flop of each scan chain takes its scan data from an ADC data pad. With scan_en at 0
-# that input is never selected, so these paths are timed in the shift mode alone.
-set_false_path -from [get_ports {adca_data[*] adcb_data[*]}] -to [get_pins -hierarchical -quiet */SCD]
-
 # Register ring
 set_input_delay -clock ring_clk 45 [get_ports {ring_in ring_frame}]
 set_output_delay -clock ring_clk 40 [get_ports ring_out]

@@ -186,6 +186,15 @@ proc is_first_stage {inst} {
 
 # Cells that repair or stitching added inside an engine region join its
 # group, or legalization would push them out of the region.
+proc is_scan_excluded {name} {
+  foreach pattern $::scan_exclude_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc join_regions {} {
   set block [ord::get_db_block]
   set groups [list]

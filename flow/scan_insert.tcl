@@ -18,7 +18,7 @@ set area_after 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
-  if {![dict exists $scan_flop_map [$master getName]]} {
+  if {![dict exists $scan_flop_map [$master getName]] || [is_scan_excluded $name]} {
     continue
   }
   set scan_master [[ord::get_db] findMaster [dict get $scan_flop_map [$master getName]]]

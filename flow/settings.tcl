@@ -85,6 +85,9 @@ set scan_flop_map {
 set scan_lockup_master sg13g2_dllrq_1
 set scan_tie_high_master sg13g2_tiehi
 set scan_first_stage_patterns {*sync_stage1* *reset_stage1*}
+# The forwarding register drives the out_clk pad. A scan wire on its output
+# would load the forwarded clock, so it keeps its plain flop.
+set scan_exclude_patterns {u_clock_reset.fwd_q*}
 
 # Placement
 set place_density 0.72

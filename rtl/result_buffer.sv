@@ -1,9 +1,11 @@
 // Result buffer.
 // Two banks take turns: the position unit fills one while the output port reads the
 // other. A bank is full after its 256th word and stays full until the output port
-// reports that it has sent the whole bank. The output port runs on the half-rate
-// output clock, whose edges line up with ours, so it drives the read requests
-// directly and finds the data two of its cycles later.
+// reports that it has sent the whole bank. The banks stand about a millimetre apart,
+// so each accepted word waits a cycle in staging registers of its own bank before it
+// reaches the macro pins. The output port runs on the half-rate output clock, whose
+// edges line up with ours, so it drives the read requests directly and finds the data
+// two of its cycles later.
 module result_buffer (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,18 +27,23 @@ module result_buffer (
   logic [1:0] bank_full;
   logic       write_bank;
   logic [7:0] write_address;
+  logic       write_last;
   logic       write_go;
 
   assign res_ready = !bank_full[write_bank] && !(send_busy && send_bank == write_bank);
   assign write_go = res_valid && res_ready;
 
+  // The flag for the last entry of a bank is kept ready in a register, which takes
+  // the address compare out of the path from the handshake to the bank select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bank <= 1'b0;
       write_address <= '0;
+      write_last <= 1'b0;
     end else if (write_go) begin
       write_address <= write_address + 8'd1;
-      if (write_address == 8'd255) begin
+      write_last <= write_address == 8'd254;
+      if (write_last) begin
         write_bank <= !write_bank;
       end
     end
@@ -47,7 +54,7 @@ module result_buffer (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_full[bank] <= 1'b0;
-      end else if (write_go && write_bank == bank && write_address == 8'd255) begin
+      end else if (write_go && write_bank == bank && write_last) begin
         bank_full[bank] <= 1'b1;
       end else if (send_done && send_bank == bank) begin
         bank_full[bank] <= 1'b0;
@@ -59,9 +66,9 @@ module result_buffer (
   assign train_ready = |bank_full;
   assign ready_bank = bank_full[write_bank] ? write_bank : !write_bank;
 
-  // Memory input registers
-  // These have no reset, so a core reset on its own does not cut off a bank that the
-  // output port is still sending.
+  // Memory ports
+  // The input registers have no reset, so a core reset on its own does not cut off a
+  // bank that the output port is still sending.
   logic [1:0]  memory_enable;
   logic [1:0]  memory_write;
   logic [1:0]  memory_read;
@@ -71,19 +78,42 @@ module result_buffer (
   logic [47:0] read_hold [2];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_port
-    logic write_here;
-    logic read_here;
+    logic        staged_write;
+    logic [7:0]  staged_address;
+    logic [47:0] staged_data;
+    logic        read_here;
 
-    assign write_here = write_go && write_bank == bank;
+    // Write staging
+    // The handshake logic ends here, so only a wire and the bank's own address mux lie
+    // between these registers and the macro registers. Address and data load every
+    // cycle without a decode. Both banks' copies hold equal values and must not be
+    // merged in synthesis.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        staged_write <= 1'b0;
+      end else begin
+        staged_write <= write_go && write_bank == bank;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      staged_address <= write_address;
+      staged_data <= res_data;
+    end
+
+    // Memory input registers
+    // A read never meets a staged write to the same bank. The output port sees a bank
+    // full one edge after its last write was staged, and that write has then already
+    // moved on to these registers.
     assign read_here = fetch && send_bank == bank;
 
     always_ff @(posedge clk) begin
-      memory_enable[bank] <= write_here || read_here;
-      memory_write[bank] <= write_here;
+      memory_enable[bank] <= staged_write || read_here;
+      memory_write[bank] <= staged_write;
       memory_read[bank] <= read_here;
-      memory_address[bank] <= write_here ? write_address : fetch_address;
-      if (write_here) begin
-        memory_data[bank] <= res_data;
+      memory_address[bank] <= staged_write ? staged_address : fetch_address;
+      if (staged_write) begin
+        memory_data[bank] <= staged_data;
       end
     end
 

@@ -265,7 +265,7 @@ set unchained 0
 set off_enable 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[dict exists $scan_flop_map $master]} {
+  if {[dict exists $scan_flop_map $master] && ![is_scan_excluded [$inst getName]]} {
     incr unchained
   } elseif {[lsearch -exact $scan_masters $master] >= 0} {
     incr flops
