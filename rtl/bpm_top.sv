@@ -344,128 +344,92 @@ module bpm_top #(
   ) u_pad_iovss_south0 ();
 
   // East pads
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_clk (
+  pad_output u_pad_out_clk (
     .core (out_clk_core),
     .pad  (out_clk)
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_0 (
+  pad_output u_pad_out_data_0 (
     .core (out_data_pad[0]),
     .pad  (out_data[0])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_1 (
+  pad_output u_pad_out_data_1 (
     .core (out_data_pad[1]),
     .pad  (out_data[1])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_2 (
+  pad_output u_pad_out_data_2 (
     .core (out_data_pad[2]),
     .pad  (out_data[2])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_3 (
+  pad_output u_pad_out_data_3 (
     .core (out_data_pad[3]),
     .pad  (out_data[3])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_4 (
+  pad_output u_pad_out_data_4 (
     .core (out_data_pad[4]),
     .pad  (out_data[4])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_5 (
+  pad_output u_pad_out_data_5 (
     .core (out_data_pad[5]),
     .pad  (out_data[5])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_6 (
+  pad_output u_pad_out_data_6 (
     .core (out_data_pad[6]),
     .pad  (out_data[6])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_7 (
+  pad_output u_pad_out_data_7 (
     .core (out_data_pad[7]),
     .pad  (out_data[7])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_8 (
+  pad_output u_pad_out_data_8 (
     .core (out_data_pad[8]),
     .pad  (out_data[8])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_9 (
+  pad_output u_pad_out_data_9 (
     .core (out_data_pad[9]),
     .pad  (out_data[9])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_10 (
+  pad_output u_pad_out_data_10 (
     .core (out_data_pad[10]),
     .pad  (out_data[10])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_11 (
+  pad_output u_pad_out_data_11 (
     .core (out_data_pad[11]),
     .pad  (out_data[11])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_12 (
+  pad_output u_pad_out_data_12 (
     .core (out_data_pad[12]),
     .pad  (out_data[12])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_13 (
+  pad_output u_pad_out_data_13 (
     .core (out_data_pad[13]),
     .pad  (out_data[13])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_14 (
+  pad_output u_pad_out_data_14 (
     .core (out_data_pad[14]),
     .pad  (out_data[14])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_data_15 (
+  pad_output u_pad_out_data_15 (
     .core (out_data_pad[15]),
     .pad  (out_data[15])
   );
 
-  pad_output #(
-    .DRIVE_MA (16)
-  ) u_pad_out_valid (
+  pad_output u_pad_out_valid (
     .core (out_valid_core),
     .pad  (out_valid)
   );
@@ -551,9 +515,7 @@ module bpm_top #(
     .core (scan_en_pad)
   );
 
-  pad_output #(
-    .DRIVE_MA (4)
-  ) u_pad_ring_out (
+  pad_output u_pad_ring_out (
     .core (ring_out_core),
     .pad  (ring_out)
   );

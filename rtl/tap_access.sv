@@ -35,8 +35,29 @@ module tap_access #(
   logic [3:0] column;
   logic       in_range;
 
-  assign set   = tap_addr[9:7];
-  assign index = tap_addr[6:0];
+  // Request stage
+  // The register file sits in the centre column, far from the engines, so the request is taken
+  // into registers here first and accepted one cycle later. It is held until the acknowledge.
+  logic        request_seen;
+  logic        write_in;
+  logic [9:0]  address_in;
+  logic [15:0] data_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      request_seen <= 1'b0;
+    else
+      request_seen <= tap_req && !tap_ack;
+  end
+
+  always_ff @(posedge clk) begin
+    write_in   <= tap_write;
+    address_in <= tap_addr;
+    data_in    <= tap_wdata;
+  end
+
+  assign set   = address_in[9:7];
+  assign index = address_in[6:0];
 
   always_comb begin
     group = 3'd0;
@@ -78,10 +99,10 @@ module tap_access #(
   logic       held_granted;
   logic       read_granted;
 
-  assign new_request  = tap_req && !tap_ack && read_phase == IDLE;
-  assign accept_write = new_request && tap_write && held_phase == IDLE;
-  assign accept_read  = new_request && !tap_write && held_phase == IDLE && in_range;
-  assign reject_read  = new_request && !tap_write && held_phase == IDLE && !in_range;
+  assign new_request  = tap_req && request_seen && !tap_ack && read_phase == IDLE;
+  assign accept_write = new_request && write_in && held_phase == IDLE;
+  assign accept_read  = new_request && !write_in && held_phase == IDLE && in_range;
+  assign reject_read  = new_request && !write_in && held_phase == IDLE && !in_range;
 
   assign held_granted = grant && held_phase != IDLE;
   assign read_granted = grant && held_phase == IDLE;
@@ -135,7 +156,7 @@ module tap_access #(
       held_memory  <= group[2];
       held_field   <= group[1:0];
       held_address <= 6'(12 * set) + 6'(column);
-      held_data    <= tap_wdata;
+      held_data    <= data_in;
     end
     if (held_phase == WAIT && returning[2])
       held_word <= merged_word;

@@ -58,8 +58,8 @@ output_ns = [0.0, 16.0]
 load_ff = 8000
 
 [[timing.macro_pin]]
-name = ["u_pad_out_data_*.g_drive16.u_cell/pad", "u_pad_out_valid.g_drive16.u_cell/pad", "u_pad_out_clk.g_drive16.u_cell/pad", "u_pad_ring_out.g_drive4.u_cell/pad"]
-reason = "Every output pad drives 8 pF on the board, above the Liberty limit of the pads (2.1 pF at 16 mA, 0.66 pF at 4 mA), whose tables reach that load."
+name = ["u_pad_out_data_*.u_cell/pad", "u_pad_out_valid.u_cell/pad", "u_pad_out_clk.u_cell/pad", "u_pad_ring_out.u_cell/pad"]
+reason = "Every output pad drives 8 pF on the board, above the 2.1 pF Liberty limit of the 16 mA pad, whose tables reach that load."
 
 [[crossing]]
 scheme = "synchroniser"
