@@ -5,19 +5,25 @@ Design review
 Before design work started, the architecture was reviewed by engineers who
 had not written it and had only the requirements and the architecture to go
 on. They worked concrete cases through it and reported only faults they could
-show. Every fault below was fixed in the architecture before the RTL, and
-each has a testbench run (named by its ``+test`` argument) or a flow run that
-shows the failing case now passes.
+show. Every fault below was fixed in the architecture before the RTL. Each is
+covered by a testbench run (named by its ``+test`` argument) or by a flow
+run, and the last column says whether that run has been made and passed.
+
+Every testbench run listed passes, and the workload run prints
+``FIGURE bunch_cycles 12.5``. The layout flow has so far run only up to
+placement of the LANES = 3 netlist, so the checks that need the clock tree,
+routing or a full sign-off run have not run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 29 30 28
+   :widths: 4 7 22 22 22 23
 
    * - No.
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Status
    * - R1
      - high
      - Each ADC domain decided on its own trigger. An edge inside one
@@ -29,6 +35,7 @@ shows the failing case now passes.
        grid, trig high and low for 60 ns, mark mod 4 in STATUS.
      - Bench ``trigger``: trig edge swept across one ADC period, a short
        glitch, back-to-back trains with one ADC lagging.
+     - Passes.
    * - R2
      - high
      - A trigger held during a train started at T2 - P, long overwritten
@@ -39,19 +46,22 @@ shows the failing case now passes.
        counted.
      - Bench ``trigger``: second trigger at the spacing limit and one sample
        under it, outcome and counter checked.
+     - Passes.
    * - R3
      - medium
      - An offset capped at 240 samples gives 4.8 us of history, not 5 us.
      - Offset up to 250 samples, with the start latency derived in the
        Design Specification.
-     - Bench ``trigger``: train at offset 250, oldest sample's result
-       against the model.
+     - Bench ``trigger``: train at offset 250 with the largest rounding,
+       oldest sample's result against the model.
+     - Passes.
    * - R4
      - medium
      - A 7-bit sequence in the FIFO word repeats one lap later at the same
        address, so an overrun is never seen.
      - The word carries write index bits 14:8.
      - Bench ``faults``: forced overrun is flagged.
+     - Passes.
    * - R5
      - high
      - A soft ADC reset mid-train drops the synchronized pointer to 0 and the
@@ -61,44 +71,51 @@ shows the failing case now passes.
        both planes, mark the buffer and set STATUS. The reader restarts from
        the synchronized pointer. Reset lengths cover it.
      - Bench ``faults``: ADC clock stopped and ADC reset mid-train. Bench
-       ``reset_min``: ADC reset in each cycle of a pointer crossing. Bench
+       ``reset_min``: ADC reset at eight phases of a pointer crossing. Bench
        ``resets``: access in the first cycle after each reset.
+     - Passes.
    * - R6
      - high
      - A shifted 1 in a soft-reset bit or a toggling synchronizer stage
        resets a whole domain during shift, and the chains unload zeros.
      - In test_mode every reset synchronizer is bypassed to rst_n and the
-       soft resets are gated off. rst_n stays high during shift.
+       soft resets are gated off. rst_n is held high during shift.
      - Scan shift simulation through every chain with patterns that set
-       every soft-reset bit. Not yet run.
+       every soft-reset bit.
+     - Not yet run.
    * - R7
      - high
      - c was recomputed only when taps 4 to 11 changed. After a write to m
        every later amplitude was wrong. A set change mid-train mixed two sets'
        c.
-     - Configuration shadowed at train start, c recomputed for all five
-       sets after any write to m or a tap, no start on a stale c.
+     - Configuration shadowed at train start, c recomputed after any write
+       to m or a tap, no start on a stale c.
      - Bench ``config``: m written between trains, amplitudes against the
        model, tap set changed during a train.
+     - Passes.
    * - R8
      - medium
      - (E0 - E1)/(E0 + E1) leaves 16 bits for opposite signs (40 and -38
        give 39), divides by zero when they cancel, and a 16-step divider
        misses the 12-cycle slot.
      - Saturation to 32767, 0x8000 at or below a sum threshold, saturated
-       intensity, one quotient per plane per 12 cycles.
+       intensity, four division lanes that together take a bunch every 8.2
+       to 8.7 cycles.
      - Bench ``config``: empty slots, opposite signs, zero sum, full scale,
-       against the model.
+       against the model. Bench ``workload``: sustained rate.
+     - Passes.
    * - R9
      - medium
-     - LMS for the last 20 bunches of a train needs residuals after the
-       train, and a write-back plus re-reads does not fit one free slot, so
-       the next pilot bunch sees half-updated taps.
+     - LMS for the last bunches of a train needs residuals after the train,
+       and a write-back plus re-reads does not fit one free slot, so the next
+       pilot bunch sees half-updated taps.
      - Bunches whose window passes the train's end are skipped and counted,
        pending updates are cleared at the end, and an update with its c
        finishes before the lanes read the set again.
-     - Bench ``lms_edges``: pilot bunches at 235, 236 and 255, two pilot
-       bunches at the minimum spacing and one under it.
+     - Bench ``lms_edges``: pilot bunches at 247, 248 and 255 (the last that
+       fits at LANES = 3 and the two after it), two pilot bunches at the
+       minimum spacing and one under it. Bench ``pilot``.
+     - Passes.
    * - R10
      - medium
      - With trains back to back there is no time between trains, and a tap
@@ -107,31 +124,40 @@ shows the failing case now passes.
        engine adds a 13th cycle to a slot when it must.
      - Bench ``ring``: tap reads and writes during back-to-back trains,
        later ring accesses complete.
+     - Passes.
    * - R11
      - high
      - The core was sized from pre-scan cells. Scan flops, trees, repair and
        hold cells give about 75% utilization, 77% local density with
        halos.
-     - Core of about 2100 um, die 2575 um, outline fixed at RTL freeze from
-       the routed area of the first full pass.
-     - Utilization figure of the floorplan check in CI, on the placed
-       design. The routed pass is not yet run.
+     - The core is sized from the netlist with every flop at its scan twin
+       and 8% for trees, repair and hold cells, at 66%. The outline is fixed
+       at RTL freeze.
+     - Utilization of the floorplan check in CI on the placed design, and
+       of the routed pass.
+     - Trial placement at LANES = 3 fills about 64% of the core. The routed
+       pass is not yet run.
    * - R12
      - high
      - SRAM clock-to-output leaves about 0.2 ns at the slow corner, and none
        where a read register sits across a blocked channel or the SRAM clock
        is late.
-     - Read registers at the pins, SRAM clocks 0.2 to 0.4 ns early, each
-       engine between its two SRAMs.
+     - Read registers fixed at the pins, SRAM clocks 0.2 to 0.4 ns early,
+       each engine between its two SRAMs.
      - Placed and routed timing of every SRAM read path at the slow corner.
-       Placed timing runs in CI, routed timing is not yet run.
+     - Placed, in func at the slow corner with ideal clocks, the pre-tree
+       clock estimates and placement parasitics, the read paths meet with
+       +0.74 ns from the tap SRAMs and +0.63 ns from the FIFO and result
+       SRAMs. The whole design has WNS +0.27 ns and TNS 0 there. Routed
+       timing is not yet run.
    * - R13
      - high
      - SRAM data inputs need about 1.0 ns of hold. Delay cells on 672 data
        pins take half of the 2% budget, all of it with the masks driven.
      - Masks tied high, FIFO writes launched on the falling edge, early
        SRAM clocks, the rest counted as the SRAM pin class (0.8%).
-     - Hold-buffer report per corner and class after routing. Not yet run.
+     - Hold-buffer report per corner and class after routing.
+     - Not yet run. It needs the clock tree.
    * - R14
      - medium
      - The input pad falls in 0.68 to 0.94 ns but rises in 0.13 ns, so bits
@@ -139,7 +165,7 @@ shows the failing case now passes.
      - Delay cells on the falling-edge bits (about 800 um2), short capture
        tree.
      - Hold in func at every corner on the adca_data and adcb_data paths.
-       Not yet run.
+     - Not yet run.
    * - R15
      - medium
      - Turned SRAMs have their Metal4 supply pins parallel to the Metal5
@@ -147,4 +173,6 @@ shows the failing case now passes.
      - TopMetal1 straps with via stacks over turned SRAMs, Metal5 across
        unturned ones.
      - Supply connection check in CI, and the grid and macro checks of
-       sign-off, which are not yet run.
+       sign-off.
+     - The placed grid check finds a via on every SRAM Metal4 supply
+       stripe. The sign-off grid check waits for a full run.

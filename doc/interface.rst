@@ -10,8 +10,9 @@ counters. This document gives everything that a testbench needs to predict
 the chip bit for bit. How the design works, and where its sizes and margins
 come from, is in the Design Specification.
 
-The top level is bpm_top with the parameter LANES (default 7, legal 3 to 8).
-T = 12 x LANES is the number of taps per electrode.
+The top level is bpm_top with the parameter LANES (legal 3 to 8), which is
+built at its default of 3. T = 12 x LANES is the number of taps per
+electrode, 36 at LANES = 3.
 
 
 Ports
@@ -60,7 +61,7 @@ the named clock edge.
      - 1
      - sg13g2_IOPadOut16mA
      - east
-     - 12.8 ns, core_clk / 2, 8 pF
+     - 12.8 ns, core_clk / 2, 50% duty, 8 pF
    * - out_data
      - out
      - 16
@@ -112,10 +113,10 @@ the named clock edge.
    * - ring_out
      - out
      - 1
-     - sg13g2_IOPadOut4mA
+     - sg13g2_IOPadOut16mA
      - north
      - changes after the rising edge of ring_clk, valid 40 ns before the
-       next
+       next, 8 pF assumed
    * - test_mode
      - in
      - 1
@@ -132,7 +133,7 @@ the named clock edge.
 In scan shift (test_mode and scan_en at 1) adca_data[11:0] and adcb_data[3:0]
 are the inputs of chains 0 to 15 and out_data[15:0] their outputs, with every
 clock taken from the core_clk pad at 40 ns. Scan timing is in the Design
-Specification, section Scan.
+Specification, section Constraints.
 
 
 ADC samples
@@ -197,7 +198,7 @@ Output bus
 
 When a train's result buffer is complete, the chip sends 768 words, for
 n = 0 to 255 the words X(n), Y(n) and I(n) in that order, one word per
-out_clk_int cycle without gaps, with out_valid high. Otherwise out_valid is
+out_clk period without gaps, with out_valid high. Otherwise out_valid is
 low and out_data is 0. Data changes within 1.0 to 7.0 ns after a rising edge
 of out_clk (about 3 ns by design), and the receiver captures each word at the
 rising edge of out_clk that follows the change.
@@ -261,9 +262,11 @@ shifts 48 bits per chip.
 The command then crosses to core_clk and the response is written into SR
 before the next frame starts. Frames must be separated by at least 16
 ring_clk cycles with ring_frame low, which covers the slowest command (a tap
-read, or a tap write behind a posted one, at most two slots plus both
+read behind a posted tap write, up to about three slots, plus both
 crossings). If a response is not back when the next frame starts, SR is
 shifted out as received with bit 47 at 0, and the command still completes.
+The command of a frame that ends while an earlier one is still outstanding
+is not taken, and the master must send it again.
 
 
 Registers
@@ -288,7 +291,7 @@ next one. "Live" fields act at once.
      - ID
      - 0xB9A0_0000 + LANES
      - RO
-     - 0xB9A0_0007
+     - 0xB9A0_0003
      -
    * - 0x0001
      - CONTROL
@@ -437,20 +440,25 @@ has no effect. The soft resets are gated off in test_mode.
 A write of any value to STATUS clears the sticky bits. An event that sets a
 sticky bit in the same cycle as the clearing write leaves it set.
 TRIGGER_DROPS[15:0] and LMS_SKIPS[15:0] saturate at 0xFFFF, and
-TRIGGER_DROPS[31:16] wraps. OFFSET values above 250 act as 250.
+TRIGGER_DROPS[31:16] wraps. The drop and skip counters take an event one core
+cycle after it reaches the register file, which no ring access can resolve.
+OFFSET values above 250 act as 250.
 
 Tap access
 ----------
 
-TAP addresses select engine e (0 to 3), set s (0 to 4) and tap t (0 to 95).
-A tap with t at or above T, a set above 4 or a t above 95 reads 0 and ignores
-writes. Taps power up unknown. A tap read completes within two slots. A tap
-write is posted: the ring response returns at once and the engine performs a
-read-modify-write of the 64-bit SRAM word later. Each engine holds one posted
-write. A second tap access to the same engine waits until that write is done
-(at most two slots), which keeps the accesses of one engine in ring order. A
-tap read after a tap write therefore returns the written value.
-No ring access waits for trains to end.
+TAP addresses select engine e (0 to 3), set s (0 to 4) and tap t (0 to 127).
+A tap with t at or above T or a set above 4 reads 0 at once and ignores
+writes. Taps power up unknown.
+
+A tap write is posted. The ring response returns at once, and the engine
+performs a read-modify-write of the 64-bit SRAM word later, within two slots.
+Each engine holds one posted write, and any later tap access to the same
+engine waits until that write is done. A tap read therefore takes up to about
+three slots during busy trains, and the accesses of one engine are performed
+in ring order, so a tap read after a tap write returns the written value. A
+tap write makes the c of its set stale (STATUS[5]) until it is recomputed. No
+ring access waits for trains to end.
 
 
 Arithmetic
@@ -491,15 +499,17 @@ a(n).
 q needs 19 bits only for a_line = h = -32768, where it is 2^17, and it must
 not wrap there. At a train start that is not contiguous the line is 0 and
 a_line(-1) is 0. At a contiguous start the old train's bunches count as
-bunches -256 to -1 of the new one, both in the line and in a_line(-1).
+bunches -256 to -1 of the new one, both in the line and in a_line(-1). The
+prediction of bunch -1 uses the old train's taps, while the correction of
+window 0 uses the c of the new train's set.
 
 LMS
 ---
 
 In a pilot train, bunch n with abs(a(n)) at or above LMS_THRESHOLD starts an
 update of the selected set if no update is pending and
-n + 3 x LANES - 1 <= 255 (n <= 235 at LANES = 7). Otherwise it is skipped and
-LMS_SKIPS counts it, and it still adds to the line.
+n + 3 x LANES - 1 <= 255, that is n <= 247 at LANES = 3. Otherwise it is
+skipped and LMS_SKIPS counts it, and it still adds to the line.
 
 ::
 
@@ -509,19 +519,21 @@ LMS_SKIPS counts it, and it still adds to the line.
 
 P_final holds every bunch of the train, and e(4n+t) is final once bunch
 n + floor(t/4) has been added. h(t) is the value that bunch n's lanes read.
-The new set, with its new c, is written back in the lane pass of the first
+The new set, with its new c, is written back in the slot of the first
 bunch j >= n + 3 x LANES that adds nothing to the line. Bunches up to j use
 the old taps and old c, and bunch j+1 is the first whose lane pass and
 correction use the new ones. The update is pending until that write-back, so
 the earliest later bunch that can start one is j+1, which makes the minimum
-spacing of two updating pilot bunches 3 x LANES + 1 (22 at LANES = 7) with a
+spacing of two updating pilot bunches 3 x LANES + 1 (10 at LANES = 3) with a
 bunch that adds nothing between them. An update that is not written back by
 the end or abort of the train is dropped without counting.
 
-The c table holds c for all five sets, from the live weights. It is
-recomputed after reset, after any MF_WEIGHT write and after any tap write,
-and STATUS[5] is set until it is done. An LMS write-back loads its set's new
-c directly.
+The c table holds c for all five sets, from the live weights. All five are
+recomputed after reset and after any MF_WEIGHT write, and one set after a
+tap write to it or an LMS write-back of it. STATUS[5] is set until every set
+is current. The running train takes the new c of an LMS write-back at once,
+computed from its shadowed weights, and the table's own copy serves later
+trains.
 
 Position and intensity
 ----------------------
@@ -537,8 +549,14 @@ For bunch n, E0 to E3 are the four engines' a(n).
     I  = clamp((E0 + E1 + E2 + E3) >>> 2, -32767, 32767)
 
 The comparison with POSITION_THRESHOLD is signed with the threshold taken as
-non-negative, so a negative sum always gives 0x8000. The result SRAM holds
-{I, Y, X} in bits 47:32, 31:16 and 15:0.
+non-negative, so a negative sum always gives 0x8000. Each train uses the
+threshold shadowed at its own start, also for bunches that are still in the
+position unit when the next train starts. The result SRAM holds {I, Y, X} in
+bits 47:32, 31:16 and 15:0.
+
+The position unit takes bunch n once all four engines have delivered a(n).
+Its result word follows about 39 core cycles later, and the unit takes one
+bunch every 8.2 to 8.7 cycles.
 
 .. list-table:: Examples (POSITION_THRESHOLD = 0)
    :header-rows: 1
@@ -639,26 +657,27 @@ first is held and starts the moment the first train ends.
 Contiguous trains
 -----------------
 
-If S_new = S_run + 1024 on both sides, the new train continues the old one.
-The engines keep their prediction line and a_line of the last bunch, and the
-readers
-do not deliver samples S_new to S_new + 3 again, because they were the old
-train's last window. Any other start clears the line and the amplitudes.
+If S_new = S_run + 1024 on both sides and the old train ended without an
+abort, the new train continues the old one. The engines keep their
+prediction line and a_line of the last bunch, and the readers do not deliver
+samples S_new to S_new + 3 again, because they were the old train's last
+window. Any other start clears the line and the amplitudes.
 
 Start latency
 -------------
 
 The first read of each plane comes before that plane's sample S + 256 is
 written. At P = 250 with the largest rounding, S + 256 = T + 3, and the first
-read must come before sample T + 3 is written, 60 ns after the mark, counting
-the wait for the other side's event. The derivation is in the Design
+read must come before sample T + 3 is written, 60 ns after the marked sample,
+counting the wait for the other side's event. The derivation is in the Design
 Specification, section FIFO depth and start latency.
 
 Reading and abort
 -----------------
 
 The reader reads word S + k only when (write index - (S + k)) mod 2^15 is
-between 1 and 256, and checks its lap field. A wrong lap flags an overrun.
+between 1 and 256, and checks its lap field. A wrong lap, or a word that falls
+more than 256 behind before it is read, flags an overrun.
 train_control aborts the running train in both planes when:
 
 * either ADC domain is in reset,
@@ -666,9 +685,12 @@ train_control aborts the running train in both planes when:
 * a side's write pointer does not move for 64 core cycles during the train
   (watchdog).
 
-On abort the engines and readers stop at once, STATUS records the cause, a
-held train is dropped and counted, and the result buffer is completed with
-marker triplets from the first bunch not yet written, then sent as usual.
+On abort the engines and readers stop at once, STATUS records the cause, and
+a held train is dropped and counted. The bunches that the position unit has
+already taken finish with their real values. Marker triplets then fill the
+rest of the train's buffer, and the buffer is sent as usual. If the previous
+train's last bunches were still in the engines when the aborted train
+started, that train's buffer is completed with markers too.
 After an ADC reset the reader starts again from the synchronized write
 pointer.
 
@@ -687,12 +709,13 @@ address or resource, and what happens.
      - Outcome
    * - lanes, LMS write-back, c recomputation and ring tap access on an
        engine's tap SRAMs
-     - The lanes own cycles 0 to 11 of a slot whose bunch adds to the line.
-       The LMS write-back takes the twelve cycles of a slot whose bunch adds
-       nothing. The c job and tap jobs use free cycles, or cycle 12 of a
-       13-cycle slot when there is none. Between the c job and a tap job the
-       order is free. A tap change during a c recomputation makes it start
-       again, and the table always ends equal to the SRAM contents.
+     - The lanes own cycles 0 to 11 of a slot whose bunch adds to the line
+       or starts an LMS update. The LMS write-back takes the twelve cycles of
+       a slot whose bunch adds nothing. The c job and tap jobs use free
+       cycles, or cycle 12 of a 13-cycle slot when there is none, and tap
+       jobs go first. A tap change during a c recomputation of its set makes
+       that set be done again, and the table always ends equal to the SRAM
+       contents.
    * - ring tap write to the set that the running train uses
      - The new value is used from the first lane pass after the write is
        performed. The slot is not predictable from the ring, so such a train
@@ -700,20 +723,22 @@ address or resource, and what happens.
        took at its start, and the next train gets the new c.
    * - ring tap write to a set with a pending LMS update
      - If the write is performed between bunch n's lane reads and the
-       write-back, the write-back overwrites it. If performed after, it
-       stands. The order is free.
+       write-back, the write-back overwrites it. A write still held when the
+       write-back comes is performed after it and stands. The order is
+       free.
    * - ring tap read during a train
      - Returns the SRAM word at the time of the read, old or new around an
        LMS write-back. The order is free.
    * - two tap writes, or a write and a read, to one engine
-     - Performed in ring order. The second waits for the first (at most two
-       slots).
+     - Performed in ring order. The second waits until the posted write is
+       performed.
    * - write to a shadow register during a train
      - Applies to the next train. A write in the same cycle as a train start
        applies to the train after.
    * - write to MF_WEIGHT or to a tap during a train
-     - The c table is recomputed during the train in 13-cycle slots. Above an
-       offset of 243 this can let the ADC overtake the reader in the first
+     - The c table is recomputed during the train in free SRAM cycles or
+       13-cycle slots, and the running train keeps its c. Above an offset of
+       243 a weight write can let the ADC overtake the reader in the first
        40 slots, which ends in an overrun abort.
    * - write to OFFSET or SLOT_PHASE during a train
      - Applies to events paired after the write.
@@ -757,10 +782,10 @@ so a frame, trigger or sample that comes at that edge is taken.
      - What it does alone
      - Length
    * - rst_n
-     - Resets every domain. After release each domain leaves reset two to
-       three of its own clock edges later, and a domain whose clock is
-       stopped stays in reset. The c tables are recomputed before the first
-       train.
+     - Resets every domain. out_clk stays low while rst_n is low. After
+       release each domain leaves reset two to three of its own clock edges
+       later, and a domain whose clock is stopped stays in reset. The c
+       tables are recomputed before the first train.
      - At least 100 ns. Assertion is asynchronous, so the logic needs only
        the pulse to reach every reset synchronizer. 100 ns, one ring_clk
        period, leaves margin for the pad and the reset tree.
@@ -775,24 +800,26 @@ so a frame, trigger or sample that comes at that edge is taken.
        after the pulse.
    * - SOFT_RESET[2] (core datapath)
      - Clears the readers, train_control (pending events, d = 0), the
-       engines, the position unit and the result buffer write side. A
-       running or held train is lost without output or abort status. The
-       buffer being filled and a full one still waiting are not sent, while
-       one being sent completes. A posted tap write not yet performed is
-       lost. Registers, counters
-       and STATUS keep their values. A tap read waits and completes after
-       the reset, and the c tables are recomputed.
+       engines, the position unit and the result buffer's write side and
+       full flags. A running or held train is lost without output or abort
+       status. The buffer being filled and a full one not yet sent are lost,
+       while one being sent completes. A posted tap write not yet performed
+       is lost. Registers, counters and STATUS keep their values. A tap read
+       waits and completes after the reset, and the c tables are
+       recomputed.
      - 32 core cycles. The logic needs less than one cycle, since assertion
        is asynchronous and the release takes two to three cycles. The event
        synchronizers must not produce an event on release.
    * - SOFT_RESET[3] (output)
-     - Clears output_port and the result buffer read side. out_clk keeps
-       running, with out_valid at 0. A buffer whose sending was cut off is
-       sent again from its first word after the reset, and the trains behind
-       it wait as usual.
+     - Clears output_port and its send state. The out_clk divider and its
+       forwarding flop are reset by rst_n only, so out_clk keeps running,
+       with out_valid at 0. A buffer whose sending was cut off is sent again
+       from its first word after the reset, and the trains behind it wait as
+       usual.
      - 32 core cycles. The logic needs less than one cycle. The release
        takes two to three out_clk_int edges (at most 38.4 ns).
 
 A tap read or any register access during a soft reset completes within the
-frame gap, because the longest case (core reset of 32 cycles plus two slots)
-is about 60 core cycles, under 0.4 us.
+frame gap. The longest case is a tap read that waits for a core reset, about
+45 core cycles for the pulse, the release and the read, well under the
+1.6 us of the gap.

@@ -8,8 +8,9 @@ reflections of the bunches before it. The chip digitizes the four electrode
 signals with two external dual-channel 12-bit ADCs at 50 MS/s, cancels the
 reflections in one engine per electrode, and reports X, Y and intensity for
 every bunch of a 256-bunch train. It is built flat, as one level with its pad
-ring, in IHP SG13G2, with a 156.25 MHz core clock, about 97,000 cells and
-twelve SRAMs.
+ring, in IHP SG13G2, with a 156.25 MHz core clock and twelve SRAMs. Each
+engine has three multiply lanes (LANES = 3), and the chip has about 141,000
+logic cells.
 
 Ports, registers, data formats and the exact arithmetic are given in the
 Interface Specification. This document explains how the design works and
@@ -52,7 +53,8 @@ A daisy-chained serial ring on ring_clk carries register reads and writes.
    * - fifo_reader
      - 2
      - core_clk
-     - pointer synchronizer, read pointer, lap check, delivery to two engines
+     - pointer synchronizer, read pointer, lap check, watchdog, delivery to
+       two engines
    * - train_control
      - 1
      - core_clk
@@ -62,11 +64,11 @@ A daisy-chained serial ring on ring_clk carries register reads and writes.
      - 4
      - core_clk (gated)
      - matched filter, loop correction, multiply lanes, prediction line,
-       LMS, c table, two 64x64 tap SRAMs
+       LMS, c table, ring tap access, two 64x64 tap SRAMs
    * - position_unit
      - 1
      - core_clk
-     - plane pairing, two dividers, intensity
+     - amplitude queues, four division lanes, intensity, abort markers
    * - result_buffer
      - 1
      - core_clk
@@ -82,15 +84,60 @@ A daisy-chained serial ring on ring_clk carries register reads and writes.
    * - register_file
      - 1
      - core_clk
-     - configuration, shadow copies, status, counters, tap access
+     - configuration, shadow copies, status, counters, tap requests
    * - clock_reset
      - 1
      - all
-     - test clock muxes, out_clk divider and forwarding flop, reset
+     - test clock muxes, output clock gate and forwarding flop, reset
        synchronizers, soft reset gating
 
 Electrodes 0 and 1 are ADC A channels 0 and 1 (+x and -x), electrodes 2 and 3
 are ADC B channels 0 and 1 (+y and -y).
+
+
+Size and the choice of LANES
+============================
+
+The first full synthesis gave 211,653 logic cells at the planned LANES = 7
+and 141,430 at LANES = 3 (run record "First synthesis and the choice of
+LANES"). A lane costs about 4,400 cells in each engine. We build LANES = 3,
+the legal value nearest to the planned 97,000 cells. The chip is still about
+45% over that estimate, mainly because of the LMS store and the prediction
+line. An engine has about 32,000 cells at three lanes, where the plan
+expected 21,000 at seven. LANES stays a parameter (3 to 8), and the sizes
+that follow from it are listed below.
+
+.. list-table:: Sizes that follow from LANES
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Quantity
+     - Rule
+     - LANES = 3 (built)
+     - LANES = 7
+   * - taps per set, T
+     - 12 x LANES
+     - 36
+     - 84
+   * - prediction line entries
+     - 12 x LANES
+     - 36
+     - 84
+   * - reflections covered
+     - 240 ns x LANES
+     - 720 ns
+     - 1680 ns
+   * - tap SRAMs read by the lanes
+     - SRAM 1 from LANES = 5 on
+     - SRAM 0
+     - both
+   * - logic cells of one engine (synthesis)
+     -
+     - 31,979
+     - 49,533
+
+At LANES = 3 every tap lies in SRAM 0. SRAM 1 of each engine is still
+instantiated and placed, but it is never enabled.
 
 
 Cancellation engine
@@ -103,16 +150,22 @@ We work in bunch slots of four samples. Bunch n has slot samples 4n to 4n+3
 and an eight-sample window 4n to 4n+7, which overlaps the next bunch's slot.
 The engine processes one slot in 12 core cycles, and slots arrive every 12.5
 cycles (four samples of 20 ns at 6.4 ns). The engine is slightly faster than
-the ADC and stalls when the four samples of the next slot are not yet in the
-FIFO. It keeps the samples of the current window and reads each FIFO word
-once.
+the ADC and waits until the samples of the next window are in its own
+sample store. It keeps the last 16 samples and reads each FIFO word once.
 
-The channel model has T = 12 x LANES taps (84 at the planned LANES = 7). It is
-applied by LANES multiply lanes. Lane L multiplies a bunch's amplitude by taps
-12L to 12L+11, one tap per cycle, and adds each product into the prediction
-line, which has one 24-bit entry per tap and shifts by four entries at the end
-of each slot. With 12 taps a lane covers 12 x 20 ns = 240 ns of reflections,
-and adding lanes does not change the throughput.
+The channel model has T = 12 x LANES taps. It is applied by LANES multiply
+lanes. Lane L multiplies a bunch's amplitude by taps 12L to 12L+11, one tap
+per cycle, and adds each product into the prediction line, which has one
+24-bit entry per tap and moves down by four entries once a slot. With 12 taps
+a lane covers 12 x 20 ns = 240 ns of reflections, and adding lanes does not
+change the throughput.
+
+Slot p does two things at once. The lanes add bunch p into the line, and the
+matched filter turns window p+1 into a(p+1), so a bunch's amplitude is
+ready in the slot before its own lane pass. A train's first
+slot is slot -1, which computes a(0). Its lanes run only when the train
+continues the previous one, and they then add that train's last bunch with
+that train's tap set.
 
 Tap layout
 ----------
@@ -131,117 +184,132 @@ The amplitude of bunch n depends on bunch n-1, whose reflections fall into
 window n with taps 4 to 11. Taking them from the line would put the whole lane
 pass of bunch n-1 inside the loop. Instead, the matched filter of window n
 uses the line as it stands after bunch n-2, and the share of bunch n-1 is
-subtracted as c x a(n-1), where c = m(0)h(4) + ... + m(7)h(11) for the
-selected tap set. That correction is one multiply and one subtraction, and
-the loop path is three pipeline stages. The lanes still add the full prediction
-of bunch n-1 for the later windows. The reference model defines the amplitude
-in exactly this form, and the Interface Specification gives it bit for bit.
+subtracted as c x a_line(n-1), where c = m(0)h(4) + ... + m(7)h(11) for the
+selected tap set. The lanes still add the full prediction of bunch n-1 for
+the later windows. The reference model defines the amplitude in exactly this
+form, and the Interface Specification gives it bit for bit.
+
+The correction is the starting value of the filter's sum, so the loop runs
+through the correction multiplier, the four accumulation steps and the
+rounding. It takes ten cycles, derived in Budgets and margins.
 
 Slot schedule
 -------------
 
-The table shows slot n. In it the lanes add the prediction of bunch n-1, and
-the filter forms a(n) from window n. A tap read in cycle j reaches the SRAM
-read registers at the end of that cycle, the 16x16 product takes two stages
-and the add into the line one more. A tap read in cycle j is therefore in the
-line at the end of cycle j+3.
+The table shows slot p with the lanes of bunch p (set s) and window p+1. The
+tap SRAMs see the address of column c in cycle c, the read registers at the
+pins hold the word at the end of cycle c+1, the multiplier takes two stages,
+and the product is added into the line at the end of cycle c+4.
 
-.. list-table:: Slot schedule (slot n)
+.. list-table:: Slot schedule (slot p)
    :header-rows: 1
-   :widths: 7 23 35 35
+   :widths: 7 18 35 40
 
    * - Cycle
      - Tap SRAMs
-     - Lanes (bunch n-1)
-     - Window n and loop
+     - Lanes (bunch p)
+     - Window p+1 and loop
    * - 0
-     - read word 12s+0
-     - a_line(n-1) taken
-     -
+     - word 12s+0
+     - a_line(p) in place
+     - c x a_line(p), first stage
    * - 1
-     - read word 12s+1
-     - taps of word 0 in the multipliers
+     - word 12s+1
      -
+     - residuals of terms 4 and 5, c x a_line(p) second stage
    * - 2
-     - read word 12s+2
-     -
-     - last product of bunch n-2 (tap 11) lands
+     - word 12s+2
+     - column 0 into the multipliers
+     - residuals of terms 6 and 7
    * - 3
-     - read word 12s+3
-     - tap 0 product in entry 4n-4
-     - residuals 16x - P of the eight window samples taken
+     - word 12s+3
+     -
+     - residuals of terms 0 and 1, sum set to 2^13 less the correction
    * - 4
-     - read word 12s+4
-     -
-     - m(i) x r(i), first stage
-   * - 5
-     - read word 12s+5
-     -
-     - m(i) x r(i), second stage
-   * - 6
-     - read word 12s+6
-     - entries 4n-4 to 4n-1 final (residuals for LMS)
-     - adder tree gives s(n), c x a_line(n-1) first stage
-   * - 7
-     - read word 12s+7
-     - tap 4 product lands in window n, after the filter took it
-     - u(n) = s(n) - correction
+     - word 12s+4
+     - column 0 lands as the line moves down by four
+     - residuals of terms 2 and 3, first products added
+   * - 5 to 7
+     - words 12s+5 to 12s+7
+     - columns 1 to 3 land, samples 4p to 4p+3 final
+     - products added
    * - 8
-     - read word 12s+8
-     -
-     - a(n) rounded and saturated, a_line(n) chosen
+     - word 12s+8
+     - column 4 lands
+     - a(p+1) rounded and saturated, LMS takes the four final residuals
    * - 9
-     - read word 12s+9
-     -
-     - a(n) to the position unit, LMS decision for bunch n
-   * - 10
-     - read word 12s+10
-     -
-     -
-   * - 11
-     - read word 12s+11
-     - line shifts by four at the end of the slot
+     - word 12s+9
+     - column 5 lands
+     - a(p+1) queued for the position unit, a_line(p+1) and the LMS
+       decision for bunch p+1
+   * - 10, 11
+     - words 12s+10, 12s+11
+     - columns 6 and 7 land
      -
    * - 12
      - tap or c job (13-cycle slot only)
-     -
+     - column 8 lands
      -
 
-Cycles 0 to 11 belong to the lanes whenever the bunch of the lane pass adds
-to the line. Cycle 12 exists only in a 13-cycle slot. The engine adds it while
-a tap access from the ring or a c recomputation is pending and the slot has no
-free SRAM cycle, and the job takes one access of each SRAM in it. When the
-bunch of the lane pass adds nothing (a pilot-train bunch below the LMS
-threshold), all twelve cycles are free, and jobs and the LMS write-back use
-them without a 13th cycle. The stages within a slot are our
-planning schedule. The fixed points are one SRAM word per cycle, the window
-taken before bunch n-1 reaches it, and the three-stage loop of cycles 6 to 8.
+Columns 8 to 11 land in the first cycles of the next slot. They reach terms
+0 to 3 of the next window, which is why the filter takes terms 4 to 7 first
+and terms 0 to 3 only in cycles 3 and 4.
+
+Cycles 0 to 11 belong to the lanes whenever bunch p adds to the line or
+starts an LMS update. Cycle 12 exists only in a 13-cycle slot. The engine adds
+it when a ring tap job or a c job is waiting at the start of a slot that has
+no free SRAM cycle. When bunch p adds nothing (a pilot-train bunch below the
+LMS threshold), all twelve cycles are free, and jobs and the LMS write-back
+use them without a 13th cycle. Jobs also use the cycles in which the engine
+waits for samples between slots.
 
 LMS
 ---
 
 Pilot trains of isolated bunches keep the taps matched to the cables. In a
-pilot train, each bunch n at or above the LMS threshold can start an update
-of the selected set. The engine captures the taps as bunch n's lanes read
-them and builds each new tap as its residual becomes final, four taps per
-slot. The last residual is final after bunch n + 3 x LANES - 1, and a bunch
-whose window runs past bunch 255 is skipped and counted, as is a bunch that
-comes while an update is still pending. The new set goes back in one slot,
-in the lane pass of the first bunch from n + 3 x LANES on that adds nothing
-to the line, whose twelve free cycles take the twelve words of each SRAM. The
-new c is loaded in the same slot, and each bunch sees either the old set with
-the old c or the new set with the new c. A pending update is dropped at the
-end or abort of a train.
+pilot train, a bunch n at or above the LMS threshold can start an update of
+the selected set. The LMS unit captures the taps as bunch n's lanes read them
+in slot n. From slot n on, each slot leaves the residuals of four samples
+final, and the unit updates the four taps that they feed, so the whole set is
+new after 3 x LANES slots. In slot n+3 it also sums the new c from the new
+taps 4 to 11 and the shadowed weights.
+
+The new set waits in the unit until the first slot from n + 3 x LANES on
+whose bunch adds nothing to the line. That slot writes it back, one word per
+cycle in its twelve free cycles, and the engine takes the new c for the rest
+of the train in the same slot. Each bunch therefore sees either the old set
+with the old c or the new set with the new c. The write-back also marks the
+set stale in the c table, which recomputes it for later trains. The skip
+rules, which make a bunch that comes too late or while an update is pending
+only count, are in the Interface Specification. A pending update is dropped
+at the end or abort of a train.
 
 The c table
 -----------
 
-The engine holds c for all five sets. It is recomputed after reset, after any
-write to a matched-filter weight and after any tap write, and c_stale is high
-until it is done. A recomputation reads taps 4 to 11 of each set, which are
-eight words of SRAM 0 per set, 40 reads in all. A train does not start while
-any engine's table is stale, and at its start the engine takes c of the
-selected set.
+The engine holds c for all five sets, computed from the live weights. After
+reset and after any write to a matched-filter weight all five sets are stale.
+A ring tap write and an LMS write-back make their own set stale. The table
+recomputes one stale set at a time from taps 4 to 11, which lie in eight
+words of SRAM 0, so a full recomputation takes 40 reads. A set that is
+written again while it is being recomputed is done once more. c_stale is
+high while any set is stale or being recomputed.
+
+A train does not start while any engine's table is stale. In the engine, a
+train begins two cycles after train_start, once the previous train has
+finished there and the c of the new set is current. At that point the engine
+takes the shadowed configuration and the c of its set.
+
+Ring tap access
+---------------
+
+A ring tap write is posted. The engine acknowledges it at once and holds it
+until it gets two free SRAM cycles, one to read the word and one, three
+cycles later, to write it back with the tap replaced. If an LMS write-back
+comes in between, the held write starts again from its read, so it lands in
+the new word. A ring tap read waits behind a held write and then takes one
+free cycle. Ring jobs go before c jobs. During busy trains a read behind a
+write can take up to about three slots.
 
 
 Trains and output
@@ -252,11 +320,20 @@ written after each one. train_control pairs the two sides by their counts and
 decides for both planes at once. X and Y therefore always come from the same
 train and the same slots. A train starts at the marked sample less the
 pre-trigger offset, rounded down to the slot grid that each ADC's slot-phase
-register sets, and runs 256 slots. A trigger that comes during a train is held, and its
-train starts when the running one ends if its samples are still in the
-buffer. When its first sample follows right after the last slot of the running
-train, the engines keep their line and the two trains run back to back. The
-full rules are in the Interface Specification, section Trains.
+register sets, and runs 256 slots. A trigger that comes during a train is
+held, and its train starts when the running one ends if its samples are still
+in the buffer. When its first sample follows right after the last slot of the
+running train, the engines keep their line and the two trains run back to
+back. The full rules are in the Interface Specification, section Trains.
+
+The position unit keeps a four-entry amplitude queue per engine and takes a
+bunch once all four queues hold one. Four front stages form the sums,
+differences and the intensity, and four division lanes then take the bunches
+in turn. Each lane has a non-restoring divider per plane that gives one
+quotient bit every two cycles, with no carry chain longer than nine bits. A
+bunch's result word is ready about 39 cycles after the unit takes it, and the
+unit takes one bunch every 8.2 to 8.7 cycles, faster than the 12.5 cycles
+at which bunches arrive.
 
 The output unit sends a buffer of 768 words at one word per 12.8 ns, which
 takes 9.8 us against the 20.5 us that a train lasts.
@@ -267,7 +344,7 @@ Clocks and modes
 
 .. list-table:: Clocks
    :header-rows: 1
-   :widths: 14 22 10 54
+   :widths: 14 26 10 50
 
    * - Clock
      - Source
@@ -288,7 +365,7 @@ Clocks and modes
      - 20 ns
      - the same at the south pads
    * - out_clk_int
-     - divider flop on core_clk, test mux
+     - core_clk through a clock gate, test mux
      - 12.8 ns
      - output_port registers near the east pads
    * - out_clk
@@ -306,6 +383,34 @@ SRAM clock pins included. We tap each SRAM clock pin 0.2 to 0.4 ns ahead of
 the registers around it, which gives read time and input hold inside the skew
 target.
 
+Output clocks
+-------------
+
+out_clk_int is core_clk passed through an integrated clock gate
+(u_clock_reset.u_out_clk_gate, a sg13g2_slgcp_1) and then the test mux
+u_clock_reset.u_out_clk_mux. The gate's enable is div_q, a flop on core_clk
+that toggles every cycle, so the gate passes every other high phase.
+out_clk_int is high for one core half period in four. It rises on core_clk
+edges 1 and 5 and falls on edge 2, counting both edges of core_clk, so its
+period is 12.8 ns.
+
+We gate core_clk rather than use div_q itself as the clock. A clock taken
+from a flop output changes after the core registers have updated in a
+zero-delay simulation, so the output registers would see the new values of
+the core registers where silicon sees the old ones. Through the gate, the
+output registers switch on the same edges as the core registers, in
+simulation and in silicon alike.
+
+The forwarding register fwd_q takes div_q on the falling edge of core_clk.
+At that edge div_q already holds the enable of the next rising edge, so
+out_clk rises half a core period before out_clk_int, with a 50% duty cycle.
+fwd_q is kept out of the scan chains, because its output is the forwarded
+clock. The divider and fwd_q are reset by rst_n alone, through a synchronizer
+of their own on core_clk.
+
+Modes and crossings
+-------------------
+
 .. list-table:: Modes
    :header-rows: 1
    :widths: 12 12 12 64
@@ -317,13 +422,13 @@ target.
    * - func
      - 0
      - 0
-     - each clock from its pad or divider, resets as below
+     - each clock from its pad or from core_clk, resets as below
    * - shift
      - 1
      - 1
      - all trees driven from the core_clk pad through their test muxes and
-       timed as one clock core_clk at 40 ns, reset synchronizers
-       bypassed to rst_n, soft resets gated off
+       timed as one clock core_clk at 40 ns, reset synchronizers bypassed to
+       rst_n, soft resets gated off, rst_n held high
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -334,7 +439,7 @@ target.
      - Scheme
    * - ADC write pointer (Gray)
      - core_clk
-     - two-flop synchronizer, maximum delay 6.4 ns
+     - two-flop synchronizer
    * - trigger event (address and count)
      - core_clk
      - data held in the ADC domain, qualified by a toggle synchronizer
@@ -344,24 +449,74 @@ target.
    * - ADC reset state
      - core_clk
      - two-flop synchronizer into train_control
+   * - rst_n and soft resets
+     - every domain
+     - reset synchronizer in the domain
    * - register requests and responses
      - ring_clk and core_clk
      - toggle handshake with held data, both ways
    * - core_clk to out_clk_int
      -
      - synchronous, timed as related clocks
-   * - rst_n and soft resets
-     - every domain
-     - reset synchronizer in the domain
+
+Constraints
+-----------
+
+The func constraints hold test_mode and scan_en at 0 and disable the core_clk
+input of each test clock mux, so every tree is timed from its own source.
+out_clk_int is a generated clock on the output of u_out_clk_mux (core_clk
+edges 1, 2 and 5), and out_clk a generated clock on the out_clk port (edges 4,
+6 and 8). Setup uncertainty is 3% of each period and hold uncertainty 50 ps,
+with 5% early and late derates on cells and nets. The requirements give no
+load for ring_out, so we give it the 8 pF of the east bus. The exceptions
+below are the only ones, and each has its reason in the constraint file.
+
+.. list-table:: Timing exceptions in func
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Paths
+     - Constraint
+     - Reason
+   * - between core_clk and adca_clk, adcb_clk and ring_clk, each pair both
+       ways
+     - maximum delay 6.4 ns, no hold check
+     - every crossing ends in a synchronizer or in data qualified by one
+   * - from rst_n and trig
+     - maximum delay 6.4 ns, no hold check
+     - asynchronous inputs into synchronizers, kept short
+   * - from adca_data and adcb_data to the scan data pins
+     - false path
+     - the scan data pins are deselected while scan_en is 0
+
+The shift constraints hold test_mode, scan_en and rst_n at 1 and create one
+clock, core_clk at 40 ns, with 1.2 ns setup uncertainty. The tester drives and
+samples every port against that clock.
+
+.. list-table:: Port budgets in shift
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Budget
+     - Against
+   * - data inputs (chain inputs adca_data[11:0] and adcb_data[3:0])
+     - input delay 2 to 16 ns
+     - core_clk at 40 ns
+   * - every output (chain outputs out_data[15:0])
+     - output delay 0 to 16 ns
+     - core_clk at 40 ns
+
 
 Resets
 ======
 
 The rst_n pad resets all domains, and four soft resets from the register
-file reset one domain each, each released by a synchronizer in its domain. In test_mode the
-synchronizers are bypassed to rst_n and the soft resets are gated off, so
-scan shift can not fire a reset. What each reset does, its minimum length
-and the port behaviour are in the Interface Specification, section Resets.
+file reset one domain each. Every reset is released by a synchronizer in its
+domain. In test_mode the synchronizers are bypassed to rst_n and the soft
+resets are gated off, so scan shift can not fire a reset. What each reset
+does, its minimum length and the port behaviour are in the Interface
+Specification, section Resets.
 
 .. list-table:: Reset domains
    :header-rows: 1
@@ -381,12 +536,12 @@ and the port behaviour are in the Interface Specification, section Resets.
      - rst_n, SOFT_RESET[1]
    * - rst_core_n
      - core_clk
-     - readers, train_control, engines, position_unit, result_buffer write
-       side
+     - readers, train_control, engines, position_unit, result_buffer
      - rst_n, SOFT_RESET[2]
    * - rst_out_n
      - out_clk_int
-     - output_port, result_buffer read side
+     - output_port, with the send state that drives the result buffer's
+       read side
      - rst_n, SOFT_RESET[3]
    * - rst_ring_n
      - ring_clk
@@ -396,11 +551,16 @@ and the port behaviour are in the Interface Specification, section Resets.
      - core_clk
      - register_file
      - rst_n
+   * - divider reset
+     - core_clk
+     - div_q and fwd_q
+     - rst_n
 
-The out_clk divider and the forwarding flop are reset by rst_n alone. They
-keep out_clk_int running through an output soft reset, because its
-synchronizer needs those edges to release it, and the receiver keeps its
-clock.
+The divider and the forwarding flop keep running through an output soft
+reset, because the output domain's synchronizer needs out_clk_int edges to
+release it, and the receiver keeps its clock. The result buffer's SRAM input
+registers have no reset, so a core reset does not cut off a bank that the
+output port is still sending.
 
 
 Floorplan
@@ -409,110 +569,136 @@ Floorplan
 Core and die size
 -----------------
 
-The core is sized from the cell estimate at 66% utilization, counted as the
-router reports it (cell and macro area over core area).
+The floorplan script sizes the core from the synthesized netlist. It counts
+every flop at the area of its scan twin, multiplies the cell area by 1.08 for
+the clock trees, repair and hold cells still to come, adds the SRAMs and makes
+a square core for 66% utilization, counted as the router reports it (cell and
+macro area over core area). Around the core it adds 362.88 um on each side.
 
-.. list-table:: Area estimate
+.. list-table:: Die edge to core edge
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 30
 
    * - Item
-     - Arithmetic
+     - um
+   * - seal-ring margin
+     - 70
+   * - bond pad
+     - 70
+   * - IO cell
+     - 180
+   * - core power ring and its gaps
+     - 42.88
+   * - total
+     - 362.88
+
+The total is twelve times 30.24 um, which is a whole number of 3.78 um rows and
+of the 0.48 um and 0.42 um track pitches, so rows and tracks start on one
+grid. The die side is rounded up to a whole micron, and the core then shrinks
+to whole sites and rows.
+
+.. list-table:: SRAM area
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - SRAMs
+     - Size
      - Area (mm2)
-   * - mission logic, 97,000 cells at 18.5 um2
-     -
-     - 1.795
-   * - scan flops (63.5 against 49 um2), trees, repair, hold cells
-     -
-     - 0.35
-   * - standard cells
-     -
-     - 2.14
-   * - eight 64x64 SRAMs
+   * - eight 64x64
      - 8 x 784.48 x 64.36 um
      - 0.404
-   * - two 256x48 SRAMs
+   * - two 256x48
      - 2 x 596.48 x 118.78 um
      - 0.142
-   * - two two-port 256x32 SRAMs
+   * - two two-port 256x32
      - 2 x 702.83 x 136.97 um
      - 0.193
-   * - macros
+   * - all twelve
      -
      - 0.738
-   * - cells and macros
-     -
-     - 2.88
+
+With the plan's estimate of 97,000 cells (2.14 mm2 with scan flops, trees,
+repair and hold cells) the same arithmetic gives a core of about 2090 um,
+which the plan rounded to 2100 um, and with it a die of 2826 um. The plan's
+first figure of 2575 um left out the bond pads and the seal-ring margin.
+
+.. list-table:: Outline of the LANES = 3 netlist
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - cells, flops at their scan twins, times 1.08
+     - 2.670 mm2
+   * - cells and SRAMs
+     - 3.408 mm2
    * - core at 66%
-     - 2.88 / 0.66
-     - 4.36
+     - 5.163 mm2, 2272.3 um square
+   * - die, 2272.3 + 2 x 362.88 rounded up
+     - 2999 um
+   * - core in whole sites and rows
+     - 2272.80 x 2271.78 um
 
-A square core of 4.36 mm2 is 2088 um wide, and we round up to 2100 um
-(4.41 mm2, 65% by the count above). The 20 um halos add at most 0.415 mm2
-around the macros, less where a macro sits on the core edge. The cells then
-fill 2.14 / (4.41 - 0.738 - 0.415) = 66% of the rows left to them, and local
-density stays at the target even with the halos.
-
-The IO cells are 180 um deep, and we leave 57.5 um on each side between the
-pad ring and the core for the core power ring. The die is therefore
-2100 + 2 x (180 + 57.5) = 2575 um square, 6.63 mm2. The outline is fixed at
-RTL freeze from the routed area of the first full pass, with scan, trees and
-repair in it.
+These figures come from the trial placement of the LANES = 3 netlist. The
+outline is fixed at RTL freeze, and until then it follows the netlist. The
+20 um halos take at most 0.415 mm2 around the macros, so the cells fill
+2.670 / (5.163 - 0.738 - 0.415) = 67% of the rows left to them, close to the
+target even with the halos.
 
 Pad ring
 --------
 
-Between the 180 um corner cells a side has 2575 - 2 x 180 = 2215 um, which
-takes 27 IO cells of 80 um. Each side carries two core supply pairs and one IO
-supply pair, and the east side a second IO pair for its 16 mA drivers.
+The IO cells are 80 um wide and the corner cells 180 um square. Outside the
+IO row lie the bond pad and the seal-ring margin (140 um), so between the
+corners a side has 2999 - 2 x (140 + 180) = 2359 um. Each side carries two
+core supply pairs and one IO supply pair, and the east side a second IO pair
+for its 16 mA drivers. The pads of a side are spread evenly along it.
 
-.. list-table:: Pads per side
+.. list-table:: Pads per side at a 2999 um die
    :header-rows: 1
-   :widths: 12 40 12 12 12 12
+   :widths: 12 44 11 11 11 11
 
    * - Side
      - Signals
      - Signal pads
      - Supply pads
      - Total
-     - Free sites
+     - Spare (um)
    * - North
      - core_clk, ring_clk, rst_n, trig, ring_in, ring_frame, ring_out,
        test_mode, scan_en
      - 9
      - 6
      - 15
-     - 12
+     - 1159
    * - East
      - out_clk, out_data[15:0], out_valid
      - 18
      - 8
      - 26
-     - 1
+     - 279
    * - South
      - adcb_clk, adcb_data[11:0]
      - 13
      - 6
      - 19
-     - 8
+     - 839
    * - West
      - adca_clk, adca_data[11:0]
      - 13
      - 6
      - 19
-     - 8
+     - 839
 
-The east side is nearly full. It needs 26 x 80 + 2 x 180 = 2440 um, and a
-die below 2440 um would need east supply pads moved to the corners of the
-neighbouring sides.
+The east side sets the smallest die at 26 x 80 + 2 x (140 + 180) = 2720 um.
 
 Macro placement
 ---------------
 
 The floorplan follows the data flow. Each engine sits between its own two tap
-SRAMs with both pin edges facing it, lanes 0 to 3 and the head of the line
-against SRAM 0, lanes 4 to 6 against SRAM 1. Four 784 um wide SRAMs of one
-half leave a centre column of 2100 - 2 x 784 = 532 um.
+SRAMs with both pin edges facing it. The tap SRAMs are 784.48 um wide and
+stand in a stack of four at each of the west and east core edges, which
+leaves a centre column of 2272.80 - 2 x 784.48 = 704 um.
 
 * West half. Engine 0 in the north-west and engine 1 in the south-west.
   Engine 0's SRAM 0 is at the north core edge, engine 1's at the south edge,
@@ -521,16 +707,21 @@ half leave a centre column of 2100 - 2 x 784 = 532 um.
 * East half. Engines 2 and 3 the same way, from the east edge inward.
 * FIFO A stands turned at the west edge of engine 0's quadrant with its pins
   facing east, and adc_capture A sits at the ADC A pads beside it.
-* FIFO B stands turned in the south of the centre column with its pins facing
-  east toward engine 3, with adc_capture B at the ADC B pads below it.
+* FIFO B stands turned at the foot of the centre column with its back to
+  engine 1 and its pins facing east toward engine 3, with adc_capture B at
+  the ADC B pads below it.
 * The two result SRAMs stand turned at the east edge, one in each east
-  quadrant, with result_buffer beside them and output_port at the east pads.
+  quadrant, with their pins facing west, result_buffer beside them and
+  output_port at the east pads.
 * The centre column holds train_control, the position unit, the register file
   and the clock root, and register_ring sits at the north pads.
 
-Each engine is placed in a region, not a fence. SRAMs keep a 20 um halo, their
-read registers are placed at the pins, and placement blockages keep logic out
-of the narrow channels.
+Each engine is placed in a region, not a fence, between its two SRAMs. An
+engine whose cells do not fit that space at 75% density reaches into the
+centre column. In the trial placement the regions were 784 to 948 um wide.
+SRAMs keep a 20 um halo, and their read registers are fixed within 40 um of
+their pins. A channel narrower than 40 um between two halos, or between a
+halo and the core edge, gets a placement blockage.
 
 Power grid
 ----------
@@ -548,8 +739,8 @@ Budgets and margins
 ===================
 
 The figures below are derived from the kit's slow-corner (1.08 V, 125 C)
-Liberty views and the targets. None of them is a layout measurement. Those go
-in the run records.
+Liberty views and the targets. None of them is a layout measurement. The
+placed results are listed in the Design Review table.
 
 Stage budget
 ------------
@@ -585,8 +776,7 @@ below the last common buffer of the launch and capture registers.
      - 5.161 / 1.05 = 4.92
 
 A stage therefore holds about 4.9 ns of logic and wire as synthesis reports
-it. A 16x16 multiply needs two stages, while a 44-bit add with saturation fits
-in one.
+it. A 16x16 multiply needs two stages, while a 46-bit accumulate fits in one.
 
 SRAM read stage
 ---------------
@@ -633,12 +823,12 @@ Bunch loop
 ----------
 
 The requirement allows at most 11 core cycles from bunch n's amplitude to
-bunch n+1's. The correction term brings the loop down to three stages: the
-partial products of c x a_line(n-1), then the final add with its rounding and
-the subtraction from s(n), then rounding, saturation and the pilot threshold.
-The c x a product is 35 by 16 bits and u(n) is 44 bits. The largest of the
-three stages is a 51-bit and a 44-bit add in series, which fits in one stage.
-Eight of the eleven cycles are left over, and the loop does not limit the
+bunch n+1's. In the schedule above the loop holds ten register stages: the
+choice of a_line at cycle 9, its load at the slot start, the two stages of
+the 35 by 16 bit correction product, the start of the sum, the four
+accumulation steps and the rounding with saturation. The other two cycles of
+a 12-cycle slot are waits. The widest stage adds two 40-bit products to the
+46-bit sum, which fits in one stage, so the loop does not limit the
 initiation interval.
 
 FIFO depth and start latency
@@ -646,45 +836,49 @@ FIFO depth and start latency
 
 A train's first sample S must still be in the FIFO when the reader first reads
 it. With the offset P at its maximum of 250 and the rounding to the slot grid
-adding up to 3, S lies up to 253 samples before the marked sample T. Word S
-is overwritten by sample S + 256 = T + 3, which is written 60 ns after T.
+adding up to 3, S lies up to 253 samples before the marked sample T, and word
+S is overwritten by sample S + 256 = T + 3. The capture unit hands over the
+event at the ADC edge that completes T, one ADC period before T is written,
+so T + 3 is written 80 ns after that hand-over. A fresh train reads S in the
+cycle after train_start without waiting for the distance check.
 
 .. list-table:: Start latency at P = 250, worst rounding
    :header-rows: 1
    :widths: 70 30
 
-   * - Step
+   * - Step, from the first ADC's event hand-over
      - ns
-   * - the other ADC marks up to one sample later
+   * - the other ADC hands over up to one sample later
      - 20.0
-   * - event toggle synchronizer, up to three core cycles
+   * - event toggle synchronizer, up to three core edges
      - 19.2
-   * - pairing and start index, one cycle
-     - 6.4
-   * - first read request, one cycle
-     - 6.4
-   * - first read of S after T is written
-     - 52.0
-   * - time until T + 3 overwrites S
-     - 60.0
+   * - event intake, start index and train_start, three edges
+     - 19.2
+   * - read address register and the SRAM read edge, two edges
+     - 12.8
+   * - read of S
+     - 71.2
+   * - T + 3 written over S
+     - 80.0
 
-The first read must therefore come before the third sample after the mark is
-written, which leaves the start logic about one core cycle of slack. A start
-latency of four samples, which is enough with the offset alone
+The first read comes 8.8 ns, more than a core cycle, before S is lost. A
+start latency of four samples, which is enough with the offset alone
 (250 + 4 < 256), would lose the oldest words whenever the rounding adds two or
 three. Because the reader checks the lap count of each word, a late start is
 flagged as an overrun and the train aborts rather than using wrong samples.
 
 Once the first read is in time, the later ones are too. The engine takes a
 slot in 12 cycles while the ADC delivers one in 12.5, and the reader gains
-0.5 cycle per slot on the writer, 128 cycles (41 samples) over a train.
-A 13-cycle slot gives 0.5 cycle back. A full c recomputation during a train
-without free SRAM cycles costs up to 40 such slots, and a tap write two more
-for the read and write of its word. That is 21 cycles, or 6.7 samples of
-backlog. At offsets up to 243 this always fits (S + 256 is then written at
-least 200 ns after the mark, 148 ns or 23 cycles after the first read). Above 243, a write to a matched-filter weight or a tap within
-the first 40 slots of a train can let the writer overtake the reader, and the
-train aborts with an overrun.
+0.5 cycle per slot on the writer, 128 cycles (41 samples) over a train. A
+13-cycle slot gives 0.5 cycle back. A weight write makes all five c sets
+stale, which costs up to 40 such slots during a train without free SRAM
+cycles, and a tap write costs ten (its read and write and the eight reads of
+its set). The ring brings at most one command per 6.4 us, or 80 slots, so the
+backlog stays under 20 cycles (6.4 samples). At offsets up to 243, S + 256 is
+written at least 140 ns later than at 250, which leaves 23 cycles after the
+first read, and this always fits. Above 243, a weight write within the first
+40 slots of a train can let the writer overtake the reader, and the train
+aborts with an overrun.
 
 Output timing window
 --------------------
@@ -712,7 +906,7 @@ and 7.0 ns after the out_clk edge at the pads.
    * - margin to the late end of the window (7.0 ns)
      - 4.35
 
-The divider flop, the clock mux and the short out_clk_int tree lie on the data
+The clock gate, the clock mux and the short out_clk_int tree lie on the data
 side only and move the change later, toward the middle of the window at
 4.0 ns. Data and clock leave through the same kind of 16 mA pad into 8 pF, so
 the pad delay cancels except for its own rise and fall difference, which the
@@ -721,8 +915,9 @@ port budgets of sign-off measure at every corner.
 Hold budget
 -----------
 
-Hold buffers must stay under 2% of the standard-cell area, 0.02 x 2.14 mm2 =
-42,800 um2. We split it by path class.
+Hold buffers must stay under 2% of the standard-cell area. With the 2.670 mm2
+that the floorplan expects for the LANES = 3 netlist, that is about
+53,400 um2, which we split by path class.
 
 .. list-table:: Hold-buffer budget by class
    :header-rows: 1
@@ -734,35 +929,34 @@ Hold buffers must stay under 2% of the standard-cell area, 0.02 x 2.14 mm2 =
      - Delay cells of 16.3 um2
    * - SRAM pins
      - 0.8%
-     - 17,100
-     - about 1,050
+     - 21,360
+     - about 1,310
    * - within domains and ADC inputs
      - 0.5%
-     - 10,700
-     - about 650
+     - 13,350
+     - about 820
    * - crossings
      - 0.2%
-     - 4,300
-     - about 260
+     - 5,340
+     - about 330
    * - scan shift
      - 0.5%
-     - 10,700
-     - about 650
+     - 13,350
+     - about 820
    * - total
      - 2.0%
-     - 42,800
+     - 53,400
      -
 
 The four classes add up to the whole limit, and a class that overruns must be
 paid for by another.
 
 The SRAM data inputs need about 1.0 ns of hold at the slow corner. Delay cells
-on the 672 data-input pins alone would take half of the whole budget, and the
-bit-mask pins as much again, so the masks are tied high. The FIFO write ports
-are launched from falling-edge registers, which gives them half an ADC period
-of hold. On the
-core side the early SRAM clock takes most of the requirement and delay cells
-take the rest, counted as the SRAM pin class.
+on the 672 data-input pins alone would take about 40% of the whole budget, and
+the bit-mask pins as much again, so the masks are tied high. The FIFO write
+ports are launched from falling-edge registers, which gives them half an ADC
+period of hold. On the core side the early SRAM clock takes most of the
+requirement and delay cells take the rest, counted as the SRAM pin class.
 
 The input pad falls 0.68 to 0.94 ns but rises in 0.13 ns at the slow corner.
 An ADC bit captured on the falling clock edge therefore sees the late falling
@@ -775,22 +969,24 @@ Throughput
 ----------
 
 The engine's initiation interval of 12 cycles is below the 12.5 cycles at
-which slots arrive, and each plane's divider delivers one quotient per 12
+which slots arrive, and the position unit takes a bunch every 8.2 to 8.7
 cycles. The design therefore runs at the ADC rate, one bunch per 12.5 core
 cycles per electrode, with trains back to back. The sustained workload of the
 testbench prints ``FIGURE bunch_cycles X``, where X is the number of core_clk
 cycles between the first output words of the first and the last of several
 back-to-back trains, divided by the bunches in between, to one decimal. With
-the ADCs at 20 ns it is 3200 / 256 = 12.5.
+the ADCs at 20 ns it should be 3200 / 256 = 12.5, and the workload run
+prints 12.5.
 
 
 Scan
 ====
 
-Every flop becomes a scan flop after the floorplan, and the chains are
-stitched after global placement. The scan flops add 0.23 mm2 at 14.5 um2
-each, which is about 16,000 flops. The 16 chains hold about 1,000 flops each
-and load in about 40 us.
+Every flop except fwd_q becomes a scan flop after the floorplan, and the
+chains are stitched after global placement. In the trial placement of the
+LANES = 3 netlist, 19,753 flops became scan flops, which added 0.287 mm2. The
+16 chains hold 1,234 or 1,235 flops each, with 11 lockup latches across 12
+clock trees, and load in 1,235 x 40 ns = 49.4 us.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -814,20 +1010,3 @@ and load in about 40 us.
      - buffer tree from the north pad
    * - shift clock
      - core_clk pad, 40 ns, all five trees through their test muxes
-
-The scan port budgets below are provisional. They hold until the shift-mode
-constraints are final, and those constraints then take precedence.
-
-.. list-table:: Scan port budgets (provisional)
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Ports
-     - Budget
-     - Against
-   * - adca_data[11:0], adcb_data[3:0]
-     - input 2 to 16 ns
-     - core_clk at 40 ns
-   * - out_data[15:0]
-     - output 0 to 16 ns
-     - core_clk at 40 ns
