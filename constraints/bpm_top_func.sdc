@@ -60,15 +60,6 @@ foreach adc {adca adcb} {
 set_output_delay -clock out_clk -max 5.8 [get_ports {out_data[*] out_valid}]
 set_output_delay -clock out_clk -min -1.0 [get_ports {out_data[*] out_valid}]
 
-# Scan inputs
-# The first flop of each scan chain takes its scan data from an ADC data pad. With scan_en at 0
-# that input is never selected, but the timer still checks it, so these paths are cut here and
-# timed in the shift mode. Before the scan flops are swapped in there is nothing to cut.
-set scan_data_pins [get_pins -hierarchical -quiet */SCD]
-if {[llength $scan_data_pins] > 0} {
-    set_false_path -from [get_ports {adca_data[*] adcb_data[*]}] -to $scan_data_pins
-}
-
 # Register ring
 set_input_delay -clock ring_clk 45 [get_ports {ring_in ring_frame}]
 set_output_delay -clock ring_clk 40 [get_ports ring_out]

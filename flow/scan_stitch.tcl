@@ -63,6 +63,74 @@ foreach inst $flops {
   dict lappend units_by_tree [clock_tree $inst] [concat [location $inst] [list $members]]
 }
 
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Chain ends
+# Chain i shifts in from adca_data[i] (adcb_data[i-12] from chain 12 on)
+# and out through the test mux ahead of out_data[i], whose tie-low input is
+# replaced by the last flop.
+proc scan_out_mux {port} {
+  lassign [source_of [pad_core_net $port]] driver inversions
+  if {$driver eq "NULL" || ![string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]] || $inversions % 2} {
+    error "scan_stitch: no test mux drives $port"
+  }
+  return [$driver getInst]
+}
+
+set ends [list]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set in_port [expr {$chain < 12 ? "adca_data\[$chain\]" : "adcb_data\[[expr {$chain - 12}]\]"}]
+  set in_net [pad_core_net $in_port]
+  foreach iterm [$in_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "p2c"} {
+      set in_place [location [$iterm getInst]]
+    }
+  }
+  set mux [scan_out_mux "out_data\[$chain\]"]
+  lappend ends [list $in_port $in_net $in_place $mux [location $mux]]
+}
+
+# Chain heads
+# The scan input of a chain comes from an ADC data pad, whose budget is set
+# against that ADC's clock. Each chain therefore starts on the flop of that
+# ADC's own trees nearest to its pad, so the scan-in path is an input path
+# of the ADC domain. Into a core_clk flop it would be a crossing, which the
+# pad's 4.5 ns input delay leaves no time for.
+set heads [dict create]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lassign [lindex $ends $chain] in_port in_net in_place
+  set adc [string range $in_port 0 3]
+  set best ""
+  set best_cost Inf
+  dict for {tree units} $units_by_tree {
+    if {![string match *${adc}_clk* $tree]} {
+      continue
+    }
+    for {set index 0} {$index < [llength $units]} {incr index} {
+      lassign [lindex $units $index] x y members
+      if {[llength $members] != 1} {
+        continue
+      }
+      set cost [distance $in_place [list $x $y]]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $tree $index $members [list $x $y]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "scan_stitch: no flop of the $adc domain left to head chain $chain"
+  }
+  lassign $best tree index members place
+  dict set units_by_tree $tree [lreplace [dict get $units_by_tree $tree] $index $index]
+  if {[llength [dict get $units_by_tree $tree]] == 0} {
+    dict unset units_by_tree $tree
+  }
+  dict set heads $chain [list $tree $members $place]
+}
+
 # Order
 # Trees follow each other from west to east by their centre. Inside a tree
 # the flops are visited in 30 um stripes that alternate in direction.
@@ -90,7 +158,7 @@ foreach entry [lsort -real -index 1 $tree_order] {
 }
 
 # Balanced cut
-set total [llength $flops]
+set total [expr {[llength $flops] - [dict size $heads]}]
 set segments [list]
 set segment [list]
 set count 0
@@ -106,37 +174,9 @@ foreach unit $sequence {
 }
 lappend segments $segment
 
-# Chain ends
-# Chain i shifts in from adca_data[i] (adcb_data[i-12] from chain 12 on)
-# and out through the test mux ahead of out_data[i], whose tie-low input is
-# replaced by the last flop.
-proc scan_out_mux {port} {
-  lassign [source_of [pad_core_net $port]] driver inversions
-  if {$driver eq "NULL" || ![string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]] || $inversions % 2} {
-    error "scan_stitch: no test mux drives $port"
-  }
-  return [$driver getInst]
-}
-
-set ends [list]
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set in_port [expr {$chain < 12 ? "adca_data\[$chain\]" : "adcb_data\[[expr {$chain - 12}]\]"}]
-  set in_net [pad_core_net $in_port]
-  foreach iterm [$in_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "p2c"} {
-      set in_place [location [$iterm getInst]]
-    }
-  }
-  set mux [scan_out_mux "out_data\[$chain\]"]
-  lappend ends [list $in_port $in_net $in_place $mux [location $mux]]
-}
-
 # Segments go to the chain ends that keep the scan-in and scan-out wires
 # short, the cheapest pairing first. A segment may be run backwards, unit by
 # unit, so a first stage still comes right before the flop that it feeds.
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
 set costs [list]
 for {set index 0} {$index < [llength $segments]} {incr index} {
   set segment [lindex $segments $index]
@@ -144,6 +184,7 @@ for {set index 0} {$index < [llength $segments]} {incr index} {
   set last [location [lindex [lindex [lindex $segment end] 1] end]]
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lassign [lindex $ends $chain] in_port in_net in_place mux mux_place
+    set in_place [lindex [dict get $heads $chain] 2]
     lappend costs [list [expr {[distance $in_place $first] + [distance $last $mux_place]}] $index $chain 0]
     lappend costs [list [expr {[distance $in_place $last] + [distance $first $mux_place]}] $index $chain 1]
   }
@@ -173,7 +214,7 @@ dict for {index chain} $chain_of_segment {
   set previous_flop ""
   set lockups 0
   set cells [list]
-  foreach unit [lindex $segments $index] {
+  foreach unit [concat [list [lrange [dict get $heads $chain] 0 1]] [lindex $segments $index]] {
     foreach inst [lindex $unit 1] {
       if {$previous_flop ne "" && [clock_tree $previous_flop] ne [clock_tree $inst]} {
         set name scan_lockup_${chain}_$lockups
@@ -223,7 +264,7 @@ close $report
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 puts [format "scan_stitch: %d chains, %d flops, lengths %d to %d (%.1f%%), %d lockup latches, %d trees" \
-  [llength $lengths] $total $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}] \
+  [llength $lengths] [llength $flops] $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}] \
   $lockup_total [dict size $units_by_tree]]
 if {$longest - $shortest > $scan_balance * $longest} {
   error "scan_stitch: chains differ by more than [expr {100 * $scan_balance}]%"
