@@ -485,9 +485,6 @@ below are the only ones, and each has its reason in the constraint file.
    * - from rst_n and trig
      - maximum delay 6.4 ns, no hold check
      - asynchronous inputs into synchronizers, kept short
-   * - from adca_data and adcb_data to the scan data pins
-     - false path
-     - the scan data pins are deselected while scan_en is 0
 
 The shift constraints hold test_mode, scan_en and rst_n at 1 and create one
 clock, core_clk at 40 ns, with 1.2 ns setup uncertainty. The tester drives and
@@ -984,9 +981,15 @@ Scan
 
 Every flop except fwd_q becomes a scan flop after the floorplan, and the
 chains are stitched after global placement. In the trial placement of the
-LANES = 3 netlist, 19,753 flops became scan flops, which added 0.287 mm2. The
-16 chains hold 1,234 or 1,235 flops each, with 11 lockup latches across 12
-clock trees, and load in 1,235 x 40 ns = 49.4 us.
+LANES = 3 netlist at commit 6de9a08, 19,979 flops became scan flops. The 16
+chains hold 1,248 or 1,249 flops each, with 26 lockup latches across 11
+clock trees, and load in 1,249 x 40 ns = 50.0 us.
+
+Each chain starts on the flop of its scan-in pad's own ADC domain that lies
+nearest the pad. The ADC data inputs carry a 4.5 ns input delay against
+their ADC clock, so a scan-in path into a core_clk flop would be a crossing
+that no bound could meet in func, while into an ADC flop it is an ordinary
+input path of that clock.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -1001,7 +1004,8 @@ clock trees, and load in 1,235 x 40 ns = 49.4 us.
    * - scan outputs
      - out_data[15:0], through a test_mode mux ahead of each pad
    * - order
-     - by clock tree, then by placement
+     - first a flop of the scan-in pad's ADC domain, then by clock tree and
+       placement
    * - tree changes
      - lockup latch (sg13g2_dllrq_1) at every step from one tree to another
    * - chain ends
