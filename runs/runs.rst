@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is a full run from a clean build at the commit named. Timing is
+at the slow corner in func; before the clock tree it uses ideal clocks with
+the placement script's clock estimates. Area is the standard-cell area of
+the placed design without fill. Hold, overflow and DRC need the clock tree
+and routing and are not run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stage reached
+     - Logic cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 2e89a19 (LANES 7)
+     - synthesis
+     - 211,653
+     - -1.49 (synthesis estimate)
+     - -2502
+     - not run
+     - not run
+     - not run
+     - 5,121,911 with macros and pads
+     - First synthesis and the choice of LANES
+   * - 2e89a19 (LANES 3)
+     - synthesis
+     - 141,430
+     - -1.24 (synthesis estimate)
+     - -1854
+     - not run
+     - not run
+     - not run
+     - 4,059,921 with macros and pads
+     - First synthesis and the choice of LANES
+   * - 6c8114a
+     - placement
+     - 141,430
+     - -2.47
+     - -56.18
+     - not run
+     - not run
+     - not run
+     - 2,558,885
+     - Placed setup timing at LANES 3
+   * - 77cef56
+     - placement
+     - 147,732
+     - +0.23
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 2,597,606
+     - Placed setup timing at LANES 3
+   * - 6de9a08
+     - placement
+     - 148,980
+     - +0.06
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 2,608,929
+     - Placed setup timing at LANES 3
