@@ -17,7 +17,7 @@ package bpm_model_pkg;
   localparam int STORE_BASE = 16;
   localparam int STORE_SIZE = STORE_BASE + TRAIN_SAMPLES + MAX_TAPS + 16;
 
-  // Fixed-point helpers
+  // Fixed-point arithmetic
 
   function automatic int wrap24(longint value);
     bit signed [23:0] low;
