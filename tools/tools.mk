@@ -45,3 +45,7 @@ printf '%s\n' "input_paths:" \
 	"log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
 cd $(EQUIV_DIR) && eqcheck --config job.yaml
 endef
+
+# Gate-level netlist in the simulator, cell timing off: $(call SIMULATE_NETLIST,file list,top)
+# The netlist carries no time unit of its own.
+SIMULATE_NETLIST = poppy sim -f $(1) --top $(2) --threads $(THREADS) --seed 1 -nospecify --timescale 1ns/1ps
