@@ -95,6 +95,48 @@ check-bad: $(RESULTS_DIR)/6_placed.def
 	! CHECK_SETTINGS=tests/cases/bad_settings.tcl $(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_bad_settings)
 	grep -q '^FAIL' $(REPORTS_DIR)/check_bad_settings.log
 
+# Gate-level netlist
+# NETLIST_DB names the database, the placed one unless a later stage is given.
+.PHONY: netlist scan-flush scan-flush-bad
+NETLIST_DB ?= $(RESULTS_DIR)/6_placed.odb
+GATE_NETLIST = $(basename $(NETLIST_DB)).v
+
+netlist: $(GATE_NETLIST)
+
+$(RESULTS_DIR)/6_placed.odb: $(RESULTS_DIR)/6_placed.def
+
+$(GATE_NETLIST): $(NETLIST_DB) flow/write_netlist.tcl $(flow_common)
+	NETLIST_DB=$< $(call LAYOUT_STAGE,flow/write_netlist.tcl,write_netlist)
+
+# Scan flush
+# All 16 chains shift in shift mode at once, and each scan output must repeat its input after the
+# delay worked out from the chain report. A run passes when its last line is SCAN FLUSH PASS.
+SCAN_CHAINS ?= $(REPORTS_DIR)/scan_chains.txt
+SCAN_FLUSH_DIR ?= $(REPORTS_DIR)/scan_flush
+
+define scan_flush_run
+mkdir -p $(2)
+python3 scripts/scan_flush.py --netlist $(1) --chains $(SCAN_CHAINS) --out $(2)
+printf -- '-v %s\n' $(KIT_MODELS) > $(2)/files.f
+printf '%s\n' $(1) $(2)/scan_flush_tb.sv >> $(2)/files.f
+$(call SIMULATE_NETLIST,$(2)/files.f,scan_flush_tb) > $(2)/scan_flush.log 2>&1 || true
+sed -n '/^chain /,$$p' $(2)/scan_flush.log
+endef
+
+scan-flush: $(GATE_NETLIST) $(SCAN_CHAINS) scripts/scan_flush.py
+	$(call scan_flush_run,$(GATE_NETLIST),$(SCAN_FLUSH_DIR))
+	[ "$$(tail -n 1 $(SCAN_FLUSH_DIR)/scan_flush.log)" = "SCAN FLUSH PASS" ]
+
+# The flush must also be seen to fail, on a netlist in which two neighbouring flops of chain 5
+# have their scan inputs swapped. That chain is one flop short, and the others still pass.
+scan-flush-bad: $(GATE_NETLIST) $(SCAN_CHAINS) scripts/scan_flush.py tests/cases/swap_scan_inputs.py
+	python3 tests/cases/swap_scan_inputs.py --netlist $(GATE_NETLIST) --chains $(SCAN_CHAINS) --chain 5 \
+		--out $(SCAN_FLUSH_DIR)/bad/swapped.v
+	$(call scan_flush_run,$(SCAN_FLUSH_DIR)/bad/swapped.v,$(SCAN_FLUSH_DIR)/bad)
+	[ "$$(tail -n 1 $(SCAN_FLUSH_DIR)/bad/scan_flush.log)" = "SCAN FLUSH FAIL" ]
+	[ "$$(grep -c '^ *[0-9].* FAIL$$' $(SCAN_FLUSH_DIR)/bad/scan_flush.log)" = 1 ]
+	grep -q 'out_data\[5\] repeats its input exactly with a delay of' $(SCAN_FLUSH_DIR)/bad/scan_flush.log
+
 # Placement picture
 picture: doc/placement.png
 

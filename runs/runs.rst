@@ -70,3 +70,13 @@ and routing and are not run yet.
      - not run
      - 2,608,929
      - Placed setup timing at LANES 3
+   * - f86aafc
+     - placement, scan flush
+     - 148,980
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - Scan flush of the placed design at LANES 3
