@@ -991,6 +991,14 @@ their ADC clock, so a scan-in path into a core_clk flop would be a crossing
 that no bound could meet in func, while into an ADC flop it is an ordinary
 input path of that clock.
 
+A chain shifts in one cycle for each flop, plus one cycle for every run of
+falling-edge flops that stands between two lockup latches, because such a
+latch holds its bit for half a cycle between flops of opposite clock phase.
+The scan flush (``make scan-flush``) shifts all chains of the placed netlist
+at once, with a stretch of ones longer than any chain so that every
+soft-reset bit is set while shifting, and checks each scan output against
+its input delayed by that count.
+
 .. list-table:: Scan chains
    :header-rows: 1
    :widths: 30 70
