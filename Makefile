@@ -30,7 +30,8 @@ export TOP LANES THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT DESIGN_NETLIST RESULTS_
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place early check check-bad picture equiv bench test clean FORCE
+.PHONY: all synth floorplan place early check check-bad cts repair groute clock-report hold-report \
+	clock-report-bad hold-report-bad picture equiv bench test clean FORCE
 
 all: place
 
@@ -78,6 +79,69 @@ place: $(RESULTS_DIR)/6_placed.def
 
 $(RESULTS_DIR)/6_placed.def: $(SUMS_DIR)/place.sum
 	$(call LAYOUT_STAGE,flow/place.tcl,6_placed)
+
+# Clock trees, timing repair and global routing
+cts_inputs = $(RESULTS_DIR)/6_placed.def $(SDC_FUNC) flow/cts.tcl $(flow_common)
+cts_settings = $(CTS_TOOL_OPTIONS)
+repair_inputs = $(RESULTS_DIR)/7_cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/repair.tcl $(flow_common)
+groute_inputs = $(RESULTS_DIR)/8_repair.odb $(SDC_FUNC) $(SDC_SHIFT) flow/global_route.tcl $(flow_common)
+
+cts: $(RESULTS_DIR)/7_cts.odb
+repair: $(RESULTS_DIR)/8_repair.odb
+groute: $(RESULTS_DIR)/9_groute.odb
+
+$(RESULTS_DIR)/7_cts.odb: $(SUMS_DIR)/cts.sum
+	$(call LAYOUT_STAGE,flow/cts.tcl,7_cts)
+
+$(RESULTS_DIR)/8_repair.odb: $(SUMS_DIR)/repair.sum
+	$(call LAYOUT_STAGE,flow/repair.tcl,8_repair)
+
+$(RESULTS_DIR)/9_groute.odb: $(SUMS_DIR)/groute.sum
+	$(call LAYOUT_STAGE,flow/global_route.tcl,9_groute)
+
+# Clock and hold-buffer reports on the repaired design
+# Each corner is read in a session of its own, because a generated clock
+# takes its latency from every corner that is loaded. Every run is made
+# before the target fails.
+CORNERS := slow typ fast
+
+clock-report: $(RESULTS_DIR)/8_repair.odb
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in $(CORNERS); do \
+			if CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(call LAYOUT_STAGE,scripts/clock_report.tcl,clock_$${mode}_$${corner}) > /dev/null; then \
+				echo "PASS clock report $$mode $$corner"; \
+			else \
+				echo "FAIL clock report $$mode $$corner, see $(REPORTS_DIR)/clock_$${mode}_$${corner}.log"; \
+				failed=$$((failed + 1)); \
+			fi; \
+		done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+hold-report: $(RESULTS_DIR)/8_repair.odb
+	@failed=0; \
+	for corner in $(CORNERS); do \
+		if HOLD_CORNER=$$corner $(call LAYOUT_STAGE,scripts/hold_report.tcl,hold_$${corner}) > /dev/null; then \
+			echo "PASS hold report $$corner"; \
+		else \
+			echo "FAIL hold report $$corner, see $(REPORTS_DIR)/hold_$${corner}.log"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Both reports must also be seen to fail, on a 0.05 ns skew limit and on a hold-buffer budget
+# of 0.01%. A crash does not count as a failure here.
+clock-report-bad: $(RESULTS_DIR)/8_repair.odb
+	! CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SETTINGS=tests/cases/tight_clock_skew.tcl \
+		$(call LAYOUT_STAGE,scripts/clock_report.tcl,clock_bad_skew)
+	grep -q '^FAIL .* skew' $(REPORTS_DIR)/clock_bad_skew.log
+
+hold-report-bad: $(RESULTS_DIR)/8_repair.odb
+	! HOLD_CORNER=slow HOLD_SETTINGS=tests/cases/tiny_hold_budget.tcl \
+		$(call LAYOUT_STAGE,scripts/hold_report.tcl,hold_bad_budget)
+	grep -q '^FAIL hold buffers' $(REPORTS_DIR)/hold_bad_budget.log
 
 # Checks on the placed design
 early: $(RESULTS_DIR)/6_placed.def
@@ -176,7 +240,7 @@ bench: $(BUILD_DIR)/bench/files.f
 	[ $$failed -eq 0 ]
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/test
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv

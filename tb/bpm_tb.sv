@@ -32,13 +32,16 @@ module bpm_tb;
   localparam logic [31:0] WATCHDOG_B = 32'h0000_0800;
   localparam logic [31:0] STICKY_BITS = ABORTED | OVERRUN_A | OVERRUN_B | WATCHDOG_A | WATCHDOG_B;
 
-  localparam int LANES = 7;
-  localparam int TAPS = 12 * LANES;
   localparam int WORDS = 3 * BUNCHES;
+  localparam logic [31:0] ID_BASE = 32'hB9A0_0000;
+
+  // Lane count of the design, read from ID at power-on
+  int lanes = 7;
+  int taps = 84;
 
   // Ports
   logic        core_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        trig = 1'b0;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
@@ -305,7 +308,7 @@ module bpm_tb;
   task automatic load_taps(input int set, input real echo_gain);
     real saved = ring.period;
     ring.period = load_period;
-    for (int t = 0; t < TAPS; t++)
+    for (int t = 0; t < taps; t++)
       for (int e = 0; e < 4; e++)
         write_tap(e, set, t, tap_value(e, t, echo_gain));
     ring.flush();
@@ -594,17 +597,28 @@ module bpm_tb;
   endfunction
 
   // Short pulse around a rising edge of one ADC only
+  // The two ADC clocks drift by 0.1 ns a microsecond, so their edges can stay close for tens of
+  // microseconds. We take the edge with the most room in the next 200 and narrow the pulse to fit.
   task automatic glitch(input int adc, output int mark_a, output int mark_b);
     int k = mark_for(adc, $realtime + 200.0);
-    realtime t;
-    for (int i = 0; i < 200; i++, k++) begin
-      int j;
-      t = rise_time(adc, k);
-      j = mark_for(1 - adc, t) - 3;
-      if (rise_time(1 - adc, j) - t > 4.0 && t - rise_time(1 - adc, j - 1) > 4.0)
-        break;
+    realtime best = 0.0;
+    real best_room = 0.0;
+    real width;
+    for (int i = 0; i < 200 && best_room < 4.0; i++, k++) begin
+      realtime t = rise_time(adc, k);
+      int j = mark_for(1 - adc, t) - 3;
+      real room = rise_time(1 - adc, j) - t;
+      if (t - rise_time(1 - adc, j - 1) < room)
+        room = t - rise_time(1 - adc, j - 1);
+      if (room > best_room) begin
+        best = t;
+        best_room = room;
+      end
     end
-    pulse_trig(t - 2.0, 4.0, mark_a, mark_b);
+    if (best_room < 0.5)
+      fail("bench: no ADC edge clear of the other for a glitch");
+    width = best_room >= 4.0 ? 4.0 : best_room - 0.2;
+    pulse_trig(best - width / 2.0, width, mark_a, mark_b);
   endtask
 
   // A lone event is dropped after 64 core cycles and moves the alignment
@@ -781,6 +795,23 @@ module bpm_tb;
         check_tap(e, set, taps[i]);
   endtask
 
+  // Reset values of the registers that rst_n clears
+  task automatic check_reset_values();
+    real saved = ring.period;
+    ring.period = load_period;
+    check_reg(REG_CONTROL, 32'h0);
+    check_reg(REG_SOFT_RESET, 32'h0);
+    check_reg(REG_STATUS, 32'h0, ~STALE);
+    check_reg(REG_LMS_SKIPS, 32'h0);
+    check_reg(REG_SLOT_PHASE, 32'h0);
+    for (int i = 0; i < WEIGHTS; i++)
+      check_reg(REG_MF_WEIGHT + i, 32'h0);
+    check_reg(REG_LMS_STEP, 32'h0);
+    check_reg(REG_LMS_THRESHOLD, 32'h0);
+    check_reg(REG_POSITION_THRESHOLD, 32'h0);
+    ring.period = saved;
+  endtask
+
   // Bring-up
   task automatic configure(input bit pilot);
     shortint weights [WEIGHTS];
@@ -793,6 +824,7 @@ module bpm_tb;
   endtask
 
   task automatic power_on(input real reset_ns, input real echo_gain);
+    logic [31:0] id;
     adc_a.period = 20.0;
     adc_a.phase = 1.3;
     adc_b.period = 19.998;
@@ -803,6 +835,11 @@ module bpm_tb;
       adc_a.start();
       adc_b.start();
     join_none
+
+    // The design starts from whatever state the simulator gives it, and rst_n is pulsed only after every
+    // reset synchronizer has released. A reset that is low from time zero has no falling edge, so logic
+    // behind a stopped clock (the gated engine clocks, out_clk_int) would keep its start state.
+    #(600.0);
     rst_n = 1'b0;
     #(reset_ns);
     rst_n = 1'b1;
@@ -810,7 +847,17 @@ module bpm_tb;
     #(50.0);
     checking_output = 1'b1;
 
-    check_reg(REG_ID, 32'hB9A0_0000 + LANES);
+    // Lane count
+    read_reg(REG_ID, id);
+    if (id[31:8] != ID_BASE[31:8] || id[7:0] < 3 || id[7:0] > 8)
+      fail($sformatf("ID reads 0x%08h", id));
+    else
+      lanes = id[7:0];
+    taps = 12 * lanes;
+    ring.lanes = lanes;
+    foreach (engine[e])
+      engine[e] = new(lanes);
+
     load_taps(0, echo_gain);
     configure(1'b0);
     wait_fresh();
@@ -939,7 +986,7 @@ module bpm_tb;
     contiguous_train(1'b0, 100.0, start_a, start_b);
     drain();
     check_lms_skips();
-    check_taps(0, '{4, 9, 17, 40, 83});
+    check_taps(0, '{4, 9, 17, taps / 2 - 2, taps - 1});
     check_counters();
   endtask
 
@@ -947,22 +994,27 @@ module bpm_tb;
     int start_a;
     int start_b;
     real size [$];
+    int spacing;
+    int last_fit;
     power_on(200.0, 0.7);
+    spacing = 3 * lanes + 1;
+    last_fit = BUNCHES - 3 * lanes;
     write_reg(REG_LMS_STEP, 13);
     single_train($realtime + 300.0, start_a, start_b);
     drain();
     write_control(1'b1, 1'b1, 0);
 
-    // Updates at 0, 22 and 50; 71 is one slot short; 235 is the last that fits and is never written back
+    // Updates at the minimum spacing and after a gap, one a slot short of it, and the last one that fits,
+    // which is never written back
     size = {};
     repeat (5) size = {size, 9000.0, 8500.0, 9500.0, 8800.0};
-    pattern_train('{0, 22, 50, 71, 235}, size, start_a, start_b);
+    pattern_train('{0, spacing, 2 * spacing + 6, 3 * spacing + 5, last_fit}, size, start_a, start_b);
     drain();
 
-    // Windows of 236 and 255 run past the train
+    // Windows that run past the train
     size = {};
     repeat (3) size = {size, 8000.0, 9000.0, 8600.0, 9400.0};
-    pattern_train('{100, 236, 255}, size, start_a, start_b);
+    pattern_train('{100, last_fit + 1, BUNCHES - 1}, size, start_a, start_b);
     drain();
 
     write_control(1'b1, 1'b0, 0);
@@ -970,7 +1022,7 @@ module bpm_tb;
     single_train($realtime + 300.0, start_a, start_b);
     drain();
     check_lms_skips();
-    check_taps(0, '{0, 5, 11, 19, 44, 83});
+    check_taps(0, '{0, 5, 11, 19, taps / 2 + 2, taps - 1});
     check_counters();
   endtask
 
@@ -996,7 +1048,7 @@ module bpm_tb;
     write_reg(REG_CONTROL, 32'hFFFF_FFE1);
     check_reg(REG_CONTROL, 32'h1);
     write_reg(REG_ID, 32'h0);
-    check_reg(REG_ID, 32'hB9A0_0000 + LANES);
+    check_reg(REG_ID, ID_BASE + lanes);
     write_reg(REG_TRIGGER_DROPS, 32'hFFFF_FFFF);
     check_reg(REG_TRIGGER_DROPS, 32'h0);
     write_reg(REG_LMS_SKIPS, 32'hFFFF_FFFF);
@@ -1008,8 +1060,8 @@ module bpm_tb;
     check_reg(15'h0013, 32'h0);
     check_reg(15'h0FFF, 32'h0);
     check_reg(15'h7FFF, 32'h0);
-    ring.write(tap_address(1, 0, TAPS + 2), 32'h0000_1234);
-    check_reg(tap_address(1, 0, TAPS + 2), 32'h0);
+    ring.write(tap_address(1, 0, taps + 2), 32'h0000_1234);
+    check_reg(tap_address(1, 0, taps + 2), 32'h0);
     check_reg(tap_address(2, 0, 95), 32'h0);
     ring.write(tap_address(3, 5, 3), 32'h0000_4321);
     check_reg(tap_address(3, 5, 3), 32'h0);
@@ -1116,6 +1168,9 @@ module bpm_tb;
     adc_b.stop();
     rst_n = 1'b0;
     lose_train(1'b1);
+
+    // This moment falls on a ring_clk edge, where the next frame would sample ring_out before the reset acts
+    #(20.0);
     ring.forget();
     ring.write(REG_OFFSET, 32'h44);
     ring.forget();
@@ -1129,6 +1184,7 @@ module bpm_tb;
     write_reg(REG_OFFSET, 32'h3);
     check_reg(REG_OFFSET, 32'h3);
     check_counters();
+    check_reset_values();
     configure(1'b0);
     wait_fresh();
     adc_b.running = 1'b1;
@@ -1294,6 +1350,20 @@ module bpm_tb;
       drain();
     end
     check_counters();
+
+    // An event paired while the c tables are stale waits for them, and at offset 250 its first sample is
+    // overwritten by then. Rewriting one weight keeps every table stale for some hundred nanoseconds, longer
+    // than the event takes to pair.
+    ring.gap = 0;
+    write_reg(REG_MF_WEIGHT, 32'(unsigned'(weights_live[0])));
+    ring.gap = 16;
+    fire(clear_time($realtime + 150.0), 100.0, mark_a, mark_b);
+    if (!pairs())
+      fail("bench: the trigger behind a weight write did not pair");
+    drops += decision_drop_events;
+    #(3000.0);
+    check_counters();
+    write_reg(REG_OFFSET, 0);
   endtask
 
   task automatic test_faults();
@@ -1368,7 +1438,8 @@ module bpm_tb;
     real size [$];
     int slots [$];
     power_on(200.0, 1.0);
-    load_taps(1, 0.0);
+    load_taps(2, 0.0);
+    write_reg(REG_POSITION_THRESHOLD, 3000);
     wait_fresh();
 
     // New weights between trains
@@ -1379,14 +1450,17 @@ module bpm_tb;
       weights[i] = shortint'((int'(weights[i]) * 3) / 4);
     write_weights(weights);
     wait_fresh();
-    single_train($realtime + 300.0, start_a, start_b);
 
-    // Weights and tap set written during a train take effect at the next
-    #(2000.0);
+    // Weights and tap set written during a train take effect at the next. An offset of 120 keeps the
+    // engines busy through the train, so the tap read and the c job get only the spare cycle of a long slot.
+    write_reg(REG_OFFSET, 120);
+    quick_train($realtime + 300.0, start_a, start_b);
+    check_tap(0, 0, 17);
     channel.weights(weights);
     write_weights(weights);
-    write_control(1'b1, 1'b0, 1);
+    write_control(1'b1, 1'b0, 2);
     drain();
+    write_reg(REG_OFFSET, 0);
     wait_fresh();
     single_train($realtime + 300.0, start_a, start_b);
     drain();
@@ -1436,7 +1510,7 @@ module bpm_tb;
     string name;
     channel = new(1, 0.0);
     foreach (engine[e])
-      engine[e] = new(LANES);
+      engine[e] = new(lanes);
     foreach (weights_live[i])
       weights_live[i] = 0;
     if ($value$plusargs("test=%s", name))

@@ -21,8 +21,11 @@ module output_monitor (
   int                  abandoned = 0;
   bit                  allow_cut = 1'b0;
 
+  // Words from the random state before the first reset are not counted
   always @(posedge out_clk) begin
-    if (out_valid === 1'b1) begin
+    if (!checking) begin
+      count = 0;
+    end else if (out_valid === 1'b1) begin
       if (count == 0) current_first = core_cycle;
       current[count*16 +: 16] = out_data;
       count++;
@@ -32,7 +35,7 @@ module output_monitor (
         first_cycles.push_back(current_first);
         count = 0;
       end
-    end else if (checking) begin
+    end else begin
       if (out_valid !== 1'b0 || out_data !== 16'h0000) begin
         errors++;
         if (errors < 10) $display("[%0t] output: idle bus shows valid %b data 0x%04h", $realtime, out_valid, out_data);

@@ -8,17 +8,19 @@ module ring_master (
   input  logic ring_out
 );
 
-  localparam logic [31:0] ID_VALUE = 32'hB9A0_0007;
-
   real period = 100.0;
   real stretch = 0.0;
   int  gap = 16;
+
+  // Lane count once the bench has read it; until then any legal ID passes
+  int  lanes = 0;
 
   // Command whose response the next frame brings back
   bit          pending = 1'b0;
   bit          pending_write;
   logic [14:0] pending_address;
   bit          expect_id = 1'b0;
+  bit          after_reset = 1'b0;
 
   int errors = 0;
   int frames = 0;
@@ -58,6 +60,11 @@ module ring_master (
     shift_frame({write, address, data}, response);
     previous_data = response[31:0];
     previous_done = response[47];
+    if (after_reset && response[47]) begin
+      errors++;
+      $display("[%0t] ring: the first frame after reset returns a response, 0x%012h", $realtime, response);
+    end
+    after_reset = 1'b0;
     if (pending) begin
       if (!response[47]) begin
         not_done++;
@@ -69,7 +76,8 @@ module ring_master (
       end else if (pending_write && response[31:0] != 0) begin
         errors++;
         $display("[%0t] ring: write response to 0x%04h carries data 0x%08h", $realtime, pending_address, response[31:0]);
-      end else if (expect_id && response[31:0] != ID_VALUE) begin
+      end else if (expect_id && (lanes > 0 ? response[31:0] != 32'hB9A0_0000 + lanes
+                                           : response[31:8] != 24'hB9A000 || response[7:0] < 3 || response[7:0] > 8)) begin
         errors++;
         $display("[%0t] ring: ID reads 0x%08h", $realtime, response[31:0]);
       end
@@ -101,9 +109,10 @@ module ring_master (
     access(1'b0, 15'h0000, 32'h0, ignored, done);
   endtask
 
-  // After rst_n the ring holds no command, so the next response is not checked
+  // After rst_n no command is outstanding, so the next frame must not bring a response back
   function automatic void forget();
     pending = 1'b0;
+    after_reset = 1'b1;
   endfunction
 
   // Delays the next falling edge, moving later frames against the other clocks
