@@ -82,7 +82,10 @@ routing or a full sign-off run have not run yet.
        soft resets are gated off. rst_n is held high during shift.
      - Scan shift simulation through every chain with patterns that set
        every soft-reset bit.
-     - Not yet run.
+     - Passes on the placed netlist: all 16 chains shift their patterns, the
+       four soft-reset bits read 1 mid-shift and no reset net leaves 1 (the
+       run record Scan flush of the placed design at LANES 3). The routed
+       netlist is not run yet.
    * - R7
      - high
      - c was recomputed only when taps 4 to 11 changed. After a write to m
