@@ -49,3 +49,6 @@ endef
 # Gate-level netlist in the simulator, cell timing off: $(call SIMULATE_NETLIST,file list,top)
 # The netlist carries no time unit of its own.
 SIMULATE_NETLIST = poppy sim -f $(1) --top $(2) --threads $(THREADS) --seed 1 -nospecify --timescale 1ns/1ps
+
+# RTL in the simulator from unknown registers: $(call SIMULATE_RTL,file list,top,plusargs)
+SIMULATE_RTL = poppy sim -f $(1) --top $(2) --threads 1 --seed 1 --timescale 1ns/1ps +notimingchecks $(3)
