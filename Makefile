@@ -239,8 +239,34 @@ bench: $(BUILD_DIR)/bench/files.f
 	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
 	[ $$failed -eq 0 ]
 
+# Reset check
+# The RTL starts from unknown registers and gets one rst_n pulse of the minimum length, after
+# which no output may be unknown. A run passes when its last line is RESET CHECK PASS.
+.PHONY: reset-check reset-check-bad
+RESET_CHECK_DIR := $(BUILD_DIR)/reset_check
+
+$(RESET_CHECK_DIR)/files.f: design.json
+	@mkdir -p $(@D)
+	@printf -- '-v %s\n' $(KIT_MODELS) > $@
+	@printf '%s\n' $(RTL_FILES) tests/reset_check/reset_check_tb.sv >> $@
+
+reset-check: $(RESET_CHECK_DIR)/files.f
+	status=0; \
+	$(call SIMULATE_RTL,$<,reset_check_tb,) > $(RESET_CHECK_DIR)/reset_check.log 2>&1 || status=$$?; \
+	tail -n 3 $(RESET_CHECK_DIR)/reset_check.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(RESET_CHECK_DIR)/reset_check.log)" = "RESET CHECK PASS" ]
+
+# The check must also be seen to fail, when rst_n is never asserted. out_clk and ring_out then
+# stay unknown. A crash does not count as a failure here.
+reset-check-bad: $(RESET_CHECK_DIR)/files.f
+	status=0; \
+	$(call SIMULATE_RTL,$<,reset_check_tb,+no_reset) > $(RESET_CHECK_DIR)/no_reset.log 2>&1 || status=$$?; \
+	tail -n 3 $(RESET_CHECK_DIR)/no_reset.log; \
+	[ $$status -ne 0 ] && [ "$$(tail -n 1 $(RESET_CHECK_DIR)/no_reset.log)" = "RESET CHECK FAIL" ] && \
+		grep -q 'unknown output at .* out_clk x ring_out x' $(RESET_CHECK_DIR)/no_reset.log
+
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/test
 
 clean:
-	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv
+	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv $(RESET_CHECK_DIR)
