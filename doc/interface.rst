@@ -500,16 +500,20 @@ q needs 19 bits only for a_line = h = -32768, where it is 2^17, and it must
 not wrap there. At a train start that is not contiguous the line is 0 and
 a_line(-1) is 0. At a contiguous start the old train's bunches count as
 bunches -256 to -1 of the new one, both in the line and in a_line(-1). The
-prediction of bunch -1 uses the old train's taps, while the correction of
-window 0 uses the c of the new train's set.
+prediction of bunch -1 uses the old train's taps. A contiguous start whose
+tap set differs from the old train's clears the line and a_line(-1) in the
+engines as a start after a gap does, because window 0 would otherwise
+correct bunch -1 with the c of a set that did not predict it. The readers
+still continue without delivering the last window again.
 
 LMS
 ---
 
 In a pilot train, bunch n with abs(a(n)) at or above LMS_THRESHOLD starts an
 update of the selected set if no update is pending and
-n + 3 x LANES - 1 <= 255, that is n <= 247 at LANES = 3. Otherwise it is
-skipped and LMS_SKIPS counts it, and it still adds to the line.
+n + 3 x LANES <= 255, that is n <= 246 at LANES = 3, so that a slot for the
+write-back is left inside the train. Otherwise it is skipped and LMS_SKIPS
+counts it, and it still adds to the line.
 
 ::
 
@@ -526,7 +530,9 @@ correction use the new ones. The update is pending until that write-back, so
 the earliest later bunch that can start one is j+1, which makes the minimum
 spacing of two updating pilot bunches 3 x LANES + 1 (10 at LANES = 3) with a
 bunch that adds nothing between them. An update that is not written back by
-the end or abort of the train is dropped without counting.
+the end of the train, because no later bunch adds nothing, is dropped and
+counted in LMS_SKIPS. An update pending at an abort is dropped without
+counting.
 
 The c table holds c for all five sets, from the live weights. All five are
 recomputed after reset and after any MF_WEIGHT write, and one set after a
@@ -596,8 +602,11 @@ Pairing
 -------
 
 train_control keeps at most one pending event per side and a 2-bit alignment
-d, which is 0 after a reset of either ADC domain or of the core.
+d. After a reset of either ADC domain or of the core, d is unset.
 
+* While d is unset, the first events of the two sides pair whatever their
+  counts, and d becomes (cA - cB) mod 4. A side's count restarts after its
+  own reset, so a fixed d would pair wrongly in three cases of four.
 * When both sides have an event and (cA - cB) mod 4 = d, the two are paired.
 * When both sides have events whose counts do not match, or one side has had
   an event alone for 64 core cycles, every pending event is dropped and
@@ -636,6 +645,11 @@ The decision is taken once, at pairing, for both planes.
 
    * - State at pairing
      - Outcome
+   * - on either side, S lies before the first sample written since that
+       side's reset (write index below 256 and (write index - S) mod 2^15
+       above the write index)
+     - drop and count, because those FIFO words hold samples from before
+       the reset or were never written
    * - no train running or held
      - start now
    * - a train running, none held
@@ -739,7 +753,10 @@ address or resource, and what happens.
      - The c table is recomputed during the train in free SRAM cycles or
        13-cycle slots, and the running train keeps its c. Above an offset of
        243 a weight write can let the ADC overtake the reader in the first
-       40 slots, which ends in an overrun abort.
+       40 slots, which ends in an overrun abort. A trigger paired while the
+       c table is being recomputed waits for it, and at offsets from about
+       238 the wait can cost the oldest samples, also flagged as an overrun
+       abort.
    * - write to OFFSET or SLOT_PHASE during a train
      - Applies to events paired after the write.
    * - CONTROL[0] cleared during a train
@@ -761,7 +778,9 @@ address or resource, and what happens.
        and aborts the train.
    * - position unit and output unit on the result SRAMs
      - Each bank is written by one train and read only once that train is
-       complete. It is written again only after it has been sent.
+       complete. It is written again only after it has been sent. The write
+       side never takes a bank that is being sent, also after a core reset,
+       when it takes the bank that is not being sent.
 
 
 Resets
@@ -803,7 +822,8 @@ so a frame, trigger or sample that comes at that edge is taken.
        engines, the position unit and the result buffer's write side and
        full flags. A running or held train is lost without output or abort
        status. The buffer being filled and a full one not yet sent are lost,
-       while one being sent completes. A posted tap write not yet performed
+       while one being sent completes, and the next train writes the other
+       bank. A posted tap write not yet performed
        is lost. Registers, counters and STATUS keep their values. A tap read
        waits and completes after the reset, and the c tables are
        recomputed.

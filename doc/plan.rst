@@ -873,9 +873,19 @@ cycles, and a tap write costs ten (its read and write and the eight reads of
 its set). The ring brings at most one command per 6.4 us, or 80 slots, so the
 backlog stays under 20 cycles (6.4 samples). At offsets up to 243, S + 256 is
 written at least 140 ns later than at 250, which leaves 23 cycles after the
-first read, and this always fits. Above 243, a weight write within the first
-40 slots of a train can let the writer overtake the reader, and the train
-aborts with an overrun.
+first read, and this always fits while the train runs. Above 243, a weight
+write within the first 40 slots of a train can let the writer overtake the
+reader, and the train aborts with an overrun.
+
+A train also does not start while a c table is stale, and that wait comes on
+top of the start latency. A weight write, rst_n or a core reset makes all
+five sets stale for at least 40 reads (256 ns when idle), and a tap write for
+at least 77 ns. A trigger paired within that time of such a write starts late,
+so at offsets from about 238 (247 after a tap write) its oldest samples can
+be overwritten, and the train aborts with an overrun. In use, configuration
+is written between trains, and the outcome is flagged in STATUS. Starting
+without waiting for the other sets is the fix, left for the next engine
+change.
 
 Output timing window
 --------------------
