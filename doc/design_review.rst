@@ -179,3 +179,90 @@ routing or a full sign-off run have not run yet.
        sign-off.
      - The placed grid check finds a via on every SRAM Metal4 supply
        stripe. The sign-off grid check waits for a full run.
+
+Review of the changed plan
+==========================
+
+The plan changed after the RTL was written: LANES = 3, the gated out_clk_int,
+the outline arithmetic, chains that start in the ADC domains, the staged tap
+requests and the reset outcomes. These changes got the same review, by a
+reviewer who had not worked on the design and had only the requirements, the
+plan and the interface specification. The output clock window, the outline
+and pad counts, the scan counts and the tap access path held. The faults
+below were found. Rows marked as fixed name the run that must show it, and
+the last column says whether it has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 22 22 22 23
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R16
+     - medium
+     - A train waits while a c table is stale. At offset 243 after a weight
+       write (247 after a tap write) the wait of 256 ns (77 ns) outlasts the
+       start latency margin, and the oldest sample is overwritten.
+     - None yet. The outcome (overrun abort, flagged in STATUS) is
+       specified, since configuration is written between trains in use.
+       The fix, starting without waiting for the other sets, needs an
+       engine change.
+     - A trigger at offset 250 right after a weight write (run trigger).
+     - The run checks the specified outcome. The fix is open.
+   * - R17
+     - medium
+     - A trigger within OFFSET samples of an ADC reset starts a train on
+       FIFO words from before the reset or never written. Usually the lap
+       check aborts it, and in about one case in 128 the laps match and the
+       train uses wrong samples.
+     - A start before the first sample written since the side's reset is
+       dropped and counted.
+     - Run resets: a trigger soon after an ADC soft reset.
+     - Fix in progress.
+   * - R18
+     - medium
+     - A core reset during a buffer send frees both banks, and the next
+       train can write the bank that is still being sent.
+     - The write side never takes a bank being sent, and after a core reset
+       it takes the other one.
+     - Run resets: a core reset mid-send, then a train.
+     - Fix in progress.
+   * - R19
+     - medium
+     - At LANES = 3 every tap fits in SRAM 0, and SRAM 1 of each engine is
+       placed but never enabled: four macros without a function.
+     - Spread the lanes over both SRAMs (lane 2 in SRAM 1), so both are read
+       in every lane cycle.
+     - Placement and the engine unit tests.
+     - Open. It changes the engine's tap layout and is left for the next
+       engine change.
+   * - R20
+     - low
+     - An update started by bunch 247 at LANES = 3 is final only in slot
+       255 and has no slot left for its write-back. It is dropped and not
+       counted.
+     - An update starts only if n + 3 x LANES <= 255, and one that finds no
+       write-back slot is counted in LMS_SKIPS.
+     - Run lms_edges: pilot bunches at 246 and 247.
+     - Fix in progress.
+   * - R21
+     - low
+     - After a reset of one ADC side its count restarts while the other's
+       does not, so with d = 0 the next trigger is dropped in three cases of
+       four.
+     - After a reset the first events of the two sides pair whatever their
+       counts and set d.
+     - Run resets: triggers after each ADC soft reset.
+     - Fix in progress.
+   * - R22
+     - low
+     - At a contiguous start with a new tap set, window 0 corrects bunch -1
+       with the c of a set that did not predict it, and the error runs on
+       for about nine bunches.
+     - Such a start clears the line as a start after a gap.
+     - Run config: contiguous trains with a set change.
+     - Fix in progress.
