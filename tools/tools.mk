@@ -6,6 +6,12 @@ SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | t
 # Layout stages: $(call LAYOUT_STAGE,script,log name)
 LAYOUT_STAGE = laypnr -exit -no_splash -threads $(THREADS) -log $(REPORTS_DIR)/$(2).log $(1)
 
+# Clock trees
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it. Trees of buffers
+# alone, without inverter pairs, gave the least skew, and the SRAM clock pins can then be
+# moved up a tree without an inverter of their own.
+export CTS_TOOL_OPTIONS = -max_skew 0.1 -no_inverters
+
 # Testbench in the simulator: $(call SIMULATE,file list,plusargs)
 SIMULATE = poppy sim -f $(1) --top $(BENCH_TOP) --threads $(THREADS) --seed 1 +notimingchecks $(2)
 
