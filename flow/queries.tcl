@@ -272,3 +272,69 @@ proc port_register {port} {
     set net [[$cell findITerm A0] getNet]
   }
 }
+
+# Timing scenes after the clock tree
+# One scene for each mode and corner, named MODE_CORNER, with the clocks
+# propagated. Callers that judge one corner at a time pass a single corner.
+proc read_scenes {odb_file modes corners} {
+  set ::clock_tree_built 1
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [dict get $::corner_liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $odb_file
+  foreach mode $modes {
+    set_mode $mode
+    read_sdc $::env(SDC_[string toupper $mode])
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $modes 0]
+  foreach mode $modes {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_liberty_files $corner]
+    }
+  }
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+# Root of the clock tree above a clock pin, through buffers, inverters and
+# clock gates, as the domain name that clock_roots gives it
+set clock_domain_cache [dict create]
+proc clock_domain {iterm} {
+  set net [$iterm getNet]
+  set start $net
+  if {[dict exists $::clock_domain_cache $start]} {
+    return [dict get $::clock_domain_cache $start]
+  }
+  set domain ""
+  while {$domain eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    dict for {clock root} $::clock_roots {
+      if {$root eq $clock && [string match sg13g2_IOPad* [[$cell getMaster] getName]]} {
+        set root [pad_instance {} $clock]
+      } else {
+        set root [[ord::get_db_block] findInst $root]
+      }
+      if {$cell eq $root} {
+        set domain $clock
+      }
+    }
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {$domain eq ""} {
+      break
+    }
+  }
+  dict set ::clock_domain_cache $start $domain
+  return $domain
+}

@@ -27,6 +27,24 @@ foreach master $sram_masters {
 }
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Corners for timing repair and clock reports
+# The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
+set corner_names {slow typ fast}
+set corner_suffixes {
+  slow {1p08V_125C 1p08V_3p0V_125C 1p08V_125C}
+  typ  {1p20V_25C 1p2V_3p3V_25C 1p20V_25C}
+  fast {1p32V_m40C 1p32V_3p6V_m40C 1p32V_m55C}
+}
+set corner_liberty_files [dict create]
+dict for {corner suffixes} $corner_suffixes {
+  lassign $suffixes cells pads memories
+  set files [list $platform_dir/lib/sg13g2_stdcell_${corner}_$cells.lib $platform_dir/lib/sg13g2_io_${corner}_$pads.lib]
+  foreach master $sram_masters {
+    lappend files $sram_dir/lib/${master}_${corner}_$memories.lib
+  }
+  dict set corner_liberty_files $corner $files
+}
+
 # Floorplan
 # With die_side auto the core is sized from the netlist for core_utilization.
 # A number in its place fixes the outline. The core offset is a multiple of
@@ -72,6 +90,12 @@ set io_min_gap 1
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set power_layers {TopMetal1 TopMetal2}
+# Global routing keeps part of each layer free for the detailed router,
+# most on the crowded Metal2 and Metal3. With 0.65 and 0.5 there, global
+# routing overflowed by about 1700 tracks, and with these by about 400,
+# nearly all at the pins of engine 1's second tap SRAM by the west core
+# edge.
+set routing_adjustments {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 
 # Scan
 set scan_chain_count 16
@@ -96,3 +120,35 @@ set place_density 0.72
 # pins. It covers the halo and the few rows in front of it that the
 # registers of one SRAM fill.
 set read_register_reach 40
+
+# Clock trees
+# Each tree starts at its clock port or at the test clock mux in front of it.
+set clock_roots {
+  core_clk    core_clk
+  adca_clk    u_clock_reset.u_adca_clk_mux.u_mux
+  adcb_clk    u_clock_reset.u_adcb_clk_mux.u_mux
+  ring_clk    u_clock_reset.u_ring_clk_mux.u_mux
+  out_clk_int u_clock_reset.u_out_clk_mux.u_mux
+}
+set clock_fanout_limit 8
+# A leaf cluster wider than this tends to straddle an SRAM, and its net is
+# then routed round the macro. Unbounded, such nets overflowed global
+# routing at the west core edge.
+set clock_cluster_diameter 150
+set clock_skew_limit 0.6
+set clock_insertion_limit 3.5
+# SRAM clock pins are tapped this far (ns, slow corner) ahead of the
+# registers around them, within sram_clock_lead_range.
+set sram_clock_lead 0.3
+set sram_clock_lead_range {0.2 0.4}
+
+# Timing repair
+# Setup is repaired with a small margin for the wires still to come. Hold
+# keeps 30 ps everywhere and 100 ps more into the SRAMs.
+set setup_margin 0.05
+set hold_margin 0.03
+set sram_hold_margin 0.1
+# Hold repair names its buffers hold<number>. Their area must stay under
+# this share of the standard-cell area.
+set hold_buffer_pattern {^hold\d+$}
+set hold_buffer_budget 0.02

@@ -1,0 +1,243 @@
+# Clock trees of bpm_top
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] queries.tcl]
+read_stage $results_dir/6_placed.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Tree roots
+# Placement pulled the ADC and ring clock muxes toward the core_clk net on
+# their test inputs. Each of them, and each ADC clock inverter, is moved to
+# the middle of the registers that it drives, so that its tree starts
+# there. The output mux already stands by the east pads.
+proc sink_centre {net} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [location [$iterm getInst]] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+    incr count
+  }
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+set root_cells [list]
+dict for {clock root} $clock_roots {
+  if {$root ne $clock && $clock ne "out_clk_int"} {
+    lappend root_cells [$block findInst $root]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_reset[./]u_adc[ab]_clk_inverter[./]} [$inst getName]]} {
+    lappend root_cells $inst
+  }
+}
+foreach inst $root_cells {
+  set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+  lassign [sink_centre $output] x y
+  lassign [location $inst] old_x old_y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  puts [format "cts: %s moved %.0f um to the middle of its registers" [$inst getName] \
+    [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
+}
+join_regions
+detailed_placement
+
+# Test inputs of the clock muxes
+# The tree builder would follow each mux's test input back to the core_clk
+# pad and hang the ADC, ring and output registers on the core_clk tree. The
+# test inputs are therefore taken off while the trees are built and put
+# back on the core_clk root net afterwards.
+set test_inputs [list]
+dict for {clock root} $clock_roots {
+  if {$root ne $clock} {
+    set iterm [[$block findInst $root] findITerm A1]
+    lappend test_inputs $iterm
+    $iterm disconnect
+  }
+}
+
+# Trees
+# The router's tree builder takes its skew bound from the tool settings.
+set tool_options [expr {[info exists ::env(CTS_TOOL_OPTIONS)] ? $::env(CTS_TOOL_OPTIONS) : {}}]
+clock_tree_synthesis -sink_clustering_size $clock_fanout_limit -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}$tool_options
+report_cts -out_file $reports_dir/7_cts_trees.rpt
+
+set core_root [pad_core_net core_clk]
+foreach iterm $test_inputs {
+  $iterm connect $core_root
+}
+repair_clock_nets
+estimate_parasitics -placement
+
+# Early SRAM clocks
+# Each SRAM read clock pin is moved up its tree until it sees the clock
+# sram_clock_lead ahead of the earliest of its read registers. The FIFO
+# write clocks stay as built, because their data is launched half an ADC
+# period earlier on the falling edge and needs no early clock. A second pass
+# mends the pins that the first left outside sram_clock_lead_range, since
+# the delays of new cells are only estimated. Nets that already drive
+# clock_fanout_limit pins, and nets above a clock gate, are passed over. Where
+# the nearest net with room is too early, the pin gets one or two buffers of
+# its own from there, and a pin that moves to a net of the other polarity
+# gets an inverter. New cells stand at the pin until legalization.
+proc pin_arrival {iterm edge} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_$edge]
+}
+
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    incr count [$iterm isInputSignal]
+  }
+  return $count
+}
+
+set tap_buffer sg13g2_buf_4
+set tap_buffer_delay 0.15
+set tap_inverter sg13g2_inv_2
+set tap_inverter_delay 0.08
+set tap_count 0
+
+proc tap_cell {master input pin} {
+  set block [ord::get_db_block]
+  set name sram_clock_tap_[incr ::tap_count]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] connect $output
+  set box [$pin getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc retap {pin reference} {
+  lassign $::sram_clock_lead_range low high
+  set net [$pin getNet]
+  set inverted 0
+  set best ""
+  set lead [expr {$reference - [pin_arrival $pin rise]}]
+  set best_error [expr {$lead >= $low && $lead <= $high ? abs($lead - $::sram_clock_lead) : Inf}]
+  while {1} {
+    set driver [$net getFirstOutput]
+    set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set source [$net getFirstOutput]
+    if {$inverted} {
+      set arrival [expr {[pin_arrival $source fall] + $::tap_inverter_delay}]
+    } else {
+      set arrival [pin_arrival $source rise]
+    }
+    if {$reference - $arrival > $high + 2 * $::tap_buffer_delay + 0.2} {
+      break
+    }
+    if {[net_loads $net] >= $::clock_fanout_limit} {
+      continue
+    }
+    foreach buffers {0 1 2} {
+      set lead [expr {$reference - $arrival - $buffers * $::tap_buffer_delay}]
+      set error [expr {abs($lead - $::sram_clock_lead) + 0.01 * $buffers}]
+      if {$error < $best_error} {
+        set best [list $net $inverted $buffers]
+        set best_error $error
+      }
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  lassign $best net inverted buffers
+  $pin disconnect
+  if {$inverted} {
+    set net [tap_cell $::tap_inverter $net $pin]
+  }
+  for {set count 0} {$count < $buffers} {incr count} {
+    set net [tap_cell $::tap_buffer $net $pin]
+  }
+  $pin connect $net
+  return 1
+}
+
+set read_registers [sram_read_registers]
+set sram_leads [dict create]
+foreach pass {1 2} {
+  dict for {key sram} [srams] {
+    foreach pin [$sram getITerms] {
+      if {![string match {[AB]_CLK} [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      set port [string index [[$pin getMTerm] getName] 0]
+      set neighbours [list]
+      dict for {register data_pin} $read_registers {
+        if {[$data_pin getInst] eq $sram && [string index [[$data_pin getMTerm] getName] 0] eq $port} {
+          lappend neighbours [pin_arrival [$register findITerm CLK] rise]
+        }
+      }
+      if {[llength $neighbours] == 0} {
+        continue
+      }
+      set reference [tcl::mathfunc::min {*}$neighbours]
+      set lead [expr {$reference - [pin_arrival $pin rise]}]
+      if {$pass == 1} {
+        dict set sram_leads "$key [[$pin getMTerm] getName]" [list $reference $lead]
+      }
+      if {$pass == 1 || $lead < [lindex $sram_clock_lead_range 0] || $lead > [lindex $sram_clock_lead_range 1]} {
+        retap $pin $reference
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+dict for {entry values} $sram_leads {
+  lassign $entry key name
+  lassign $values reference before
+  set after [expr {$reference - [pin_arrival [[dict get [srams] $key] findITerm $name] rise]}]
+  puts [format "cts: SRAM %-7s %s lead %+.3f ns before, %+.3f ns after" $key $name $before $after]
+}
+
+# Clock fanout
+set overloaded 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] is_clock]} {
+    continue
+  }
+  if {[net_loads $net] > $clock_fanout_limit} {
+    puts "cts: clock net [$net getName] drives [net_loads $net] pins"
+    incr overloaded
+  }
+}
+if {$overloaded > 0} {
+  error "cts: $overloaded clock nets over the fanout limit of $clock_fanout_limit"
+}
+
+# Legal placement
+global_connect
+join_regions
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_clock_latency -digits 3 > $reports_dir/7_cts_latency.rpt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/7_cts_electrical.rpt
+
+write_stage 7_cts

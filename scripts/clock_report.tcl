@@ -1,0 +1,106 @@
+# Clock skew, insertion delay and clock slew of bpm_top for one mode and corner
+
+set flow_dir [file join [file dirname [info script]] .. flow]
+set settings_file [expr {[info exists ::env(CLOCK_SETTINGS)] ? $::env(CLOCK_SETTINGS) : "$flow_dir/settings.tcl"}]
+source $settings_file
+source $flow_dir/queries.tcl
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$results_dir/8_repair.odb"}]
+
+# One corner per session
+# Generated clocks take their source latency from every loaded corner, so
+# a report is only exact with a single corner in the session.
+read_scenes $database $mode $corner
+if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_routing"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+puts "clock_report: $database, $mode at $corner, with $settings_file"
+
+# Sink latencies
+# The latency of a clock pin is the arrival of its rising edge less the
+# time of the source edge that caused it. Pins behind an odd number of
+# inversions are clocked by the falling source edge and are kept apart,
+# because the pad's own rise and fall delays differ by up to 0.9 ns, which
+# is a duty-cycle error and not skew of the tree.
+set latencies [dict create]
+set unclocked 0
+foreach pin [get_pins -hierarchical -filter "is_register_clock==1" *] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} {
+    incr unclocked
+    continue
+  }
+  set clock [lindex $clocks 0]
+  set scale [expr {[get_property $clock period] / [$clock period]}]
+  lassign [lmap edge [$clock waveform] {expr {$edge * $scale}}] rise_time fall_time
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  set inverted [expr {abs(($rise - $fall_time) - ($fall - $rise_time)) < abs(($rise - $rise_time) - ($fall - $fall_time))}]
+  set latency [expr {$rise - ($inverted ? $fall_time : $rise_time)}]
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  set iterm [[[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+  set domain [clock_domain $iterm]
+  if {$domain eq ""} {
+    set domain "(no root)"
+  }
+  dict lappend latencies [list $domain [expr {$inverted ? "fall" : "rise"}]] [list $latency $name]
+}
+
+# Skew and insertion delay
+set failures 0
+proc check {passed text} {
+  puts "[expr {$passed ? "PASS" : "FAIL"}] $text"
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+puts [format "%-12s %-5s %6s %9s %9s %9s  %s" domain edge sinks "min (ns)" "max (ns)" "skew (ns)" "earliest and latest sink"]
+foreach key [lsort [dict keys $latencies]] {
+  lassign $key domain edge
+  set sinks [lsort -real -index 0 [dict get $latencies $key]]
+  lassign [lindex $sinks 0] earliest first
+  lassign [lindex $sinks end] latest last
+  set skew [expr {$latest - $earliest}]
+  puts [format "%-12s %-5s %6d %9.3f %9.3f %9.3f  %s %s" $domain $edge [llength $sinks] $earliest $latest $skew $first $last]
+  check [expr {$domain ne "(no root)"}] "$domain $edge: every clock pin has a tree root"
+  check [expr {$skew <= $clock_skew_limit}] [format "%s %s: skew %.3f ns, limit %.3f ns" $domain $edge $skew $clock_skew_limit]
+  check [expr {$latest <= $clock_insertion_limit}] [format "%s %s: insertion delay %.3f ns, limit %.3f ns" $domain $edge $latest $clock_insertion_limit]
+}
+check [expr {$unclocked == 0}] "$unclocked clock pins see no clock"
+
+# Clock slew
+# A clock-path slew limit in the constraints is held at every pin of the
+# clock network, from the pads through buffers, gates and muxes to the
+# clock pins.
+set constraints [read [set file [open $::env(SDC_[string toupper $mode])]]]
+close $file
+if {[regexp -line {^\s*set_max_transition\s+(?:-clock_path\s+)?([0-9.]+)\s+(?:-clock_path\s+)?.*} $constraints line limit] &&
+    [string match *-clock_path* $line]} {
+  set over 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $limit} {
+      incr over
+    }
+  }
+  check [expr {$over == 0}] [format "clock slew: %d pins over %.3f ns, worst %.3f ns at %s" $over $limit $worst $worst_pin]
+} else {
+  puts "NOTE the $mode constraints set no clock-path slew limit, so clock slew is not judged"
+}
+
+if {$failures > 0} {
+  puts "clock_report: $failures checks failed"
+  exit 1
+}
+puts "clock_report: all checks passed"
