@@ -80,3 +80,13 @@ and routing and are not run yet.
      - not run
      - not read
      - Scan flush of the placed design at LANES 3
+   * - 1920d3d
+     - global route
+     - about 154,000
+     - -0.20 (func), -5.31 (shift)
+     - -5.4
+     - +0.038 fast, 0.51% buffers
+     - 540 tracks
+     - not run
+     - 2,694,335
+     - First clock tree, repair and global route
