@@ -222,7 +222,7 @@ the last column says whether it has.
      - A start before the first sample written since the side's reset is
        dropped and counted.
      - Run resets: a trigger soon after an ADC soft reset.
-     - Fix in progress.
+     - Fixed. Run resets passes (signoff bench, 16 of 16).
    * - R18
      - medium
      - A core reset during a buffer send frees both banks, and the next
@@ -230,7 +230,7 @@ the last column says whether it has.
      - The write side never takes a bank being sent, and after a core reset
        it takes the other one.
      - Run resets: a core reset mid-send, then a train.
-     - Fix in progress.
+     - Fixed. Run resets passes (signoff bench, 16 of 16).
    * - R19
      - medium
      - At LANES = 3 every tap fits in SRAM 0, and SRAM 1 of each engine is
@@ -248,7 +248,7 @@ the last column says whether it has.
      - An update starts only if n + 3 x LANES <= 255, and one that finds no
        write-back slot is counted in LMS_SKIPS.
      - Run lms_edges: pilot bunches at 246 and 247.
-     - Fix in progress.
+     - Fixed. Run lms_edges passes (signoff bench, 16 of 16).
    * - R21
      - low
      - After a reset of one ADC side its count restarts while the other's
@@ -257,7 +257,7 @@ the last column says whether it has.
      - After a reset the first events of the two sides pair whatever their
        counts and set d.
      - Run resets: triggers after each ADC soft reset.
-     - Fix in progress.
+     - Fixed. Run resets passes (signoff bench, 16 of 16).
    * - R22
      - low
      - At a contiguous start with a new tap set, window 0 corrects bunch -1
@@ -265,4 +265,4 @@ the last column says whether it has.
        for about nine bunches.
      - Such a start clears the line as a start after a gap.
      - Run config: contiguous trains with a set change.
-     - Fix in progress.
+     - Fixed. Run config passes (signoff bench, 16 of 16).

@@ -810,7 +810,7 @@ so a frame, trigger or sample that comes at that edge is taken.
        period, leaves margin for the pad and the reset tree.
    * - SOFT_RESET[0], [1] (ADC A, B)
      - Clears that side's write index, event count and mark. The FIFO keeps
-       its contents. A running train aborts, d becomes 0, and the reader
+       its contents. A running train aborts, d becomes unset, and the reader
        starts again from the synchronized write pointer. The reset makes no
        trigger event and no read of an old word.
      - 32 core cycles (204.8 ns). train_control must see the reset through
@@ -818,12 +818,12 @@ so a frame, trigger or sample that comes at that edge is taken.
        needs at least four cycles. The side leaves reset two ADC edges
        after the pulse.
    * - SOFT_RESET[2] (core datapath)
-     - Clears the readers, train_control (pending events, d = 0), the
+     - Clears the readers, train_control (pending events, d unset), the
        engines, the position unit and the result buffer's write side and
        full flags. A running or held train is lost without output or abort
        status. The buffer being filled and a full one not yet sent are lost,
-       while one being sent completes, and the next train writes the other
-       bank. A posted tap write not yet performed
+       while one being sent keeps its full flag and completes, and the next
+       train writes the other bank. A posted tap write not yet performed
        is lost. Registers, counters and STATUS keep their values. A tap read
        waits and completes after the reset, and the c tables are
        recomputed.

@@ -90,15 +90,28 @@ module cancel_engine #(
   logic [15:0]        threshold_active;
   logic signed [34:0] correction_active;
   logic [2:0]         start_set;
+  logic [2:0]         limited_set;
+  logic               start_same_set;
+  logic               carry_line;
 
   // We register the set select to keep the c lookup off the path into the train registers.
   // A train therefore begins two cycles after its start pulse, once the new shadows reach start_set.
+  assign limited_set = (tap_set > 3'd4) ? 3'd4 : tap_set;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      start_set <= '0;
-    else
-      start_set <= (tap_set > 3'd4) ? 3'd4 : tap_set;
+    if (!rst_n) begin
+      start_set      <= '0;
+      start_same_set <= 1'b0;
+    end else begin
+      start_set      <= limited_set;
+      start_same_set <= limited_set == set_active;
+    end
   end
+
+  // A contiguous start on another tap set begins with an empty line, because window 0 would
+  // otherwise take the new set's c to correct bunch -1, which the old set predicted. The four
+  // samples kept from the old train still serve as samples 0 to 3.
+  assign carry_line = contiguous_seen && start_same_set;
 
   // Slot sequencer state
   logic signed [9:0]  slot;
@@ -312,7 +325,7 @@ module cancel_engine #(
   assign magnitude   = window_amplitude[15] ? -17'(window_amplitude) : 17'(window_amplitude);
   assign pilot_bunch = pilot_active && magnitude >= 17'(threshold_active);
   assign update_free = !update_pending || slot_write_back;
-  assign update_fits = next_slot + 10'(3 * LANES - 1) <= 10'sd255;
+  assign update_fits = next_slot + 10'(3 * LANES) <= 10'sd255;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -325,12 +338,15 @@ module cancel_engine #(
         next_update <= 1'b0;
       end else if (begin_train) begin
         next_update <= 1'b0;
-        if (!contiguous_seen)
+        if (!carry_line)
           next_line_amplitude <= '0;
       end else if (window_done) begin
         next_line_amplitude <= (pilot_active && !pilot_bunch) ? 16'sd0 : window_amplitude;
         next_update         <= pilot_bunch && update_free && update_fits;
         lms_skip            <= pilot_bunch && !(update_free && update_fits);
+      end else if (train_done) begin
+        // An update that found no empty slot for its write-back is lost, and it counts as a skip
+        lms_skip <= update_pending && !slot_write_back;
       end
     end
   end
@@ -485,7 +501,7 @@ module cancel_engine #(
   logic [LANES-1:0][15:0]   lane_taps;
   logic                     line_clear;
 
-  assign line_clear = begin_train && !contiguous_seen;
+  assign line_clear = begin_train && !carry_line;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -52,6 +52,7 @@ module fifo_reader (
   logic        word_lost;
   logic        issue;
   logic        first_read;
+  logic        skip_window;
 
   logic [6:0]  lap_issue;
   logic        access_valid;
@@ -116,7 +117,7 @@ module fifo_reader (
     end else begin
       distance       <= write_count - read_index;
       issued         <= issue;
-      distance_valid <= !train_start;
+      distance_valid <= !(train_start || skip_window);
     end
   end
 
@@ -135,6 +136,16 @@ module fifo_reader (
   // check. This keeps the oldest sample of a 250-sample offset ahead of the
   // writer. A contiguous train starts at S+4, which may not be written yet.
   assign first_read = train_start && !train_contiguous;
+
+  // A contiguous train skips the old train's last window. The read index moves on
+  // by three in the cycle after the start, which keeps the start flag away from
+  // the index adder, and the distance waits one more cycle for the new index.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      skip_window <= 1'b0;
+    else
+      skip_window <= train_start && train_contiguous;
+  end
 
   // Lap check
   assign lap_error = capture_valid && (read_word[31:25] != lap_capture);
@@ -163,13 +174,17 @@ module fifo_reader (
       overrun    <= 1'b0;
       if (train_start) begin
         active       <= 1'b1;
-        read_index   <= train_contiguous ? start_index + 15'd4 : start_index + 15'd1;
-        issue_offset <= train_contiguous ? 11'd4 : 11'd1;
-        outstanding  <= train_contiguous ? 3'd0 : 3'd1;
+        read_index   <= start_index + 15'd1;
+        issue_offset <= 11'd1;
+        outstanding  <= 3'd1;
       end else if (flush) begin
         active      <= 1'b0;
         outstanding <= '0;
         overrun     <= active && !train_abort;
+      end else if (skip_window) begin
+        read_index   <= read_index + 15'd3;
+        issue_offset <= 11'd4;
+        outstanding  <= '0;
       end else begin
         if (issue) begin
           read_index   <= read_index + 15'd1;

@@ -29,27 +29,40 @@ module result_buffer (
   logic [7:0] write_address;
   logic       write_last;
   logic       write_go;
+  logic       bank_chosen;
 
   assign res_ready = !bank_full[write_bank] && !(send_busy && send_bank == write_bank);
   assign write_go = res_valid && res_ready;
 
   // The flag for the last entry of a bank is kept ready in a register, which takes
   // the address compare out of the path from the handshake to the bank select.
+  // The output port keeps sending through a core reset, so in the first cycle after
+  // the reset we move to the bank it is not sending. The port can not start on a
+  // bank while we choose, because the reset has cleared both full flags.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bank <= 1'b0;
       write_address <= '0;
       write_last <= 1'b0;
-    end else if (write_go) begin
-      write_address <= write_address + 8'd1;
-      write_last <= write_address == 8'd254;
-      if (write_last) begin
-        write_bank <= !write_bank;
+      bank_chosen <= 1'b0;
+    end else begin
+      bank_chosen <= 1'b1;
+      if (write_go) begin
+        write_address <= write_address + 8'd1;
+        write_last <= write_address == 8'd254;
+        if (write_last) begin
+          write_bank <= !write_bank;
+        end
+      end else if (!bank_chosen) begin
+        write_bank <= send_busy && !send_bank;
       end
     end
   end
 
   // A bank being sent is never written, so setting and clearing one flag cannot meet.
+  // The core reset clears the flag of a bank that is still being sent, and we set it
+  // again in the first cycle after the reset. An output reset that cuts the send off
+  // then finds the bank full and sends it again from its first word.
   for (genvar bank = 0; bank < 2; bank++) begin : g_full
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -58,6 +71,8 @@ module result_buffer (
         bank_full[bank] <= 1'b1;
       end else if (send_done && send_bank == bank) begin
         bank_full[bank] <= 1'b0;
+      end else if (!bank_chosen && send_busy && send_bank == bank) begin
+        bank_full[bank] <= 1'b1;
       end
     end
   end

@@ -52,6 +52,7 @@ module train_control (
   localparam logic [14:0] HELD_WINDOW = 15'd254;
 
   logic [1:0]  adc_live;
+  logic [1:0]  adc_live_q;
   logic [1:0]  toggle_sync;
   logic [1:0]  toggle_ref;
   logic [1:0]  new_event;
@@ -62,6 +63,7 @@ module train_control (
   logic [1:0]  event_count_q [2];
   logic [1:0]  last_count [2];
   logic [1:0]  align;
+  logic        align_known;
   logic [5:0]  lone_cycles;
 
   logic        pair_ready;
@@ -87,6 +89,8 @@ module train_control (
   logic [1:0]  follows_held;
   logic [1:0]  in_buffer;
   logic [1:0]  in_buffer_q;
+  logic [1:0]  before_reset;
+  logic [1:0]  before_reset_q;
   logic        held_settled;
   logic [1:0]  held_age;
   logic [14:0] write_count [2];
@@ -129,17 +133,22 @@ module train_control (
   // Event intake
   // An event is only taken while its ADC is out of reset. Its toggle can fall one
   // cycle before the reset state arrives, so pairing also checks adc_live and a
-  // false event never reaches a decision.
-  assign new_event = (toggle_sync ^ toggle_ref) & adc_live;
+  // false event never reaches a decision. After a core reset the toggle of an ADC
+  // that kept running comes out of its synchronizer in the same cycle as adc_live,
+  // at a level our reference has not seen yet, so events wait one more cycle until
+  // the reference has caught up.
+  assign new_event = (toggle_sync ^ toggle_ref) & adc_live & adc_live_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      adc_live_q       <= '0;
       toggle_ref       <= '0;
       event_index_q[0] <= '0;
       event_index_q[1] <= '0;
       event_count_q[0] <= '0;
       event_count_q[1] <= '0;
     end else begin
+      adc_live_q <= adc_live;
       toggle_ref <= toggle_sync;
       if (new_event[0]) begin
         event_index_q[0] <= event_index_a;
@@ -155,11 +164,14 @@ module train_control (
   // Pairing
   // While a train runs, pairing waits one more cycle for the registered hold
   // test, and it waits in the cycle after a start, when run_start is new.
+  // Each side's count restarts with its own reset and is lost to us on a core
+  // reset, so until the next pairing the alignment is unknown and the first
+  // events of the two sides pair whatever their counts.
   assign pair_ready = (&pending) && !(|fresh) && (&adc_live)
                       && !(running && ((|fresh_late) || train_start));
   assign counts_match = (event_count_q[0] - event_count_q[1]) == align;
-  assign paired = pair_ready && counts_match;
-  assign mismatch = pair_ready && !counts_match;
+  assign paired = pair_ready && (counts_match || !align_known);
+  assign mismatch = pair_ready && align_known && !counts_match;
   assign lone = (pending[0] & adc_live[0]) ^ (pending[1] & adc_live[1]);
   assign lone_timeout = lone && (lone_cycles == 6'd63) && (new_event == 2'b00);
   assign consumed = (paired || mismatch || lone_timeout) ? 2'b11 : 2'b00;
@@ -170,6 +182,7 @@ module train_control (
       last_count[0] <= '0;
       last_count[1] <= '0;
       align         <= '0;
+      align_known   <= 1'b0;
       lone_cycles   <= '0;
     end else begin
       for (int side = 0; side < 2; side++) begin
@@ -184,9 +197,15 @@ module train_control (
         end
       end
 
+      // A lone timeout leaves an unknown alignment unknown, because the other
+      // side's last count may date from before a core reset.
       if (adc_live != 2'b11) begin
-        align <= '0;
-      end else if (mismatch || lone_timeout) begin
+        align       <= '0;
+        align_known <= 1'b0;
+      end else if (paired) begin
+        align       <= event_count_q[0] - event_count_q[1];
+        align_known <= 1'b1;
+      end else if (mismatch || (lone_timeout && align_known)) begin
         align <= last_count[0] - last_count[1];
       end
 
@@ -229,24 +248,30 @@ module train_control (
       follows_new[side] = start_q[side] == run_start[side] + TRAIN_SLOTS_SAMPLES;
       follows_held[side] = held_start[side] == run_start[side] + TRAIN_SLOTS_SAMPLES;
       in_buffer[side] = held_distance[side] <= HELD_WINDOW;
+      // (W - S) mod 2^15 > W with W below 256 is the same as S > W
+      before_reset[side] = (write_count[side][14:8] == 7'd0) && (start_new[side] > write_count[side]);
     end
   end
 
   // The start index takes a register stage of its own, so an event pairs one
-  // cycle after it is taken.
+  // cycle after it is taken. The test for a start before the first sample
+  // since the ADC reset rides in the same stage, with the write count of the
+  // cycle before the pairing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fresh      <= '0;
-      fresh_late <= '0;
-      start_q[0] <= '0;
-      start_q[1] <= '0;
-      later_q    <= '0;
+      fresh          <= '0;
+      fresh_late     <= '0;
+      start_q[0]     <= '0;
+      start_q[1]     <= '0;
+      later_q        <= '0;
+      before_reset_q <= '0;
     end else begin
-      fresh      <= new_event;
-      fresh_late <= fresh;
-      start_q[0] <= start_new[0];
-      start_q[1] <= start_new[1];
-      later_q    <= later;
+      fresh          <= new_event;
+      fresh_late     <= fresh;
+      start_q[0]     <= start_new[0];
+      start_q[1]     <= start_new[1];
+      later_q        <= later;
+      before_reset_q <= before_reset;
     end
   end
 
@@ -274,8 +299,8 @@ module train_control (
                                  || stalled_a || stalled_b);
   assign end_now = running && !abort_now && (done_seen == 2'b11);
 
-  assign start_now = paired && control_enable && !running && !held && !c_stale;
-  assign hold_now = paired && control_enable && !held
+  assign start_now = paired && control_enable && !(|before_reset_q) && !running && !held && !c_stale;
+  assign hold_now = paired && control_enable && !(|before_reset_q) && !held
                     && ((!running && c_stale) || (running && (&later_q)));
   assign drop_paired = paired && control_enable && !start_now && !hold_now;
 

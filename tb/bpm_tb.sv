@@ -330,18 +330,21 @@ module bpm_tb;
   bit delta_known [2] = '{1'b0, 1'b0};
   int count [2] = '{0, 0};
   int alignment = 0;
+  bit alignment_known = 1'b0;
   int drops = 0;
   int starts = 0;
   // A paired trigger that the decision drops counts as one event
   int decision_drop_events = 1;
 
-  // Last train expected, by start sample on each plane
+  // Last train expected, by start sample on each plane, and its tap set
   int  last_start [2] = '{0, 0};
+  int  last_set = 0;
 
   typedef struct packed {
     int         start_a;
     int         start_b;
     bit         contiguous;
+    bit         keeps_line;
     bit         pilot;
     int         tap_set;
     int         step;
@@ -369,6 +372,9 @@ module bpm_tb;
     train.start_a = start_a;
     train.start_b = start_b;
     train.contiguous = contiguous;
+
+    // A contiguous start onto another tap set clears the engines' line, while the readers still go on
+    train.keeps_line = contiguous && control_set == last_set;
     train.pilot = control_pilot;
     train.tap_set = control_set;
     train.step = step_reg;
@@ -383,12 +389,13 @@ module bpm_tb;
 
   function automatic void expect_train(input train_t train);
     note($sformatf("train %0d expected from samples %0d/%0d%s", train.number, train.start_a, train.start_b,
-                   train.contiguous ? ", contiguous" : ""));
+                   train.keeps_line ? ", contiguous" : train.contiguous ? ", contiguous with a cleared line" : ""));
     expected.push_back(train);
     trains_expected++;
     starts++;
     last_start[0] = train.start_a;
     last_start[1] = train.start_b;
+    last_set = train.tap_set;
   endfunction
 
   // Start sample of a plane for a mark, as train control computes it
@@ -474,7 +481,13 @@ module bpm_tb;
   endtask
 
   // Whether a trigger seen by both sides pairs; a count mismatch drops both events
+  // After a reset the first events of the two sides pair whatever their counts and set the alignment.
   function automatic bit pairs();
+    if (!alignment_known) begin
+      alignment = (count[0] - count[1]) & 3;
+      alignment_known = 1'b1;
+      return 1'b1;
+    end
     if (((count[0] - count[1]) & 3) == alignment)
       return 1'b1;
     drops += 2;
@@ -626,16 +639,17 @@ module bpm_tb;
     #(800.0);
     drops++;
     alignment = (count[0] - count[1]) & 3;
+    alignment_known = 1'b1;
   endtask
 
-  // Brings the ADC B event count to 0 mod 4 with B-only glitches
-  task automatic clear_count_b();
+  // Brings one side's event count to 0 mod 4 with glitches that only that side sees
+  task automatic clear_count(input int adc);
     int mark_a;
     int mark_b;
-    while (count[1] != 0) begin
-      glitch(1, mark_a, mark_b);
-      if (mark_a >= 0 || mark_b < 0)
-        fail("bench: a B-only glitch was not seen by B alone");
+    while (count[adc] != 0) begin
+      glitch(adc, mark_a, mark_b);
+      if ((adc == 0 ? mark_b : mark_a) >= 0 || (adc == 0 ? mark_a : mark_b) < 0)
+        fail("bench: a one-sided glitch was not seen by that side alone");
       lone_drop();
     end
   endtask
@@ -643,8 +657,13 @@ module bpm_tb;
   // ADC reset seen by the pairing logic
   function automatic void adc_reset(input int adc);
     count[adc] = 0;
-    alignment = 0;
+    alignment_known = 1'b0;
     delta_known[adc] = 1'b0;
+  endfunction
+
+  // Core reset seen by the pairing logic; both event counts run on
+  function automatic void core_reset();
+    alignment_known = 1'b0;
   endfunction
 
   task automatic wait_output_started();
@@ -652,6 +671,20 @@ module bpm_tb;
     while (monitor.count < 40 && $realtime - since < 40000.0)
       #(100.0);
   endtask
+
+  task automatic wait_send_start(output realtime at);
+    realtime since = $realtime;
+    while (monitor.count == 0 && $realtime - since < 40000.0)
+      #(20.0);
+    at = $realtime;
+  endtask
+
+  // Moment both planes have the last sample of a train
+  function automatic realtime train_end(input int start_a, input int start_b);
+    realtime end_a = rise_time(0, start_a + TRAIN_SAMPLES - 1);
+    realtime end_b = rise_time(1, start_b + TRAIN_SAMPLES - 1);
+    return end_a > end_b ? end_a : end_b;
+  endfunction
 
   // Model of one train, as 768 output words
   task automatic predict(input train_t train, output logic [15:0] words [WORDS]);
@@ -662,8 +695,8 @@ module bpm_tb;
     for (int e = 0; e < 4; e++) begin
       int start = e < 2 ? train.start_a : train.start_b;
       engine[e].amplitudes.delete();
-      engine[e].start_train(train.contiguous, weights, train.tap_set, train.pilot, train.step, train.lms_threshold);
-      for (int k = train.contiguous ? 4 : 0; k < TRAIN_SAMPLES; k++)
+      engine[e].start_train(train.keeps_line, weights, train.tap_set, train.pilot, train.step, train.lms_threshold);
+      for (int k = train.keeps_line ? 4 : 0; k < TRAIN_SAMPLES; k++)
         engine[e].push_sample(shortint'(e < 2 ? adc_a.channel(start + k, e % 2) : adc_b.channel(start + k, e % 2)));
       engine[e].end_train();
       for (int n = 0; n < BUNCHES; n++)
@@ -782,6 +815,19 @@ module bpm_tb;
     check_reg(REG_LMS_SKIPS, total);
   endtask
 
+  // LMS_SKIPS against the count that the skip rules give for the last pilot train
+  int skips_expected = 0;
+
+  task automatic check_skips_added(input int added, input string what);
+    logic [31:0] data;
+    skips_expected += added;
+    read_reg(REG_LMS_SKIPS, data);
+    if (data !== 32'(skips_expected)) begin
+      fail($sformatf("LMS_SKIPS reads %0d, expected %0d after %s", data, skips_expected, what));
+      skips_expected = data;
+    end
+  endtask
+
   task automatic check_tap(input int e, input int set, input int t);
     logic [31:0] data;
     read_reg(tap_address(e, set, t), data);
@@ -880,7 +926,7 @@ module bpm_tb;
         engine[e].set_weight(i, 0);
     delta_known = '{1'b0, 1'b0};
     count = '{0, 0};
-    alignment = 0;
+    alignment_known = 1'b0;
     drops = 0;
     starts = 0;
   endfunction
@@ -897,6 +943,36 @@ module bpm_tb;
     #(5.0);
     rst_n = 1'b1;
     ring.forget();
+  endtask
+
+  // Restarts the stopped ADC A with the start one sample before index 0, where the trigger is dropped
+  task automatic first_edge_drop();
+    int base;
+    int mark_a;
+    int mark_b;
+    realtime restart;
+    logic [31:0] data;
+    write_reg(REG_OFFSET, 4);
+    write_reg(REG_SLOT_PHASE, 3);
+    #(1000.0);
+    restart = $realtime;
+    base = adc_a.edges + 2;
+    adc_a.running = 1'b1;
+    pulse_trig(restart + 25.0, 100.0, mark_a, mark_b);
+    if (mark_a != base + 3)
+      fail($sformatf("bench: first-edge trigger marked %0d, planned %0d", mark_a, base + 3));
+    if (!pairs())
+      fail("bench: the trigger at the first edge after reset did not pair");
+    drops += decision_drop_events;
+    read_reg(REG_STATUS, data);
+    if ((data & (RUNNING | HELD | STICKY_BITS)) != 0)
+      fail($sformatf("start at index -1 after the ADC A reset: STATUS 0x%08h, expected no train and no abort", data));
+    read_reg(REG_TRIGGER_DROPS, data);
+    if (data !== {16'(starts), 16'(drops)})
+      fail($sformatf("start at index -1 after the ADC A reset: TRIGGER_DROPS 0x%08h, expected 0x%08h",
+                     data, {16'(starts), 16'(drops)}));
+    write_reg(REG_OFFSET, 0);
+    write_reg(REG_SLOT_PHASE, 0);
   endtask
 
   // Restarts the stopped ADC A; a trigger at its first ordinary edge starts a train at index 0
@@ -927,6 +1003,120 @@ module bpm_tb;
     expect_train(next_train(start_a, start_b, 1'b0));
     drain();
     write_reg(REG_OFFSET, 0);
+  endtask
+
+  // After an ADC reset the first trigger pairs whatever the other side's count, and so do later ones
+  task automatic pair_after_reset(input int adc);
+    int start_a;
+    int start_b;
+    int mark_a;
+    int mark_b;
+    logic [31:0] data;
+    string side = adc == 0 ? "A" : "B";
+    while (count[1 - adc] == 0) begin
+      glitch(1 - adc, mark_a, mark_b);
+      if ((adc == 0 ? mark_a : mark_b) >= 0 || (adc == 0 ? mark_b : mark_a) < 0)
+        fail("bench: a one-sided glitch was not seen by that side alone");
+      lone_drop();
+    end
+    note($sformatf("ADC %s reset with event counts %0d and %0d", side, count[0], count[1]));
+    write_reg(REG_SOFT_RESET, adc == 0 ? 32'h1 : 32'h2);
+    adc_reset(adc);
+    single_train($realtime + 300.0, start_a, start_b);
+    read_reg(REG_TRIGGER_DROPS, data);
+    if (data !== {16'(starts), 16'(drops)})
+      fail($sformatf({"first trigger after the ADC %s reset did not pair and start: ",
+                      "TRIGGER_DROPS 0x%08h, expected 0x%08h"}, side, data, {16'(starts), 16'(drops)}));
+    drain();
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_counters();
+  endtask
+
+  // A trigger soon after an ADC reset, whose start lies before that side's first new sample, is dropped.
+  // The other side's count is brought to 0 first, so that the trigger would pair even with the alignment
+  // left at 0 and only the start rule can drop it.
+  task automatic early_start_drop(input int adc);
+    int mark_a;
+    int mark_b;
+    longint words;
+    logic [31:0] data;
+    string side = adc == 0 ? "A" : "B";
+    clear_count(1 - adc);
+    write_reg(REG_OFFSET, MAX_OFFSET);
+    clear_status();
+    words = monitor.words_seen;
+    write_reg(REG_SOFT_RESET, adc == 0 ? 32'h1 : 32'h2);
+    adc_reset(adc);
+    fire(clear_time($realtime + 100.0), 100.0, mark_a, mark_b);
+    if (!pairs())
+      fail("bench: the trigger after the ADC reset did not pair");
+    drops += decision_drop_events;
+    read_reg(REG_STATUS, data);
+    if ((data & (RUNNING | HELD | STICKY_BITS)) != 0)
+      fail($sformatf({"start before the first sample since the ADC %s reset: ",
+                      "STATUS 0x%08h, expected no train and no abort"}, side, data));
+    read_reg(REG_TRIGGER_DROPS, data);
+    if (data !== {16'(starts), 16'(drops)})
+      fail($sformatf("start before the first sample since the ADC %s reset: TRIGGER_DROPS 0x%08h, expected 0x%08h",
+                     side, data, {16'(starts), 16'(drops)}));
+    if (monitor.words_seen != words)
+      fail($sformatf("start before the first sample since the ADC %s reset: %0d output words, expected none",
+                     side, monitor.words_seen - words));
+    write_reg(REG_OFFSET, 0);
+  endtask
+
+  // Core resets during buffer sends. The buffer being sent must go out whole and the next train must take
+  // the other bank, which shows only when an output reset makes the first buffer go out again from its start.
+  task automatic core_reset_during_send();
+    int start_a;
+    int start_b;
+    realtime sent_at;
+    realtime send_delay;
+    realtime due;
+    int cuts = monitor.abandoned;
+    int checked = trains_checked;
+    int mismatches = word_mismatches;
+
+    // Reset halfway through a send, then a train
+    single_train($realtime + 300.0, start_a, start_b);
+    wait_send_start(sent_at);
+    send_delay = sent_at - train_end(start_a, start_b);
+    write_reg(REG_SOFT_RESET, 32'h4);
+    core_reset();
+    if (monitor.count == 0)
+      fail("bench: the core reset did not come during the send");
+    single_train($realtime + 300.0, start_a, start_b);
+
+    // Reset early in that train's send, a train at once, and an output reset while the send still runs
+    due = train_end(start_a, start_b) + send_delay;
+    if (due - 3650.0 < $realtime)
+      fail("bench: no time left to place the core reset early in the send");
+    else
+      #(due - 3650.0 - $realtime);
+    fork
+      begin
+        write_reg(REG_SOFT_RESET, 32'h4);
+        monitor.allow_cut = 1'b1;
+        write_reg(REG_SOFT_RESET, 32'h8);
+        monitor.allow_cut = 1'b0;
+      end
+      begin
+        @(negedge ring_frame);
+        if (monitor.count == 0)
+          fail("bench: the second core reset did not come during the send");
+        #(700.0);
+        core_reset();
+        quick_train($realtime, start_a, start_b);
+      end
+    join
+    drain();
+    if (monitor.abandoned != cuts + 1)
+      fail($sformatf("bench: the output reset cut %0d sends, planned 1", monitor.abandoned - cuts));
+    if (word_mismatches != mismatches || trains_checked != checked + 3)
+      fail($sformatf("core resets during sends: %0d trains of 3 came out, %0d words differ from the model",
+                     trains_checked - checked, word_mismatches - mismatches));
+    check_counters();
   endtask
 
   // Tests
@@ -994,28 +1184,41 @@ module bpm_tb;
     int start_a;
     int start_b;
     real size [$];
+    int slots [$];
     int spacing;
     int last_fit;
     power_on(200.0, 0.7);
     spacing = 3 * lanes + 1;
-    last_fit = BUNCHES - 3 * lanes;
+    last_fit = BUNCHES - 1 - 3 * lanes;
     write_reg(REG_LMS_STEP, 13);
     single_train($realtime + 300.0, start_a, start_b);
     drain();
     write_control(1'b1, 1'b1, 0);
 
     // Updates at the minimum spacing and after a gap, one a slot short of it, and the last one that fits,
-    // which is never written back
+    // written back in the empty slot 255
     size = {};
     repeat (5) size = {size, 9000.0, 8500.0, 9500.0, 8800.0};
     pattern_train('{0, spacing, 2 * spacing + 6, 3 * spacing + 5, last_fit}, size, start_a, start_b);
     drain();
+    check_skips_added(4 * 1, "one slot short of the spacing");
 
-    // Windows that run past the train
+    // Windows that run past the train, with no update pending
     size = {};
     repeat (3) size = {size, 8000.0, 9000.0, 8600.0, 9400.0};
     pattern_train('{100, last_fit + 1, BUNCHES - 1}, size, start_a, start_b);
     drain();
+    check_skips_added(4 * 2, "windows past the train");
+
+    // An update whose write-back finds no empty slot before the end, behind bunches that all add to the line
+    size = {};
+    slots = '{last_fit + 1 - 3 * lanes};
+    for (int n = last_fit + 1; n < BUNCHES; n++)
+      slots.push_back(n);
+    repeat (slots.size()) size = {size, 8800.0, 9200.0, 8400.0, 9100.0};
+    pattern_train(slots, size, start_a, start_b);
+    drain();
+    check_skips_added(4 * slots.size(), "an update left without a write-back slot");
 
     write_control(1'b1, 1'b0, 0);
     pattern_window(0, 0, 0, 0);
@@ -1118,7 +1321,7 @@ module bpm_tb;
     single_train($realtime + 300.0, start_a, start_b);
     write_reg(REG_SOFT_RESET, 32'h4);
     lose_train(1'b1);
-    alignment = 0;
+    core_reset();
     #(30000.0);
     check_status(32'h0, STICKY_BITS | RUNNING | HELD);
     check_counters();
@@ -1151,8 +1354,25 @@ module bpm_tb;
     drain();
     check_counters();
 
-    // ADC A reset with its clock stopped; a trigger at the first edge after release
-    clear_count_b();
+    // Pairing after each ADC reset, a start before the first new sample, and core resets during sends
+    pair_after_reset(0);
+    pair_after_reset(1);
+    early_start_drop(1);
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_counters();
+    core_reset_during_send();
+
+    // ADC A reset with its clock stopped; a trigger at the first edge after release, starting one sample
+    // before index 0 and then at index 0
+    clear_status();
+    clear_count(1);
+    adc_a.stop();
+    #(200.0);
+    write_reg(REG_SOFT_RESET, 32'h1);
+    adc_reset(0);
+    first_edge_drop();
+    clear_count(1);
     adc_a.stop();
     #(200.0);
     write_reg(REG_SOFT_RESET, 32'h1);
@@ -1485,6 +1705,16 @@ module bpm_tb;
     pattern_train(slots, size, start_a, start_b);
     drain();
     pattern_window(0, 0, 0, 0);
+    check_counters();
+
+    // Back to back across a tap set change: the engines start the new set with a cleared line, and the
+    // train after it, on the same set, carries the line again
+    chain_start(start_a, start_b);
+    write_control(1'b1, 1'b0, 2);
+    contiguous_train(1'b0, 100.0, start_a, start_b);
+    contiguous_train(1'b0, 100.0, start_a, start_b);
+    drain();
+    write_control(1'b1, 1'b0, 0);
     check_counters();
   endtask
 

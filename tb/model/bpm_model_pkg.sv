@@ -115,9 +115,12 @@ package bpm_model_pkg;
       return correction_constant(weight_live, set);
     endfunction
 
-    // Start a train with the shadow configuration; a contiguous start keeps line and last amplitude
+    // Start a train with the shadow configuration. A contiguous start keeps the line and the last
+    // amplitude if the tap set stays, and otherwise only the last four samples.
     function void start_train(bit contiguous, shortint weights[WEIGHTS], int set, bit pilot_train,
                               int lms_step, int lms_threshold);
+      int previous_set = tap_set;
+
       if (train_active)
         $error("engine_model: train started while one is running");
       if (contiguous && !train_complete)
@@ -135,6 +138,8 @@ package bpm_model_pkg;
         shift_state();
       else
         clear_state();
+      if (contiguous && tap_set != previous_set)
+        clear_line();
 
       received = contiguous ? 4 : 0;
       next_bunch = 0;
@@ -169,7 +174,8 @@ package bpm_model_pkg;
       return amplitudes.pop_back();
     endfunction
 
-    // End or abort of a train: a pending LMS update is discarded
+    // End or abort of a train. A complete train has already settled its update at bunch 255, so
+    // one still pending here was cut off by an abort and is dropped without a count.
     function void end_train();
       update_pending = 0;
       train_active = 0;
@@ -215,7 +221,7 @@ package bpm_model_pkg;
 
       // LMS start or skip
       if (lms_bunch) begin
-        if (update_pending || n + 3 * lanes - 1 > BUNCHES - 1) begin
+        if (update_pending || n + 3 * lanes > BUNCHES - 1) begin
           lms_skips++;
         end else begin
           update_pending = 1;
@@ -229,6 +235,12 @@ package bpm_model_pkg;
       // LMS write-back in an empty slot
       if (update_pending && n >= update_bunch + 3 * lanes && amplitude_line == 0)
         write_back();
+
+      // No slot left for the write-back
+      if (update_pending && n == BUNCHES - 1) begin
+        update_pending = 0;
+        lms_skips++;
+      end
 
       // Prediction of this bunch, added after the next window is filtered
       for (int t = 0; t < tap_count; t++)
@@ -279,8 +291,13 @@ package bpm_model_pkg;
     endfunction
 
     local function void clear_state();
-      foreach (line[k]) begin
+      foreach (sample_store[k])
         sample_store[k] = 0;
+      clear_line();
+    endfunction
+
+    local function void clear_line();
+      foreach (line[k]) begin
         line[k] = 0;
         residual[k] = 0;
       end
