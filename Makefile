@@ -266,7 +266,7 @@ reset-check-bad: $(RESET_CHECK_DIR)/files.f
 		grep -q 'unknown output at .* out_clk x ring_out x' $(RESET_CHECK_DIR)/no_reset.log
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/test
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv $(RESET_CHECK_DIR)

@@ -436,6 +436,9 @@ has no effect. The soft resets are gated off in test_mode.
    * - 11
      - sticky
      - write pointer watchdog, side B
+   * - 12
+     - sticky
+     - a tap write to the set of a running train was refused
 
 A write of any value to STATUS clears the sticky bits. An event that sets a
 sticky bit in the same cycle as the clearing write leaves it set.
@@ -459,6 +462,15 @@ three slots during busy trains, and the accesses of one engine are performed
 in ring order, so a tap read after a tap write returns the written value. A
 tap write makes the c of its set stale (STATUS[5]) until it is recomputed. No
 ring access waits for trains to end.
+
+A tap write to the set of the train that is running in its engine is refused,
+so a train always runs on one consistent set of taps and c. The engine decides
+when it would perform the write: the SRAM word and the c table stay as they
+were, STATUS[12] is set, and later accesses go on as after a performed write.
+The ring response is the same as for any write. A write that the engine
+performs within a few cycles of a train start can fall on either side of it,
+and STATUS[12] tells which. Writes that are ignored for their address do not
+set the bit.
 
 
 Arithmetic
@@ -540,6 +552,14 @@ tap write to it or an LMS write-back of it. STATUS[5] is set until every set
 is current. The running train takes the new c of an LMS write-back at once,
 computed from its shadowed weights, and the table's own copy serves later
 trains.
+
+A train takes the c of its set from the table when it starts, if that entry
+is current. Otherwise the engine computes the train's own c from the
+shadowed weights and the set's taps before the first bunch that needs it.
+The train starts at once either way, and no sample is lost. At a start after
+a gap the computation fits in the SRAM cycles that the lanes leave free
+before bunch 0, and at a contiguous start the first window waits for it,
+about 12 core cycles.
 
 Position and intensity
 ----------------------
@@ -661,8 +681,7 @@ The decision is taken once, at pairing, for both planes.
 A held train starts when the running train ends, that is when both readers
 have delivered sample S_run + 1027, if on both sides (write index - S_new)
 mod 2^15 <= 254. Otherwise it is dropped and counted. The write index here is
-the number of samples written. A train does not start while any c table is
-stale. It waits, and its checks are made when it actually starts.
+the number of samples written.
 
 For example, with P = 100 a second trigger 500 samples after the first gives
 S_new - S_run = 500 and is dropped. A trigger exactly 1024 samples after the
@@ -727,19 +746,17 @@ address or resource, and what happens.
        or starts an LMS update. The LMS write-back takes the twelve cycles of
        a slot whose bunch adds nothing. The c job and tap jobs use free
        cycles, or cycle 12 of a 13-cycle slot when there is none, and tap
-       jobs go first. A tap change during a c recomputation of its set makes
-       that set be done again, and the table always ends equal to the SRAM
-       contents.
+       jobs go first. A tap job can lengthen any slot, while a c job
+       lengthens a slot only after three slots of 12 cycles, so the slots
+       average at most 12.25 cycles and the engine still gains on the ADC.
+       A tap change during a c recomputation of its set makes that set be
+       done again, and the table always ends equal to the SRAM contents.
    * - ring tap write to the set that the running train uses
-     - The new value is used from the first lane pass after the write is
-       performed. The slot is not predictable from the ring, so such a train
-       can not be checked bit for bit. The running train keeps the c it
-       took at its start, and the next train gets the new c.
+     - Refused, and STATUS[12] is set (see Tap access). The taps and c of
+       the running train stay as they were.
    * - ring tap write to a set with a pending LMS update
-     - If the write is performed between bunch n's lane reads and the
-       write-back, the write-back overwrites it. A write still held when the
-       write-back comes is performed after it and stands. The order is
-       free.
+     - Can not meet, because an update is pending only in the set of the
+       running train, where ring writes are refused.
    * - ring tap read during a train
      - Returns the SRAM word at the time of the read, old or new around an
        LMS write-back. The order is free.
@@ -750,13 +767,10 @@ address or resource, and what happens.
      - Applies to the next train. A write in the same cycle as a train start
        applies to the train after.
    * - write to MF_WEIGHT or to a tap during a train
-     - The c table is recomputed during the train in free SRAM cycles or
-       13-cycle slots, and the running train keeps its c. Above an offset of
-       243 a weight write can let the ADC overtake the reader in the first
-       40 slots, which ends in an overrun abort. A trigger paired while the
-       c table is being recomputed waits for it, and at offsets from about
-       238 the wait can cost the oldest samples, also flagged as an overrun
-       abort.
+     - The c table is recomputed during the train, in free SRAM cycles and
+       at most one 13-cycle slot in four, and the running train keeps its
+       c. A trigger paired while the table is stale starts at once, and its
+       train computes its own c (see Arithmetic, LMS).
    * - write to OFFSET or SLOT_PHASE during a train
      - Applies to events paired after the write.
    * - CONTROL[0] cleared during a train
@@ -804,7 +818,8 @@ so a frame, trigger or sample that comes at that edge is taken.
      - Resets every domain. out_clk stays low while rst_n is low. After
        release each domain leaves reset two to three of its own clock edges
        later, and a domain whose clock is stopped stays in reset. The c
-       tables are recomputed before the first train.
+       tables are recomputed after the release, and a train that starts
+       before they are current computes its own c.
      - At least 100 ns. Assertion is asynchronous, so the logic needs only
        the pulse to reach every reset synchronizer. 100 ns, one ring_clk
        period, leaves margin for the pad and the reset tree.
