@@ -265,6 +265,23 @@ reset-check-bad: $(RESET_CHECK_DIR)/files.f
 	[ $$status -ne 0 ] && [ "$$(tail -n 1 $(RESET_CHECK_DIR)/no_reset.log)" = "RESET CHECK FAIL" ] && \
 		grep -q 'unknown output at .* out_clk x ring_out x' $(RESET_CHECK_DIR)/no_reset.log
 
+# Engine unit testbench
+# One engine against the reference model at the LANES given. A run passes when its last line is
+# ENGINE PASS.
+.PHONY: unit
+UNIT_DIR := $(BUILD_DIR)/unit
+UNIT_FILES := tb/model/bpm_model_pkg.sv tb/model/signal_gen_pkg.sv rtl/pipelined_multiplier.sv rtl/clock_gate.sv \
+	rtl/tap_sram.sv rtl/matched_filter.sv rtl/c_table.sv rtl/prediction_line.sv rtl/lms_update.sv rtl/tap_access.sv \
+	rtl/cancel_engine.sv tb/unit/engine_tb.sv
+
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@printf -- '-v %s\n' $(KIT_MODELS) > $(UNIT_DIR)/files_$(LANES).f
+	@printf '%s\n' -G LANES=$(LANES) $(UNIT_FILES) >> $(UNIT_DIR)/files_$(LANES).f
+	$(call SIMULATE_RTL,$(UNIT_DIR)/files_$(LANES).f,engine_tb,) > $(UNIT_DIR)/engine_$(LANES).log 2>&1 || true
+	grep -E '^(ERROR|RESULT|train)' $(UNIT_DIR)/engine_$(LANES).log | tail -n 40
+	[ "$$(tail -n 1 $(UNIT_DIR)/engine_$(LANES).log)" = "ENGINE PASS" ]
+
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/test
 

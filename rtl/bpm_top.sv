@@ -108,6 +108,7 @@ module bpm_top #(
   logic [63:0] amp;
   logic [3:0]  amp_ready;
   logic [3:0]  c_stale;
+  logic [3:0]  tap_refused;
   logic [3:0]  lms_skip;
 
   // Configuration
@@ -785,7 +786,6 @@ module bpm_top #(
     .control_enable   (control_enable),
     .offset           (offset),
     .slot_phase       (slot_phase),
-    .c_stale          (|c_stale),
     .write_count_a    (write_count_a),
     .write_count_b    (write_count_b),
     .done_a           (reader_done_a),
@@ -838,6 +838,7 @@ module bpm_top #(
     .tap_wdata        (tap_wdata),
     .tap_ack          (tap_ack[0]),
     .tap_rdata        (tap_rdata[15:0]),
+    .tap_refused      (tap_refused[0]),
     .amp_valid        (amp_valid[0]),
     .amp              (amp[15:0]),
     .amp_ready        (amp_ready[0]),
@@ -871,6 +872,7 @@ module bpm_top #(
     .tap_wdata        (tap_wdata),
     .tap_ack          (tap_ack[1]),
     .tap_rdata        (tap_rdata[31:16]),
+    .tap_refused      (tap_refused[1]),
     .amp_valid        (amp_valid[1]),
     .amp              (amp[31:16]),
     .amp_ready        (amp_ready[1]),
@@ -904,6 +906,7 @@ module bpm_top #(
     .tap_wdata        (tap_wdata),
     .tap_ack          (tap_ack[2]),
     .tap_rdata        (tap_rdata[47:32]),
+    .tap_refused      (tap_refused[2]),
     .amp_valid        (amp_valid[2]),
     .amp              (amp[47:32]),
     .amp_ready        (amp_ready[2]),
@@ -937,6 +940,7 @@ module bpm_top #(
     .tap_wdata        (tap_wdata),
     .tap_ack          (tap_ack[3]),
     .tap_rdata        (tap_rdata[63:48]),
+    .tap_refused      (tap_refused[3]),
     .amp_valid        (amp_valid[3]),
     .amp              (amp[63:48]),
     .amp_ready        (amp_ready[3]),
@@ -1035,6 +1039,7 @@ module bpm_top #(
     .tap_ack            (tap_ack),
     .tap_rdata          (tap_rdata),
     .c_stale            (c_stale),
+    .tap_refused        (tap_refused),
     .lms_skip           (lms_skip),
     .train_start        (train_start),
     .train_abort        (train_abort),

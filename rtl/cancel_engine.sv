@@ -1,8 +1,9 @@
 // Reflection cancellation engine of one electrode
 // The engine works in slots of four samples. In slot p the lanes add bunch p into the prediction
 // line, the matched filter turns window p+1 into a(p+1), and an LMS update collects the four
-// residuals that slot p leaves final. A slot lasts 12 cycles, or 13 when a ring or c job is
-// waiting for the tap memories, and starts only once the samples of window p+1 are stored.
+// residuals that slot p leaves final. A slot lasts 12 cycles, or 13 when a ring job, or after
+// three short slots a c job, is waiting for the tap memories, and starts only once the samples
+// of window p+1 are stored.
 module cancel_engine #(
   parameter int LANES = 7
 ) (
@@ -30,6 +31,7 @@ module cancel_engine #(
   input  logic [15:0]  tap_wdata,
   output logic         tap_ack,
   output logic [15:0]  tap_rdata,
+  output logic         tap_refused,
   output logic         amp_valid,
   output logic [15:0]  amp,
   input  logic         amp_ready,
@@ -37,6 +39,7 @@ module cancel_engine #(
 );
 
   localparam int FIFO_DEPTH = 4;
+  localparam int FIRST_HALF = (LANES + 1) / 2;
 
   // Events on the free-running clock. Pulses are held here until the gated logic has had a
   // clock edge to take them.
@@ -46,6 +49,7 @@ module cancel_engine #(
   logic contiguous_seen;
   logic abort_seen;
   logic weight_seen;
+  logic weight_moved;
   logic begin_train;
   logic activity;
 
@@ -57,11 +61,14 @@ module cancel_engine #(
       contiguous_seen <= 1'b0;
       abort_seen      <= 1'b0;
       weight_seen     <= 1'b0;
+      weight_moved    <= 1'b0;
     end else begin
       gate_enable <= activity || train_start || train_abort || mf_write || tap_req;
       start_hold  <= train_start;
       abort_seen  <= train_abort || (abort_seen && !gate_enable);
       weight_seen <= mf_write || (weight_seen && !gate_enable);
+      // Set when the live weights change after the register file took its shadow copy
+      weight_moved <= !train_start && (mf_write || weight_moved);
       if (train_start) begin
         start_seen      <= 1'b1;
         contiguous_seen <= train_contiguous;
@@ -142,9 +149,15 @@ module cancel_engine #(
   // Unit links
   logic               abort_now;
   logic               c_fresh;
+  logic               c_own;
   logic signed [34:0] c_lookup;
+  logic               c_pending;
+  logic               c_done;
+  logic signed [34:0] c_train;
+  logic               c_table_stale;
   logic               c_busy;
   logic               c_request;
+  logic               c_request_train;
   logic [5:0]         c_address;
   logic               c_grant;
   logic               access_request;
@@ -176,15 +189,20 @@ module cancel_engine #(
   logic                train_done;
   logic                next_lanes;
   logic                next_write_back;
+  logic                c_wait;
   logic                job_waiting;
+  logic [1:0]          short_slots;
 
   assign slot_end       = !in_slot || cycle == (slot_long ? 4'd12 : 4'd11);
   assign next_slot      = slot + 10'sd1;
   assign samples_needed = 13'(4 * next_slot + 12);
-  assign job_waiting    = access_request || c_request;
+  assign job_waiting    = access_request || (c_request && !c_request_train && short_slots == 2'd3);
+
+  // A slot whose correction takes c from the previous bunch waits for the train's own c job
+  assign c_wait = c_pending && next_line_amplitude != 16'sd0;
 
   assign start_window_slot = train_active && !abort_now && slot_end && next_slot <= 10'sd254
-                             && 13'(sample_count) >= samples_needed && fifo_count < 3'(FIFO_DEPTH);
+                             && 13'(sample_count) >= samples_needed && fifo_count < 3'(FIFO_DEPTH) && !c_wait;
   assign start_final_slot  = train_active && !abort_now && slot_end && next_slot == 10'sd255
                              && update_ready && !slot_write_back && next_line_amplitude == 16'sd0;
   assign start_slot        = start_window_slot || start_final_slot;
@@ -194,8 +212,10 @@ module cancel_engine #(
   assign next_write_back = start_slot && update_ready && !slot_write_back && next_line_amplitude == 16'sd0
                            && !next_update;
 
-  // Begin of a train, once the last one is finished and its set's c is fresh
-  assign begin_train = start_seen && !start_hold && !abort_now && !train_active && !in_slot && c_fresh;
+  // Begin of a train, once the last one is finished. The table's c serves only when it is current
+  // and was computed from the weights that the train took, otherwise the train computes its own.
+  assign begin_train = start_seen && !start_hold && !abort_now && !train_active && !in_slot;
+  assign c_own       = !c_fresh || weight_moved;
 
   // SRAM cycle plan for the next cycle
   logic       next_in_slot;
@@ -247,6 +267,7 @@ module cancel_engine #(
       slot_update     <= 1'b0;
       slot_set        <= '0;
       line_amplitude  <= '0;
+      short_slots     <= '0;
     end else if (abort_now) begin
       // A write-back under way is finished so the set is never left half written
       train_active <= 1'b0;
@@ -274,6 +295,8 @@ module cancel_engine #(
       if (start_slot) begin
         slot            <= next_slot;
         slot_long       <= (next_lanes || next_write_back) && job_waiting;
+        short_slots     <= ((next_lanes || next_write_back) && job_waiting) ? 2'd0
+                           : (short_slots == 2'd3) ? 2'd3 : short_slots + 2'd1;
         slot_lanes      <= next_lanes;
         slot_write_back <= next_write_back;
         slot_shift      <= start_window_slot;
@@ -300,7 +323,6 @@ module cancel_engine #(
       pilot_active      <= 1'b0;
       step_active       <= '0;
       threshold_active  <= '0;
-      correction_active <= '0;
     end else if (begin_train) begin
       set_previous      <= set_active;
       set_active        <= start_set;
@@ -308,9 +330,26 @@ module cancel_engine #(
       pilot_active      <= pilot;
       step_active       <= lms_step;
       threshold_active  <= lms_threshold;
-      correction_active <= c_lookup;
-    end else if (start_slot && next_write_back) begin
-      correction_active <= update_correction;
+    end
+  end
+
+  // Working c of the train
+  // The table's c is taken in the cycle after the begin, which keeps the wide begin fan-out off
+  // this mux. The first correction reads it two cycles later still.
+  logic c_load;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_load            <= 1'b0;
+      correction_active <= '0;
+    end else begin
+      c_load <= begin_train && !c_own;
+      if (c_load)
+        correction_active <= c_lookup;
+      else if (start_slot && next_write_back)
+        correction_active <= update_correction;
+      else if (c_done)
+        correction_active <= c_train;
     end
   end
 
@@ -450,7 +489,7 @@ module cancel_engine #(
       memory_read    <= 1'b0;
     end else begin
       memory_enable0 <= lane_next || write_back_next || (access_grant && !access_memory) || c_grant;
-      memory_enable1 <= LANES > 4 && (lane_next || write_back_next || (access_grant && access_memory));
+      memory_enable1 <= lane_next || write_back_next || (access_grant && access_memory);
       memory_write   <= write_back_next || (access_grant && access_write);
       memory_read    <= lane_next || (access_grant && !access_write) || c_grant;
     end
@@ -519,11 +558,13 @@ module cancel_engine #(
     lane_amplitude <= {lane_amplitude[1:0], start_slot ? next_line_amplitude : line_amplitude};
   end
 
+  // The first half of the lanes read SRAM 0 and the rest SRAM 1, so both macros are used at
+  // every size. Lane 0, whose taps 4 to 11 give c, is always in SRAM 0.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_tap
-    if (lane < 4) begin : g_first
+    if (lane < FIRST_HALF) begin : g_first
       assign lane_taps[lane] = read_word0[16 * lane +: 16];
     end else begin : g_second
-      assign lane_taps[lane] = read_word1[16 * (lane - 4) +: 16];
+      assign lane_taps[lane] = read_word1[16 * (lane - FIRST_HALF) +: 16];
     end
   end
 
@@ -593,18 +634,27 @@ module cancel_engine #(
     .clk              (gated_clk),
     .rst_n            (rst_n),
     .weight_live      (mf_weight_live),
+    .weight_train     (weight_active),
     .stale_all        (weight_seen),
     .stale_tap        (access_stale),
     .stale_tap_set    (access_stale_set),
     .stale_update     (start_slot && next_write_back),
     .stale_update_set (set_active),
+    .train_begin      (begin_train),
+    .train_need       (c_own),
+    .train_cancel     (abort_now),
     .request          (c_request),
+    .request_train    (c_request_train),
     .request_address  (c_address),
     .grant            (c_grant),
     .read_tap         (read_word0[15:0]),
     .lookup_set       (start_set),
     .lookup_value     (c_lookup),
     .lookup_fresh     (c_fresh),
+    .train_pending    (c_pending),
+    .train_done       (c_done),
+    .train_value      (c_train),
+    .stale_any        (c_table_stale),
     .busy             (c_busy)
   );
 
@@ -628,11 +678,14 @@ module cancel_engine #(
     .read_word0        (read_word0),
     .read_word1        (read_word1),
     .write_back_active (in_slot && slot_write_back),
+    .running           (train_active || begin_train),
+    .running_set       (train_active ? set_active : start_set),
+    .refused           (tap_refused),
     .stale             (access_stale),
     .stale_set         (access_stale_set)
   );
 
-  assign c_stale = c_busy || weight_seen || mf_write;
+  assign c_stale = c_table_stale || weight_seen || mf_write;
 
   // We keep the gated clock running while anything is under way and for seven cycles after,
   // so pipelines and one-cycle outputs settle before it stops.
@@ -641,7 +694,7 @@ module cancel_engine #(
 
   assign busy = train_active || in_slot || start_seen || abort_seen || weight_seen || c_busy
                 || update_pending || access_request || tap_req || tap_ack || fifo_count != 3'd0
-                || lms_skip || lane_valid != 3'd0;
+                || lms_skip || tap_refused || lane_valid != 3'd0;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n)

@@ -189,19 +189,26 @@ module lms_update #(
   end
 
   // Write-back words, one column per cycle
-  for (genvar group = 0; group < 8; group++) begin : g_word
+  // The first half of the groups go to SRAM 0 and the rest to SRAM 1. Fields without a group
+  // are written as 0, since no read ever returns them.
+  localparam int FIRST_HALF = (LANES + 1) / 2;
+
+  for (genvar field = 0; field < 8; field++) begin : g_word
+    localparam int GROUP = (field < 4) ? field : FIRST_HALF + field - 4;
+    localparam bit USED = (field >= 4 || field < FIRST_HALF) && GROUP < LANES;
+
     logic [15:0] value;
 
-    if (group < LANES) begin : g_used
-      assign value = tap[12 * group + int'(write_column)];
+    if (USED) begin : g_used
+      assign value = tap[12 * GROUP + int'(write_column)];
     end else begin : g_unused
       assign value = '0;
     end
 
-    if (group < 4) begin : g_first
-      assign write_word0[16 * group +: 16] = value;
+    if (field < 4) begin : g_first
+      assign write_word0[16 * field +: 16] = value;
     end else begin : g_second
-      assign write_word1[16 * (group - 4) +: 16] = value;
+      assign write_word1[16 * (field - 4) +: 16] = value;
     end
   end
 

@@ -33,6 +33,7 @@ module register_file #(
   input  logic [3:0]   tap_ack,
   input  logic [63:0]  tap_rdata,
   input  logic [3:0]   c_stale,
+  input  logic [3:0]   tap_refused,
   input  logic [3:0]   lms_skip,
   input  logic         train_start,
   input  logic         train_abort,
@@ -210,6 +211,7 @@ module register_file #(
   logic overrun_b_seen;
   logic watchdog_a_seen;
   logic watchdog_b_seen;
+  logic refused_seen;
 
   assign status_clear = register_write && command_address == ADDRESS_STATUS;
 
@@ -220,12 +222,14 @@ module register_file #(
       overrun_b_seen <= 1'b0;
       watchdog_a_seen <= 1'b0;
       watchdog_b_seen <= 1'b0;
+      refused_seen <= 1'b0;
     end else begin
       abort_seen <= abort_pulse || (abort_seen && !status_clear);
       overrun_a_seen <= overrun_a || (overrun_a_seen && !status_clear);
       overrun_b_seen <= overrun_b || (overrun_b_seen && !status_clear);
       watchdog_a_seen <= watchdog_a || (watchdog_a_seen && !status_clear);
       watchdog_b_seen <= watchdog_b || (watchdog_b_seen && !status_clear);
+      refused_seen <= (|tap_refused) || (refused_seen && !status_clear);
     end
   end
 
@@ -271,7 +275,7 @@ module register_file #(
       ADDRESS_ID: read_value = DEVICE_ID;
       ADDRESS_CONTROL: read_value[4:0] = control;
       ADDRESS_SOFT_RESET: read_value[3:0] = soft_reset;
-      ADDRESS_STATUS: read_value[11:0] = {watchdog_b_seen, watchdog_a_seen, mark_b, mark_a, |c_stale, train_held, train_running, overrun_b_seen, overrun_a_seen, abort_seen};
+      ADDRESS_STATUS: read_value[12:0] = {refused_seen, watchdog_b_seen, watchdog_a_seen, mark_b, mark_a, |c_stale, train_held, train_running, overrun_b_seen, overrun_a_seen, abort_seen};
       ADDRESS_TRIGGER_DROPS: read_value = {trains_started, trigger_drops};
       ADDRESS_LMS_SKIPS: read_value[15:0] = lms_skips;
       ADDRESS_OFFSET: read_value[7:0] = offset;

@@ -1,7 +1,8 @@
 // Ring access to the tap memories
 // A write is acknowledged at once and held until it gets two free SRAM cycles, one to read the
 // word and one to write it back with the tap replaced. Reads wait behind a held write, so they
-// always return the newest value.
+// always return the newest value. A write to the set of the running train is dropped when it
+// would be written, because that train keeps the c it began with.
 module tap_access #(
   parameter int LANES = 7
 ) (
@@ -22,18 +23,25 @@ module tap_access #(
   input  logic [63:0] read_word0,
   input  logic [63:0] read_word1,
   input  logic        write_back_active,
+  input  logic        running,
+  input  logic [2:0]  running_set,
+  output logic        refused,
   output logic        stale,
   output logic [2:0]  stale_set
 );
 
   localparam int TAPS = 12 * LANES;
+  localparam int FIRST_HALF = (LANES + 1) / 2;
 
-  // Group g holds taps 12g to 12g+11
+  // Group g holds taps 12g to 12g+11. The first half of the groups sit in SRAM 0 and the rest
+  // in SRAM 1, one 16-bit field per group.
   logic [2:0] set;
   logic [6:0] index;
   logic [2:0] group;
   logic [3:0] column;
   logic       in_range;
+  logic       memory;
+  logic [1:0] field;
 
   // Request stage
   // The register file sits in the centre column, far from the engines, so the request is taken
@@ -68,6 +76,8 @@ module tap_access #(
 
   assign column   = 4'(index - 7'(12 * group));
   assign in_range = set <= 3'd4 && 32'(index) < TAPS;
+  assign memory   = 32'(group) >= FIRST_HALF;
+  assign field    = memory ? 2'(group - 3'(FIRST_HALF)) : 2'(group);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -98,6 +108,7 @@ module tap_access #(
   logic [2:0] returning;
   logic       held_granted;
   logic       read_granted;
+  logic       refuse;
 
   assign new_request  = tap_req && request_seen && !tap_ack && read_phase == IDLE;
   assign accept_write = new_request && write_in && held_phase == IDLE;
@@ -106,6 +117,7 @@ module tap_access #(
 
   assign held_granted = grant && held_phase != IDLE;
   assign read_granted = grant && held_phase == IDLE;
+  assign refuse       = held_phase == WRITE && running && held_set == running_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -140,7 +152,9 @@ module tap_access #(
           else if (returning[2])
             held_phase <= WRITE;
         WRITE:
-          if (write_back_active)
+          if (refuse)
+            held_phase <= IDLE;
+          else if (write_back_active)
             held_phase <= READ;
           else if (held_granted)
             held_phase <= IDLE;
@@ -153,8 +167,8 @@ module tap_access #(
   always_ff @(posedge clk) begin
     if (accept_write) begin
       held_set     <= set;
-      held_memory  <= group[2];
-      held_field   <= group[1:0];
+      held_memory  <= memory;
+      held_field   <= field;
       held_address <= 6'(12 * set) + 6'(column);
       held_data    <= data_in;
     end
@@ -194,18 +208,25 @@ module tap_access #(
 
   always_ff @(posedge clk) begin
     if (accept_read) begin
-      read_memory  <= group[2];
-      read_field   <= group[1:0];
+      read_memory  <= memory;
+      read_field   <= field;
       read_address <= 6'(12 * set) + 6'(column);
     end
   end
 
   // One SRAM operation at a time, the held write first
-  assign request         = held_phase == READ || held_phase == WRITE || (held_phase == IDLE && read_phase == READ);
+  assign request         = held_phase == READ || (held_phase == WRITE && !refuse) || (held_phase == IDLE && read_phase == READ);
   assign request_write   = held_phase == WRITE;
   assign request_memory  = held_phase != IDLE ? held_memory : read_memory;
   assign request_address = held_phase != IDLE ? held_address : read_address;
   assign request_data    = held_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      refused <= 1'b0;
+    else
+      refused <= refuse;
+  end
 
   // The c of a set is stale from the moment a write to it is posted until it is rewritten
   assign stale     = (accept_write && in_range) || (held_phase == WRITE && held_granted);

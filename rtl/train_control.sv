@@ -19,7 +19,6 @@ module train_control (
   input  logic        control_enable,
   input  logic [7:0]  offset,
   input  logic [3:0]  slot_phase,
-  input  logic        c_stale,
 
   input  logic [14:0] write_count_a,
   input  logic [14:0] write_count_b,
@@ -299,14 +298,13 @@ module train_control (
                                  || stalled_a || stalled_b);
   assign end_now = running && !abort_now && (done_seen == 2'b11);
 
-  assign start_now = paired && control_enable && !(|before_reset_q) && !running && !held && !c_stale;
-  assign hold_now = paired && control_enable && !(|before_reset_q) && !held
-                    && ((!running && c_stale) || (running && (&later_q)));
+  assign start_now = paired && control_enable && !(|before_reset_q) && !running && !held;
+  assign hold_now = paired && control_enable && !(|before_reset_q) && !held && running && (&later_q);
   assign drop_paired = paired && control_enable && !start_now && !hold_now;
 
-  assign held_go = held && held_settled && !running && !c_stale && (adc_live == 2'b11) && (&in_buffer_q);
+  assign held_go = held && held_settled && !running && (adc_live == 2'b11) && (&in_buffer_q);
   assign held_drop = held && ((adc_live != 2'b11) || abort_now
-                              || (held_settled && !running && !c_stale && !(&in_buffer_q)));
+                              || (held_settled && !running && !(&in_buffer_q)));
 
   always_comb begin
     drops = 3'd0;
