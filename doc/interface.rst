@@ -470,7 +470,8 @@ were, STATUS[12] is set, and later accesses go on as after a performed write.
 The ring response is the same as for any write. A write that the engine
 performs within a few cycles of a train start can fall on either side of it,
 and STATUS[12] tells which. Writes that are ignored for their address do not
-set the bit.
+set the bit. A refused write still marks its set stale when it is posted, so
+STATUS[5] shows until that set has been recomputed.
 
 
 Arithmetic

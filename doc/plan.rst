@@ -127,17 +127,17 @@ that follow from it are listed below.
      - 240 ns x LANES
      - 720 ns
      - 1680 ns
-   * - tap SRAMs read by the lanes
-     - SRAM 1 from LANES = 5 on
-     - SRAM 0
-     - both
+   * - lanes in SRAM 0 / SRAM 1
+     - ceil(LANES/2) / the rest
+     - 2 / 1
+     - 4 / 3
    * - logic cells of one engine (synthesis)
      -
      - 31,979
      - 49,533
 
-At LANES = 3 every tap lies in SRAM 0. SRAM 1 of each engine is still
-instantiated and placed, but it is never enabled.
+The lanes are split over both tap SRAMs at every size, so that no macro is
+placed without a function. At LANES = 3 lane 2 reads SRAM 1.
 
 
 Cancellation engine
@@ -170,10 +170,15 @@ that train's tap set.
 Tap layout
 ----------
 
-Each engine keeps five tap sets in two 64x64 SRAMs. Word 12s+j of SRAM 0 holds
-taps j, 12+j, 24+j and 36+j of set s, and the same word of SRAM 1 holds taps
-48+j, 60+j, 72+j and 84+j. One read of each SRAM per cycle therefore feeds all
-eight possible lanes, and the five sets fill 60 of the 64 words. Every write is
+Each engine keeps five tap sets in two 64x64 SRAMs. The first ceil(LANES/2)
+lanes sit in SRAM 0 and the others in SRAM 1, one 16-bit field per lane, and
+word 12s+j holds tap j of each lane's twelve. At LANES = 7 word 12s+j of
+SRAM 0 therefore holds taps j, 12+j, 24+j and 36+j of set s, and the same
+word of SRAM 1 holds taps 48+j, 60+j and 72+j. At LANES = 3 SRAM 0 holds taps
+j and 12+j, and SRAM 1 holds tap 24+j. One read of each SRAM per cycle feeds
+every lane, and the five sets fill 60 of the 64 words. Lane 0, whose taps 4
+to 11 give c, is always in SRAM 0. Fields without a lane are written as read
+by a ring write and as zero by an LMS write-back, and nothing reads them. Every write is
 a whole word and the bit masks are tied high, which matters for hold (see
 Hold budget).
 
@@ -257,8 +262,10 @@ and terms 0 to 3 only in cycles 3 and 4.
 
 Cycles 0 to 11 belong to the lanes whenever bunch p adds to the line or
 starts an LMS update. Cycle 12 exists only in a 13-cycle slot. The engine adds
-it when a ring tap job or a c job is waiting at the start of a slot that has
-no free SRAM cycle. When bunch p adds nothing (a pilot-train bunch below the
+it when a ring tap job is waiting at the start of a slot that has no free SRAM
+cycle, or a c job is waiting and the last three slots had 12 cycles. The c
+jobs therefore cost at most a quarter of a cycle a slot, and the engine keeps
+gaining on the ADC even while the whole table is recomputed. When bunch p adds nothing (a pilot-train bunch below the
 LMS threshold), all twelve cycles are free, and jobs and the LMS write-back
 use them without a 13th cycle. Jobs also use the cycles in which the engine
 waits for samples between slots.
@@ -295,10 +302,16 @@ words of SRAM 0, so a full recomputation takes 40 reads. A set that is
 written again while it is being recomputed is done once more. c_stale is
 high while any set is stale or being recomputed.
 
-A train does not start while any engine's table is stale. In the engine, a
-train begins two cycles after train_start, once the previous train has
-finished there and the c of the new set is current. At that point the engine
-takes the shadowed configuration and the c of its set.
+In the engine, a train begins two cycles after train_start, once the previous
+train has finished there. At that point the engine takes the shadowed
+configuration, and the c of its set if the table holds it current and no
+weight was written since the shadow copy. Otherwise the engine computes the
+train's own c from the shadowed weights. That job goes after a ring tap job
+and ahead of the table, and a table job that it interrupts is done again. A start after a gap has free SRAM cycles before bunch 0 enters the
+lanes, and the first window that needs c (window 1) waits for the result if
+it is not ready. At a contiguous start window 0 already needs it and waits
+about 12 cycles. A train therefore never waits for the other sets, and its c
+always matches its own weights and taps.
 
 Ring tap access
 ---------------
@@ -310,6 +323,10 @@ comes in between, the held write starts again from its read, so it lands in
 the new word. A ring tap read waits behind a held write and then takes one
 free cycle. Ring jobs go before c jobs. During busy trains a read behind a
 write can take up to about three slots.
+
+A ring tap write to the set of the running train is refused when the engine
+would perform it, and sets STATUS[12], so the taps and c of a train never
+change under it except by its own LMS write-back.
 
 
 Trains and output
@@ -867,25 +884,17 @@ flagged as an overrun and the train aborts rather than using wrong samples.
 Once the first read is in time, the later ones are too. The engine takes a
 slot in 12 cycles while the ADC delivers one in 12.5, and the reader gains
 0.5 cycle per slot on the writer, 128 cycles (41 samples) over a train. A
-13-cycle slot gives 0.5 cycle back. A weight write makes all five c sets
-stale, which costs up to 40 such slots during a train without free SRAM
-cycles, and a tap write costs ten (its read and write and the eight reads of
-its set). The ring brings at most one command per 6.4 us, or 80 slots, so the
-backlog stays under 20 cycles (6.4 samples). At offsets up to 243, S + 256 is
-written at least 140 ns later than at 250, which leaves 23 cycles after the
-first read, and this always fits while the train runs. Above 243, a weight
-write within the first 40 slots of a train can let the writer overtake the
-reader, and the train aborts with an overrun.
+13-cycle slot gives 0.5 cycle back. A c job lengthens at most one slot in
+four, so slots average at most 12.25 cycles and the reader still gains at
+least 0.25 cycle a slot while a weight write's 40 reads are done. A tap job
+can lengthen any slot, but the ring brings at most one command per 6.4 us, or
+80 slots, and a posted write takes two cycles, so its cost is far below the
+gain. Once the first read is in time, the later ones therefore always are.
 
-A train also does not start while a c table is stale, and that wait comes on
-top of the start latency. A weight write, rst_n or a core reset makes all
-five sets stale for at least 40 reads (256 ns when idle), and a tap write for
-at least 77 ns. A trigger paired within that time of such a write starts late,
-so at offsets from about 238 (247 after a tap write) its oldest samples can
-be overwritten, and the train aborts with an overrun. In use, configuration
-is written between trains, and the outcome is flagged in STATUS. Starting
-without waiting for the other sets is the fix, left for the next engine
-change.
+A train also starts without waiting for the c table. At a start after a gap
+its own c job, when the table is stale, uses the SRAM cycles before bunch 0
+enters the lanes, so the start latency above holds after any configuration
+write.
 
 Output timing window
 --------------------
