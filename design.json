@@ -83,7 +83,9 @@
       "+test=trigger",
       "+test=faults",
       "+test=config",
-      "+test=lms_edges"
+      "+test=lms_edges",
+      "+test=pairing",
+      "+test=train_writes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,7 +13,13 @@ module adc_driver (
   real period = 20.0;
   real phase = 1.0;
   real data_delay = 2.5;
+  real stretch = 0.0;
   bit  running = 1'b0;
+
+  // The four periods after sample squeeze_from are shortened by squeeze each. It must stay below the
+  // 7.5 ns that the low phase has left after the data change.
+  int unsigned squeeze_from = 0;
+  real         squeeze = 0.0;
 
   // Sample k completes at rising edge k, counted from the first edge
   int unsigned edges = 0;
@@ -33,6 +39,7 @@ module adc_driver (
 
   always begin
     bit [23:0] word;
+    real       low_extra;
     wait (running);
 
     // Rising edge completes a sample
@@ -49,11 +56,24 @@ module adc_driver (
     #(data_delay) adc_data = {word[17:12], word[5:0]};
     #(period / 2.0 - data_delay) adc_clk = 1'b0;
     #(data_delay) adc_data = {word[23:18], word[11:6]};
-    #(period / 2.0 - data_delay);
+    low_extra = stretch;
+    stretch = 0.0;
+    if (squeeze > 0.0 && edges - 1 >= squeeze_from && edges - 1 < squeeze_from + 4)
+      low_extra -= squeeze;
+    #(period / 2.0 - data_delay + low_extra);
   end
 
   task automatic start();
     #(phase) running = 1'b1;
+  endtask
+
+  // Moves every later rising edge by a delay, with one long low phase. It returns once the edge count
+  // and time of the moved edge are recorded.
+  task automatic shift(input real delay);
+    stretch = delay;
+    @(posedge adc_clk);
+    @(posedge adc_clk);
+    #(1.0);
   endtask
 
   // Stops after the current cycle, with the clock low

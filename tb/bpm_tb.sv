@@ -30,7 +30,8 @@ module bpm_tb;
   localparam logic [31:0] STALE = 32'h0000_0020;
   localparam logic [31:0] WATCHDOG_A = 32'h0000_0400;
   localparam logic [31:0] WATCHDOG_B = 32'h0000_0800;
-  localparam logic [31:0] STICKY_BITS = ABORTED | OVERRUN_A | OVERRUN_B | WATCHDOG_A | WATCHDOG_B;
+  localparam logic [31:0] TAP_REFUSED = 32'h0000_1000;
+  localparam logic [31:0] STICKY_BITS = ABORTED | OVERRUN_A | OVERRUN_B | WATCHDOG_A | WATCHDOG_B | TAP_REFUSED;
 
   localparam int WORDS = 3 * BUNCHES;
   localparam logic [31:0] ID_BASE = 32'hB9A0_0000;
@@ -1718,6 +1719,507 @@ module bpm_tb;
     check_counters();
   endtask
 
+  // Directed cases for pairing, start latency and writes during trains
+
+  task automatic wait_until(input realtime when);
+    if (when > $realtime)
+      #(when - $realtime);
+  endtask
+
+  // Waits for the falling ring edge at which a frame must start to be taken by a given time, at most
+  // one ring period early
+  task automatic wait_frame_slot(input realtime latest, output realtime taken);
+    realtime frame_start = ring.frame_start_by(latest);
+    if (frame_start < $realtime + 1.0) begin
+      fail($sformatf("bench: no frame can be taken by %0.1f ns any more", latest));
+      taken = ring.taken_time(ring.last_fall + ring.period);
+      return;
+    end
+    wait_until(frame_start - 1.0);
+    taken = ring.taken_time(frame_start);
+  endtask
+
+  // TRIGGER_DROPS against the bench's count, which then follows the chip so that one miss is reported once
+  task automatic check_counters_after(input string what);
+    logic [31:0] data;
+    read_reg(REG_TRIGGER_DROPS, data);
+    if (data !== {16'(starts), 16'(drops)}) begin
+      fail($sformatf("%s: TRIGGER_DROPS 0x%08h (%0d starts, %0d drops), expected 0x%08h (%0d starts, %0d drops)",
+                     what, data, data[31:16], data[15:0], {16'(starts), 16'(drops)}, starts, drops));
+      starts = data[31:16];
+      drops = data[15:0];
+    end
+  endtask
+
+  // Sticky STATUS bits after a train that must not abort. They are cleared again, so that the next case starts clean.
+  task automatic check_no_abort(input string what);
+    logic [31:0] data;
+    read_reg(REG_STATUS, data);
+    if ((data & STICKY_BITS) != 0) begin
+      fail($sformatf("%s: STATUS 0x%08h, sticky bits 0x%03h set (abort %b, overrun A %b, overrun B %b)",
+                     what, data, data & STICKY_BITS, data[0], data[1], data[2]));
+      clear_status();
+    end
+  endtask
+
+  task automatic check_taps_fast(input int set, input int taps [$]);
+    real saved = ring.period;
+    ring.period = load_period;
+    check_taps(set, taps);
+    ring.period = saved;
+  endtask
+
+  // Train from an idle start that must pair at once, with TRIGGER_DROPS read before the train comes out
+  task automatic paired_train(input string what);
+    int start_a;
+    int start_b;
+    single_train($realtime + 300.0, start_a, start_b);
+    check_counters_after(what);
+    drain();
+  endtask
+
+  // Trigger seen by ADC A alone while ADC B has no clock
+  task automatic trigger_without_b(input string what);
+    int mark_a;
+    int mark_b;
+    pulse_trig($realtime + 300.0, 100.0, mark_a, mark_b);
+    if (mark_a < 0 || mark_b >= 0)
+      fail($sformatf("bench: %s, marks %0d/%0d, planned A alone", what, mark_a, mark_b));
+    lone_drop();
+    check_counters_after(what);
+  endtask
+
+  task automatic pairing_after_resets();
+    // ADC A reset alone between triggers
+    paired_train("first train");
+    write_reg(REG_SOFT_RESET, 32'h1);
+    adc_reset(0);
+    note($sformatf("ADC A reset alone, event counts now %0d and %0d", count[0], count[1]));
+    #(1000.0);
+    for (int i = 0; i < 3; i++)
+      paired_train($sformatf("trigger %0d after the ADC A reset", i + 1));
+
+    // ADC B clock stopped across one trigger
+    adc_b.stop();
+    #(200.0);
+    trigger_without_b("trigger with the ADC B clock stopped");
+    adc_b.running = 1'b1;
+    #(2000.0);
+    for (int i = 0; i < 3; i++)
+      paired_train($sformatf("trigger %0d after the ADC B clock restarted", i + 1));
+    check_no_abort("ADC B clock stop between trains");
+
+    // rst_n with ADC B held in reset by its stopped clock, and an event from ADC A alone before B leaves reset
+    adc_b.stop();
+    #(200.0);
+    rst_n = 1'b0;
+    #(200.0);
+    release_reset();
+    forget_registers();
+    @(negedge ring_clk);
+    configure(1'b0);
+    wait_fresh();
+    trigger_without_b("trigger before ADC B left rst_n");
+    adc_b.running = 1'b1;
+    #(2000.0);
+    for (int i = 0; i < 3; i++)
+      paired_train($sformatf("trigger %0d after ADC B left rst_n", i + 1));
+    check_no_abort("rst_n with the ADC B release late");
+  endtask
+
+  function automatic real core_phase_of(input realtime when);
+    real since = when - core_period / 2.0;
+    return since - core_period * $floor(since / core_period);
+  endfunction
+
+  // Offset 250 with both starts rounded down by 3, and one side's mark nearly a sample behind the other's.
+  // The early side's clock is moved so that its edge comes a small gap after the late side's edge, and trig
+  // rises inside that gap. The late side's edge is moved to a given phase against core_clk first. A squeeze
+  // shortens the early side's four periods after its mark, so that its sample T + 3 comes sooner.
+  task automatic late_mark_train(input int late, input real gap, input real core_phase, input real squeeze,
+                                 inout realtime previous_mark, output real room, output logic [31:0] status);
+    int      early = 1 - late;
+    string   early_name = early ? "B" : "A";
+    string   late_name = late ? "B" : "A";
+    realtime late_edge;
+    realtime early_edge;
+    realtime when;
+    real     move;
+    int      k;
+    int      marks [2];
+    int      seen [2];
+    int      starts_planned [2];
+    real     lag;
+
+    // Clocks move only between trains
+    wait_until(previous_mark + 21000.0);
+
+    // Late side's edge moved to the planned core phase
+    k = mark_for(late, $realtime + 9000.0) - 3;
+    move = core_phase - core_phase_of(rise_time(late, k));
+    if (move < 0.0)
+      move += core_period;
+    if (late == 0)
+      adc_a.shift(move);
+    else
+      adc_b.shift(move);
+    late_edge = rise_time(late, k);
+
+    // Early side's next edge moved to the gap after it
+    early_edge = rise_time(early, mark_for(early, late_edge) - 3);
+    move = gap - (early_edge - late_edge);
+    if (move < 0.0)
+      move += early == 0 ? adc_a.period : adc_b.period;
+    if (early == 0)
+      adc_a.shift(move);
+    else
+      adc_b.shift(move);
+    early_edge = rise_time(early, mark_for(early, late_edge) - 3);
+    if (early_edge - late_edge - gap > 0.01 || early_edge - late_edge - gap < -0.01)
+      fail($sformatf("bench: %s edge %0.2f ns after the %s edge, planned %0.2f", early_name, early_edge - late_edge,
+                     late_name, gap));
+
+    // Slot phase for a rounding of 3 on both sides
+    when = late_edge + gap / 2.0;
+    for (int adc = 0; adc < 2; adc++)
+      marks[adc] = mark_for(adc, when);
+    write_reg(REG_SLOT_PHASE, 4 * ((marks[1] + delta[1] - MAX_OFFSET - 3) & 3)
+                              + ((marks[0] + delta[0] - MAX_OFFSET - 3) & 3));
+
+    // Time from the later mark to the completion of sample T + 3 on the early side, which overwrites its S
+    lag = rise_time(late, marks[late]) - rise_time(early, marks[early]);
+    room = rise_time(early, marks[early] + 3) - rise_time(late, marks[late]) - 3.0 * squeeze;
+    if (early == 0) begin
+      adc_a.squeeze_from = marks[early];
+      adc_a.squeeze = squeeze;
+    end else begin
+      adc_b.squeeze_from = marks[early];
+      adc_b.squeeze = squeeze;
+    end
+
+    fire(when, 100.0, seen[0], seen[1]);
+    if (!pairs())
+      fail("bench: a late-mark trigger did not pair");
+    for (int adc = 0; adc < 2; adc++) begin
+      starts_planned[adc] = start_for(adc, seen[adc]);
+      if (starts_planned[adc] != seen[adc] - MAX_OFFSET - 3)
+        fail($sformatf("bench: %s starts %0d samples before its mark, planned 253", adc ? "B" : "A",
+                       seen[adc] - starts_planned[adc]));
+    end
+    expect_train(next_train(starts_planned[0], starts_planned[1], 1'b0));
+    expected[$].may_abort = squeeze > 0.0;
+    note($sformatf("%s marks %0.2f ns after %s, trig taken by %s at core phase %0.1f ns, %0.2f ns (%0.2f core cycles) from the later mark to sample T + 3 on %s",
+                   late_name, lag, early_name, late_name, core_phase_of(late_edge + 20.0), room, room / core_period,
+                   early_name));
+    previous_mark = rise_time(late, seen[late]);
+
+    // Sticky STATUS bits once the train has ended
+    wait_until(previous_mark + 21000.0);
+    adc_a.squeeze = 0.0;
+    adc_b.squeeze = 0.0;
+    read_reg(REG_STATUS, status);
+    if ((status & STICKY_BITS) != 0)
+      clear_status();
+  endtask
+
+  task automatic late_mark_trains(input int trains);
+    realtime     previous_mark = 0.0;
+    real         least_room = 1.0e9;
+    real         room;
+    logic [31:0] status;
+    write_reg(REG_OFFSET, MAX_OFFSET);
+    clear_status();
+    for (int i = 0; i < trains; i++) begin
+      late_mark_train(i % 2, 0.8 + 0.5 * ((i / 2) % 4), 0.4 * ((5 * i) % 16), 0.0, previous_mark, room, status);
+      if ((status & STICKY_BITS) != 0)
+        fail($sformatf("offset 250 train with a late mark: STATUS 0x%08h, sticky bits 0x%03h set (abort %b, overrun A %b, overrun B %b)",
+                       status, status & STICKY_BITS, status[0], status[1], status[2]));
+      if (room < least_room)
+        least_room = room;
+    end
+    drain();
+    check_counters_after("offset 250 trains with late marks");
+    note($sformatf("least time from the later mark to the overwrite of S: %0.2f ns", least_room));
+  endtask
+
+  // The early side's periods after its mark are shortened step by step until its first sample is overwritten
+  // before it is read, which shows the margin beyond the specified case. These trains may abort and only report.
+  task automatic start_margin_probe();
+    realtime     previous_mark = $realtime - 20000.0;
+    real         room;
+    logic [31:0] status;
+    write_reg(REG_OFFSET, MAX_OFFSET);
+    for (int phase = 0; phase < 4; phase++)
+      for (int step = 2; step <= 6; step++) begin
+        string outcome = "no overrun";
+        late_mark_train(0, 0.8, 1.6 * phase, 1.0 * step, previous_mark, room, status);
+        if ((status & (OVERRUN_A | OVERRUN_B)) != 0)
+          outcome = "overrun";
+        note($sformatf("probe at core phase %0.1f ns: %0.1f ns from the later mark to sample T + 3, %s", 1.6 * phase,
+                       room, outcome));
+        if ((status & (OVERRUN_A | OVERRUN_B)) != 0)
+          break;
+      end
+    drain();
+    check_counters_after("start margin probe");
+    write_reg(REG_OFFSET, 0);
+  endtask
+
+  task automatic test_pairing();
+    power_on(200.0, 1.0);
+    pairing_after_resets();
+    late_mark_trains(16);
+    start_margin_probe();
+  endtask
+
+  // Pilot bunches at the given slots only, then LMS_SKIPS and the updated taps against the model
+  task automatic pilot_pair(input int first, input int second, input int skipped);
+    int  start_a;
+    int  start_b;
+    real size [$];
+    size = {9000.0, 8500.0, 9500.0, 8800.0, 8700.0, 9300.0, 9100.0, 8600.0};
+    pattern_train('{first, second}, size, start_a, start_b);
+    drain();
+    note($sformatf("model: %0d LMS updates and %0d skips in all so far", engine[0].lms_updates + engine[1].lms_updates
+                   + engine[2].lms_updates + engine[3].lms_updates, engine[0].lms_skips + engine[1].lms_skips
+                   + engine[2].lms_skips + engine[3].lms_skips));
+    check_skips_added(4 * skipped, $sformatf("pilot bunches at slots %0d and %0d", first, second));
+    check_lms_skips();
+    check_taps_fast(1, '{0, 3, 4, 7, 11, 12, 17, 23, 24, 30, taps - 1});
+  endtask
+
+  task automatic close_pilot_bunches();
+    load_taps(1, 0.6);
+    wait_fresh();
+    write_control(1'b1, 1'b1, 1);
+    pilot_pair(0, 21, 0);
+    pilot_pair(0, 5, 1);
+    write_control(1'b1, 1'b0, 0);
+    pattern_window(0, 0, 0, 0);
+  endtask
+
+  // Offset 0 train with a ring write taken near bunch 100
+  task automatic train_with_write_at_bunch(input int bunch, output int start_a, output int start_b,
+                                           output realtime taken);
+    quick_train($realtime + 300.0, start_a, start_b);
+    wait_frame_slot(rise_time(0, start_a + 4 * bunch), taken);
+    note($sformatf("write taken at bunch %0.1f", (taken - rise_time(0, start_a)) / (4.0 * adc_a.period)));
+  endtask
+
+  task automatic writes_mid_train();
+    int      start_a;
+    int      start_b;
+    realtime taken;
+    int      old_tap;
+    int      new_tap;
+    logic [31:0] data;
+    write_reg(REG_OFFSET, 0);
+
+    // Weight write during a train, which applies from the next train
+    train_with_write_at_bunch(100, start_a, start_b, taken);
+    write_reg(REG_MF_WEIGHT + 3, 32'(unsigned'(shortint'((int'(weights_live[3]) * 3) / 4))));
+    drain();
+    quick_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_no_abort("weight write during a train");
+
+    // Tap write to the running set is refused and flagged in STATUS[12]
+    old_tap = engine[1].get_tap(0, 20);
+    new_tap = old_tap > 0 ? old_tap - 6000 : old_tap + 6000;
+    train_with_write_at_bunch(100, start_a, start_b, taken);
+    ring.write(tap_address(1, 0, 20), 32'(new_tap & 16'hffff));
+    drain();
+    read_reg(REG_STATUS, data);
+    if ((data & TAP_REFUSED) == 0)
+      fail($sformatf("tap write to the running set: STATUS 0x%08h, bit 12 clear", data));
+    check_tap(1, 0, 20);
+    clear_status();
+    read_reg(REG_STATUS, data);
+    if ((data & TAP_REFUSED) != 0)
+      fail($sformatf("STATUS 0x%08h after a STATUS write, bit 12 still set", data));
+    write_tap(1, 0, 20, old_tap);
+
+    // Tap write to an idle set during a train, then a train on that set
+    train_with_write_at_bunch(100, start_a, start_b, taken);
+    write_tap(2, 3, 6, engine[2].get_tap(3, 6) + 1500);
+    write_tap(2, 3, 25, engine[2].get_tap(3, 25) - 2500);
+    drain();
+    write_control(1'b1, 1'b0, 3);
+    quick_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_tap(2, 3, 6);
+    check_tap(2, 3, 25);
+    write_control(1'b1, 1'b0, 0);
+    check_no_abort("tap writes during trains");
+    check_counters_after("writes during offset 0 trains");
+  endtask
+
+  // Tap read, posted tap write to an idle set and its read-back, at the minimum frame gap during a train
+  task automatic busy_tap_sequence(input int e, input int value);
+    logic [31:0] data;
+    bit done;
+    ring.access(1'b0, tap_address(e, 0, 3), 32'h0, data, done);
+    ring.access(1'b1, tap_address(e, 4, 15), 32'(value & 16'hffff), data, done);
+    if (!done || data !== 32'(unsigned'(engine[e].get_tap(0, 3))))
+      fail($sformatf("busy train, engine %0d: tap read returns 0x%08h done %b, model 0x%04h", e, data, done,
+                     engine[e].get_tap(0, 3)));
+    engine[e].set_tap(4, 15, value);
+    ring.access(1'b0, tap_address(e, 4, 15), 32'h0, data, done);
+    if (!done || data !== 32'h0)
+      fail($sformatf("busy train, engine %0d: tap write response 0x%08h done %b", e, data, done));
+    ring.access(1'b0, REG_ID, 32'h0, data, done);
+    if (!done || data !== 32'(value & 16'hffff))
+      fail($sformatf("busy train, engine %0d: tap read after the write returns 0x%08h done %b, written 0x%04h", e,
+                     data, done, value & 16'hffff));
+  endtask
+
+  task automatic tap_access_busy_trains();
+    write_reg(REG_OFFSET, 100);
+    for (int i = 0; i < 2; i++) begin
+      int      e = 3 * i;
+      realtime when = clear_time($realtime + 8000.0);
+      realtime taken;
+      int      start_a;
+      int      start_b;
+      wait_frame_slot(rise_time(0, mark_for(0, when)) + 1000.0, taken);
+      fork
+        busy_tap_sequence(e, 16'h1357 + 1111 * i);
+        quick_train(when, start_a, start_b);
+      join
+      note($sformatf("tap accesses to engine %0d from %0.1f us after the mark", e,
+                     (taken - rise_time(0, mark_for(0, when))) / 1000.0));
+      drain();
+    end
+    check_no_abort("tap accesses during offset 100 trains");
+    write_reg(REG_OFFSET, 0);
+  endtask
+
+  // Trigger time ahead of a moment, with SLOT_PHASE set so that both starts round down by 3 at offset 250
+  task automatic plan_offset_limit(input realtime after, output realtime when, output int marks [2]);
+    when = clear_time(after);
+    for (int adc = 0; adc < 2; adc++)
+      marks[adc] = mark_for(adc, when);
+    write_reg(REG_SLOT_PHASE, 4 * ((marks[1] + delta[1] - MAX_OFFSET - 3) & 3)
+                              + ((marks[0] + delta[0] - MAX_OFFSET - 3) & 3));
+  endtask
+
+  task automatic fire_offset_limit(input realtime when, input string what);
+    int seen [2];
+    int start_a;
+    int start_b;
+    fire(when, 100.0, seen[0], seen[1]);
+    if (!pairs())
+      fail($sformatf("bench: %s, the trigger did not pair", what));
+    start_a = start_for(0, seen[0]);
+    start_b = start_for(1, seen[1]);
+    if (start_a != seen[0] - MAX_OFFSET - 3 || start_b != seen[1] - MAX_OFFSET - 3)
+      fail($sformatf("bench: %s, starts %0d/%0d samples before the marks, planned 253", what, seen[0] - start_a,
+                     seen[1] - start_b));
+    expect_train(next_train(start_a, start_b, 1'b0));
+  endtask
+
+  // Plans a ring frame and an offset 250 trigger together, so that the earlier (or later) marked sample
+  // completes within one ADC period after the moment the ring takes the frame plus a given distance
+  task automatic plan_frame_and_trigger(input realtime after, input real distance, input bit later_mark,
+                                        output realtime frame_start, output realtime taken, output realtime when,
+                                        output realtime mark_time);
+    int marks [2];
+    frame_start = ring.frame_start_by(after);
+    taken = ring.taken_time(frame_start);
+    when = taken + distance - 100.0;
+    for (int i = 0; i < 400; i++) begin
+      realtime time_a;
+      realtime time_b;
+      when = clear_time(when);
+      for (int adc = 0; adc < 2; adc++)
+        marks[adc] = mark_for(adc, when);
+      time_a = rise_time(0, marks[0]);
+      time_b = rise_time(1, marks[1]);
+      mark_time = (time_a < time_b) != later_mark ? time_a : time_b;
+      if (mark_time >= taken + distance)
+        break;
+      when += 0.5;
+    end
+    write_reg(REG_SLOT_PHASE, 4 * ((marks[1] + delta[1] - MAX_OFFSET - 3) & 3)
+                              + ((marks[0] + delta[0] - MAX_OFFSET - 3) & 3));
+  endtask
+
+  // Tap write to an idle set and weight write, each taken shortly before the marked sample at offset 250
+  task automatic writes_before_trigger();
+    real leads [4] = '{50.0, 150.0, 90.0, 180.0};
+    write_reg(REG_OFFSET, MAX_OFFSET);
+    for (int i = 0; i < 4; i++) begin
+      bit      weight = i >= 2;
+      string   what = "idle tap write";
+      realtime frame_start;
+      realtime taken;
+      realtime when;
+      realtime first_mark;
+      if (weight)
+        what = "weight write";
+      plan_frame_and_trigger($realtime + 14000.0, leads[i], 1'b0, frame_start, taken, when, first_mark);
+      what = $sformatf("%s taken %0.1f ns before the marked sample", what, first_mark - taken);
+      wait_until(frame_start - 1.0);
+      fork
+        if (weight)
+          write_reg(REG_MF_WEIGHT + 5, 32'(unsigned'(shortint'(int'(weights_live[5]) * (i == 2 ? 3 : 5) / 4))));
+        else
+          write_tap(1, 4, 7 + i, 2000 + 700 * i);
+        fire_offset_limit(when, what);
+      join
+      note(what);
+      drain();
+      check_no_abort(what);
+      check_counters_after(what);
+    end
+  endtask
+
+  // Weight write early in a train at offset 250, then a train with the new weights
+  task automatic weight_write_offset_limit();
+    real     delays [3] = '{100.0, 400.0, 1500.0};
+    realtime when;
+    int      marks [2];
+    write_reg(REG_OFFSET, MAX_OFFSET);
+    for (int i = 0; i < 3; i++) begin
+      realtime frame_start;
+      realtime taken;
+      realtime last_mark;
+      string   what;
+      plan_frame_and_trigger($realtime + 14000.0, -delays[i] - 20.0, 1'b1, frame_start, taken, when, last_mark);
+      what = $sformatf("weight write taken %0.1f ns after the later mark of an offset 250 train", taken - last_mark);
+      wait_until(frame_start - 1.0);
+      fork
+        write_reg(REG_MF_WEIGHT + 1 + i, 32'(unsigned'(shortint'(int'(weights_live[1 + i]) * 7 / 8))));
+        fire_offset_limit(when, what);
+      join
+      note(what);
+      drain();
+      check_no_abort(what);
+      check_counters_after(what);
+    end
+    plan_offset_limit($realtime + 14000.0, when, marks);
+    fire_offset_limit(when, "offset 250 train after the weight writes");
+    drain();
+    check_no_abort("offset 250 train after the weight writes");
+    check_counters_after("offset 250 train after the weight writes");
+    write_reg(REG_OFFSET, 0);
+  endtask
+
+  task automatic test_train_writes();
+    int start_a;
+    int start_b;
+    power_on(200.0, 1.0);
+    load_taps(3, 0.5);
+    wait_fresh();
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    close_pilot_bunches();
+    writes_mid_train();
+    tap_access_busy_trains();
+    writes_before_trigger();
+    weight_write_offset_limit();
+  endtask
+
   // Watchdog
   initial begin
     #(3.0e6);
@@ -1757,6 +2259,8 @@ module bpm_tb;
       "faults": test_faults();
       "config": test_config();
       "lms_edges": test_lms_edges();
+      "pairing": test_pairing();
+      "train_writes": test_train_writes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

@@ -8,9 +8,10 @@ module ring_master (
   input  logic ring_out
 );
 
-  real period = 100.0;
-  real stretch = 0.0;
-  int  gap = 16;
+  real     period = 100.0;
+  real     stretch = 0.0;
+  int      gap = 16;
+  realtime last_fall = 0.0;
 
   // Lane count once the bench has read it; until then any legal ID passes
   int  lanes = 0;
@@ -34,6 +35,7 @@ module ring_master (
     forever begin
       #(period / 2.0) ring_clk = 1'b1;
       #(period / 2.0 + stretch) ring_clk = 1'b0;
+      last_fall = $realtime;
       stretch = 0.0;
     end
   end
@@ -113,6 +115,16 @@ module ring_master (
   function automatic void forget();
     pending = 1'b0;
     after_reset = 1'b1;
+  endfunction
+
+  // Ring edge that takes a command whose frame starts at a given falling edge
+  function automatic realtime taken_time(input realtime frame_start);
+    return frame_start + 48.5 * period;
+  endfunction
+
+  // Latest falling edge at which a frame can start and still be taken by a given time
+  function automatic realtime frame_start_by(input realtime taken);
+    return last_fall + period * $floor((taken - 48.5 * period - last_fall) / period);
   endfunction
 
   // Delays the next falling edge, moving later frames against the other clocks
