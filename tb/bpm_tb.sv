@@ -237,6 +237,11 @@ module bpm_tb;
   // Registers
   task automatic write_reg(input logic [14:0] address, input logic [31:0] data);
     ring.write(address, data);
+    apply_reg(address, data);
+  endtask
+
+  // The bench's copy of a register, updated once the chip has taken the write
+  function automatic void apply_reg(input logic [14:0] address, input logic [31:0] data);
     case (address)
       REG_CONTROL: begin
         control_enable = data[0];
@@ -259,7 +264,7 @@ module bpm_tb;
         end
       end
     endcase
-  endtask
+  endfunction
 
   task automatic read_reg(input logic [14:0] address, output logic [31:0] data);
     ring.read(address, data);
@@ -1572,17 +1577,18 @@ module bpm_tb;
     end
     check_counters();
 
-    // An event paired while the c tables are stale waits for them, and at offset 250 its first sample is
-    // overwritten by then. Rewriting one weight keeps every table stale for some hundred nanoseconds, longer
-    // than the event takes to pair.
+    // Rewriting one weight keeps every table stale for some hundred nanoseconds, longer than the event
+    // takes to pair. The train must start at once with its own c and keep its oldest samples at offset 250.
     ring.gap = 0;
     write_reg(REG_MF_WEIGHT, 32'(unsigned'(weights_live[0])));
     ring.gap = 16;
     fire(clear_time($realtime + 150.0), 100.0, mark_a, mark_b);
     if (!pairs())
       fail("bench: the trigger behind a weight write did not pair");
-    drops += decision_drop_events;
-    #(3000.0);
+    start_a = start_for(0, mark_a);
+    start_b = start_for(1, mark_b);
+    expect_train(next_train(start_a, start_b, 1'b0));
+    drain();
     check_counters();
     write_reg(REG_OFFSET, 0);
   endtask
@@ -2160,11 +2166,21 @@ module bpm_tb;
       plan_frame_and_trigger($realtime + 14000.0, leads[i], 1'b0, frame_start, taken, when, first_mark);
       what = $sformatf("%s taken %0.1f ns before the marked sample", what, first_mark - taken);
       wait_until(frame_start - 1.0);
+      // The weight reaches the register file about three core cycles after the ring takes it, long before
+      // the train starts, so the train expected here already has the new weight.
       fork
-        if (weight)
-          write_reg(REG_MF_WEIGHT + 5, 32'(unsigned'(shortint'(int'(weights_live[5]) * (i == 2 ? 3 : 5) / 4))));
-        else
+        if (weight) begin
+          logic [31:0] value = 32'(unsigned'(shortint'(int'(weights_live[5]) * (i == 2 ? 3 : 5) / 4)));
+          fork
+            ring.write(REG_MF_WEIGHT + 5, value);
+            begin
+              wait_until(taken + 40.0);
+              apply_reg(REG_MF_WEIGHT + 5, value);
+            end
+          join
+        end else begin
           write_tap(1, 4, 7 + i, 2000 + 700 * i);
+        end
         fire_offset_limit(when, what);
       join
       note(what);
