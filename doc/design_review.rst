@@ -207,12 +207,13 @@ the last column says whether it has.
      - A train waits while a c table is stale. At offset 243 after a weight
        write (247 after a tap write) the wait of 256 ns (77 ns) outlasts the
        start latency margin, and the oldest sample is overwritten.
-     - None yet. The outcome (overrun abort, flagged in STATUS) is
-       specified, since configuration is written between trains in use.
-       The fix, starting without waiting for the other sets, needs an
-       engine change.
-     - A trigger at offset 250 right after a weight write (run trigger).
-     - The run checks the specified outcome. The fix is open.
+     - A train starts at once. When its set's c is stale the engine
+       computes the train's own c from its shadowed weights in the free
+       SRAM cycles before bunch 0.
+     - A trigger at offset 250 right after a weight write (run trigger), and
+       tap and weight writes 62 to 185 ns before the marked sample (run
+       train_writes).
+     - Fixed. Both runs pass (signoff bench, 18 of 18).
    * - R17
      - medium
      - A trigger within OFFSET samples of an ADC reset starts a train on
@@ -238,8 +239,9 @@ the last column says whether it has.
      - Spread the lanes over both SRAMs (lane 2 in SRAM 1), so both are read
        in every lane cycle.
      - Placement and the engine unit tests.
-     - Open. It changes the engine's tap layout and is left for the next
-       engine change.
+     - Fixed. The first ceil(LANES/2) lanes read SRAM 0 and the others
+       SRAM 1. The engine unit bench passes at LANES 3, 7 and 8, and every
+       top-level run passes.
    * - R20
      - low
      - An update started by bunch 247 at LANES = 3 is final only in slot
@@ -266,3 +268,84 @@ the last column says whether it has.
      - Such a start clears the line as a start after a gap.
      - Run config: contiguous trains with a set change.
      - Fixed. Run config passes (signoff bench, 16 of 16).
+
+Second review of the plan
+=========================
+
+A second reading of the plan against the requirements found six cases. Each
+held for the plan as first written. The table gives the outcome on the
+design as it stands and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 22 22 22 23
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R23
+     - high
+     - Pairing by a fixed count difference breaks for good once one ADC
+       side is reset alone, its clock stops across a trigger, or a trigger
+       falls between the two reset releases.
+     - Already in the specification (R21): after a reset the first events
+       pair whatever their counts, and a lone event is dropped after 64
+       cycles.
+     - Run pairing: an ADC A soft reset alone, ADC B's clock stopped across
+       a trigger, and a trigger seen by one side between the releases, each
+       followed by bit-exact trains.
+     - Passes.
+   * - R24
+     - medium
+     - A register write during a train changes c or the taps under it. A
+       weight write was already safe, since the train keeps the c it took.
+       A tap write to the running set was used from the next lane pass.
+     - A ring tap write to the set of the running train is refused and
+       sets STATUS[12].
+     - Run train_writes: a weight write at bunch 100, a tap write to the
+       running set (refused, taps read back unchanged) and one to an idle
+       set (used by the next train).
+     - Fixed. Passes.
+   * - R25
+     - medium
+     - At offset 250 the rounding to the slot grid puts S up to 253 samples
+       before the mark, which leaves a start latency of under four samples.
+     - None needed. The start latency derived in the plan leaves 8.8 ns,
+       and no rounding change was made.
+     - Run pairing: 16 offset 250 trains with rounding 3 and the later
+       side's mark almost one sample behind, over 16 trigger phases. A probe
+       that shortens the ADC periods after the mark first overran with
+       about 9 to 12 ns taken away.
+     - Passes.
+   * - R26
+     - medium
+     - A tap or weight write just before a trigger left the c table stale,
+       and the train waited about 40 cycles and lost its first samples.
+     - Same as R16.
+     - Run train_writes: tap and weight writes 62 to 185 ns before the
+       marked sample at offset 250.
+     - Fixed. Passes.
+   * - R27
+     - low
+     - With no free SRAM cycle in a busy train, a ring tap access would
+       wait for the end of the train. Unlimited 13-cycle slots for c jobs,
+       on the other hand, let the ADC overtake the reader at high offsets.
+     - Tap jobs already took a 13th cycle of a slot. A c job now takes one
+       only after three 12-cycle slots, so slots average at most 12.25
+       cycles.
+     - Run train_writes: tap read, write and read-back during an offset 100
+       train at the minimum frame gap, and weight writes early in offset
+       250 trains. The engine unit bench measures 12.25 cycles a slot.
+     - Fixed. Passes.
+   * - R28
+     - low
+     - It was open whether a pilot bunch that can not start an update is
+       still predicted.
+     - Already specified: it adds to the line and is counted in LMS_SKIPS,
+       and a new set is written back whole in the slot of a bunch that
+       adds nothing, so no lane reads a half-written set.
+     - Run train_writes: pilot bunches at slots 0 and 21, and at 0 and 5.
+     - Passes.
