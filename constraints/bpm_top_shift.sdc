@@ -29,6 +29,14 @@ set_input_delay -clock core_clk -max 16 $tester_inputs
 set_input_delay -clock core_clk -min 2 $tester_inputs
 
 # Chain outputs and other outputs
-# The tester samples every output 16 ns before the next rising edge and needs no hold time.
-set_output_delay -clock core_clk -max 16 [all_outputs]
-set_output_delay -clock core_clk -min 0 [all_outputs]
+# The tester samples these outputs 16 ns before the next rising edge and needs no hold time.
+set_output_delay -clock core_clk -max 16 [get_ports {out_data[*] out_valid ring_out}]
+set_output_delay -clock core_clk -min 0 [get_ports {out_data[*] out_valid ring_out}]
+
+# Forwarded clock output
+# In shift, out_clk is fwd_q, which takes the scan bit held in div_q on the falling edge of the
+# shift clock, half a period after the chain outputs change. No receiver samples the chain
+# outputs against it. The tester must strobe it 16 ns before the next falling edge, which gives
+# it the budget of the other outputs, counted from the edge that launches it.
+set_output_delay -clock core_clk -clock_fall -max 16 [get_ports out_clk]
+set_output_delay -clock core_clk -clock_fall -min 0 [get_ports out_clk]

@@ -338,3 +338,49 @@ proc clock_domain {iterm} {
   dict set ::clock_domain_cache $start $domain
   return $domain
 }
+
+# Engine regions off and back
+# The tree builder and timing repair keep their new cells out of every
+# region, inclusive ones too, and place them along the region edges,
+# hundreds of microns from the pins they serve. The regions can be taken
+# off while cells are added and put back with their members afterwards,
+# and join_regions then adds the new cells that lie inside. Members are
+# kept by name, because repair may remove some of them.
+proc lift_regions {} {
+  set saved [list]
+  foreach region [[ord::get_db_block] getRegions] {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set groups [lmap group [$region getGroups] {list [$group getName] [lmap inst [$group getInsts] {$inst getName}]}]
+    lappend saved [list [$region getName] [$region getRegionType] $boxes $groups]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  return $saved
+}
+
+proc restore_regions {saved} {
+  set block [ord::get_db_block]
+  foreach entry $saved {
+    lassign $entry name type boxes groups
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    foreach group_entry $groups {
+      lassign $group_entry group_name members
+      set group [odb::dbGroup_create $region $group_name]
+      foreach member $members {
+        set inst [$block findInst $member]
+        if {$inst ne "NULL"} {
+          $group addInst $inst
+        }
+      }
+    }
+  }
+}

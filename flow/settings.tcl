@@ -144,9 +144,11 @@ set sram_clock_lead_range {0.2 0.4}
 
 # Timing repair
 # Setup is repaired with a small margin for the wires still to come. Hold
-# keeps 30 ps everywhere and 100 ps more into the SRAMs.
+# keeps 100 ps everywhere, because the placement estimate read 80 ps more
+# optimistic than global routing on scan shift paths, and 100 ps more into
+# the SRAMs.
 set setup_margin 0.05
-set hold_margin 0.03
+set hold_margin 0.1
 set sram_hold_margin 0.1
 # Hold repair names its buffers hold<number>. Their area must stay under
 # this share of the standard-cell area.
