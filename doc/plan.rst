@@ -517,9 +517,18 @@ samples every port against that clock.
    * - data inputs (chain inputs adca_data[11:0] and adcb_data[3:0])
      - input delay 2 to 16 ns
      - core_clk at 40 ns
-   * - every output (chain outputs out_data[15:0])
+   * - out_data[15:0] (chain outputs), out_valid and ring_out
      - output delay 0 to 16 ns
-     - core_clk at 40 ns
+     - rising edge of core_clk at 40 ns
+   * - out_clk
+     - output delay 0 to 16 ns
+     - falling edge of core_clk at 40 ns
+
+In shift, out_clk is the forwarding flop, which takes the scan bit held in
+the divider flop on the falling edge of the shift clock. Nothing samples the
+chain outputs against it, so the tester strobes it 16 ns before the next
+falling edge, the budget of the other outputs counted from the edge that
+launches it.
 
 
 Resets
