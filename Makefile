@@ -9,6 +9,7 @@ LANES ?= 3
 THREADS ?= 8
 
 BUILD_DIR := build
+PYTHON_EXE ?= python3
 SYNTH_DIR := $(BUILD_DIR)/synth
 RESULTS_DIR := $(BUILD_DIR)/pnr
 REPORTS_DIR := $(BUILD_DIR)/reports
@@ -98,6 +99,70 @@ $(RESULTS_DIR)/8_repair.odb: $(SUMS_DIR)/repair.sum
 
 $(RESULTS_DIR)/9_groute.odb: $(SUMS_DIR)/groute.sum
 	$(call LAYOUT_STAGE,flow/global_route.tcl,9_groute)
+
+# Detailed routing
+# The stage writes its database before it counts router violations, unrouted
+# nets and antenna violations, and the target fails unless all three are 0.
+route_inputs = $(RESULTS_DIR)/9_groute.odb $(SDC_FUNC) $(SDC_SHIFT) flow/detail_route.tcl $(flow_common)
+
+.PHONY: route
+route: $(RESULTS_DIR)/10_route.odb
+	@awk '{ print } $$2 != "0" { failed = 1 } END { exit failed || NR != 3 }' $(REPORTS_DIR)/10_route_summary.txt
+
+$(RESULTS_DIR)/10_route.odb: $(SUMS_DIR)/route.sum
+	$(call LAYOUT_STAGE,flow/detail_route.tcl,10_route)
+
+# Filler cells
+fill_inputs = $(RESULTS_DIR)/10_route.odb flow/fill.tcl $(flow_common)
+
+.PHONY: fill
+fill: $(RESULTS_DIR)/11_fill.def
+
+$(RESULTS_DIR)/11_fill.def: $(SUMS_DIR)/fill.sum
+	$(call LAYOUT_STAGE,flow/fill.tcl,11_fill)
+
+# GDS
+# The DEF is streamed with the kit's cell, pad and SRAM layouts, the kit's seal ring is
+# drawn in the 70 um margin at the die edge, and Activ, GatPoly and metal fill are added
+# last.
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+	$(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(sram).lef)
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds) \
+	$(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(sram).gds)
+gds_inputs = $(RESULTS_DIR)/11_fill.def scripts/merge_gds.py scripts/fill_gds.py
+gds_settings = $(GDS_LEFS) $(GDS_CELLS)
+
+.PHONY: gds
+gds: $(RESULTS_DIR)/$(TOP).gds
+
+$(RESULTS_DIR)/$(TOP).gds: $(SUMS_DIR)/gds.sum
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(RESULTS_DIR)/11_fill.def $(addprefix --lef ,$(GDS_LEFS)) \
+		$(addprefix --cells ,$(GDS_CELLS)) --map $(PLATFORM_DIR)/sg13g2.map --out $(RESULTS_DIR)/$(TOP)_merged.gds \
+		| tee $(REPORTS_DIR)/gds.log
+	die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1/p' $(RESULTS_DIR)/11_fill.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+		-rd width=$$((die / 1000)) -rd height=$$((die / 1000)) -rd input=$(RESULTS_DIR)/$(TOP)_merged.gds \
+		-rd output=$(RESULTS_DIR)/$(TOP)_sealed.gds | tee -a $(REPORTS_DIR)/gds.log
+	$(PYTHON_EXE) scripts/fill_gds.py $(RESULTS_DIR)/$(TOP)_sealed.gds --out $@ --macros $(SRAM_MASTERS) \
+		--threads $(THREADS) | tee -a $(REPORTS_DIR)/gds.log
+	rm $(RESULTS_DIR)/$(TOP)_merged.gds $(RESULTS_DIR)/$(TOP)_sealed.gds
+
+# TopMetal2 spacing of wide lines (kit rule TM2.bR), which must also be seen to fail on
+# a GDS with two pairs of lines that break it.
+.PHONY: tm2-check tm2-check-bad
+tm2-check: $(RESULTS_DIR)/$(TOP).gds
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $< --top $(TOP) --threads $(THREADS) \
+		--report $(REPORTS_DIR)/tm2_spacing.txt
+
+tm2-check-bad:
+	@mkdir -p $(BUILD_DIR)/tm2
+	$(PYTHON_EXE) tests/cases/tm2_close_straps.py --out $(BUILD_DIR)/tm2/close_straps.gds
+	! $(PYTHON_EXE) scripts/check_tm2_spacing.py $(BUILD_DIR)/tm2/close_straps.gds \
+		--report $(BUILD_DIR)/tm2/close_straps.txt
+	[ "$$(wc -l < $(BUILD_DIR)/tm2/close_straps.txt)" = 2 ]
 
 # Clock and hold-buffer reports on the repaired design
 # Each corner is read in a session of its own, because a generated clock

@@ -4,11 +4,56 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] queries.tcl]
 read_scenes $results_dir/8_repair.odb {func shift} slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# SRAM antenna cells
+# The SRAM views carry no antenna values, so the router's antenna repair
+# cannot see the gates behind an SRAM input, nor the wire that an SRAM
+# output adds to the gates it drives. A diode cell is put beside each SRAM
+# input and each gate on an SRAM output. Inputs held by a tie cell are left
+# out, because the tie cell's output is a diffusion of its own.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+proc add_diode {net iterm} {
+  set name sram_antenna_[incr ::diodes]
+  set inst [odb::dbInst_create $::block $::diode_master $name]
+  [$inst findITerm $::antenna_pin] connect $net
+  set box [$iterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+dict for {key sram} [srams] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        add_diode $net $iterm
+      }
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $sram} {
+          add_diode $net $load
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement
+puts "global_route: $diodes antenna cells beside SRAM pins"
 
 # Routing
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The congestion report is written only where there is overflow, so an old
+# one is removed first.
+file delete $reports_dir/9_groute_congestion.rpt
 global_route -congestion_report_file $reports_dir/9_groute_congestion.rpt -verbose
 
 # Timing on the routes, slow corner

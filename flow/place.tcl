@@ -222,6 +222,20 @@ estimate_parasitics -placement
 improve_placement
 check_placement -verbose
 
+# Engine regions
+# The regions are removed once the engines are legalized. Cells made later
+# (clock buffers, repair and hold buffers, tie cells) belong to no group, and
+# the legalizer keeps such cells out of every region. With the regions kept,
+# half of the clock leaf buffers landed over 200 um from their loads, in the
+# centre column and the FIFO A cut-out, and the wires of engine 1 that
+# crossed the west SRAM stack overflowed global routing there.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Reports
 estimate_parasitics -placement
 report_design_area

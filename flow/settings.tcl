@@ -91,11 +91,21 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set power_layers {TopMetal1 TopMetal2}
 # Global routing keeps part of each layer free for the detailed router,
-# most on the crowded Metal2 and Metal3. With 0.65 and 0.5 there, global
-# routing overflowed by about 1700 tracks, and with these by about 400,
-# nearly all at the pins of engine 1's second tap SRAM by the west core
-# edge.
+# most on the crowded Metal2 and Metal3. These leave no overflow. With 0.35,
+# 0.3, 0.1 and 0.1 one track overflowed, and with 0.65, 0.5, 0.15 and 0.15
+# 294, on Metal2 where vertical wires pass the east ends of the west SRAM
+# stack.
 set routing_adjustments {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.05}
+
+# Antennas
+# Repair keeps the antenna ratios this far (percent) under the kit's limits,
+# so that detailed routes longer than the global ones still pass.
+set antenna_cell sg13g2_antennanp
+set antenna_pin A
+set antenna_margin 30
+
+# Filler cells
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan
 set scan_chain_count 16
