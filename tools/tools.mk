@@ -26,13 +26,13 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 comma := ,
 
-define PROVE_SYNTHESIS
-rm -rf $(EQUIV_DIR)
-mkdir -p $(EQUIV_DIR)/in
+define prove_netlist
+rm -rf $(1)
+mkdir -p $(1)/in
 gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) \
-	--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-cp -al "$$(readlink -f $(SYNTH_DIR))/stages" $(EQUIV_DIR)/in/stages
-ln "$$(readlink -f $(DESIGN_NETLIST))" $(EQUIV_DIR)/in/$(TOP).v
+	--findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+cp -al "$$(readlink -f $(SYNTH_DIR))/stages" $(1)/in/stages
+ln "$$(readlink -f $(2))" $(1)/in/$(TOP).v
 printf '%s\n' "input_paths:" \
 	"  - ['in/ref.v', 'in/ref.v.boxes']" \
 	"  - ['in/$(TOP).v', 'in/ref.v.boxes']" \
@@ -44,13 +44,18 @@ printf '%s\n' "input_paths:" \
 	"coarse_cells: true" \
 	"clock: [core_clk, adca_clk, adcb_clk, ring_clk]" \
 	"control_rule: off" \
+	$(3) \
 	"hints: ['in/stages']" \
 	"threads: $(THREADS)" \
 	"budget_wall_s: 1800" \
 	"report_json: report.json" \
-	"log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
-cd $(EQUIV_DIR) && eqcheck --config job.yaml
+	"log_file: eqcheck.log" > $(1)/job.yaml
+cd $(1) && eqcheck --config job.yaml
 endef
+
+# The synthesized netlist, and the routed one with its scan inputs held off
+PROVE_SYNTHESIS = $(call prove_netlist,$(EQUIV_DIR),$(DESIGN_NETLIST),)
+PROVE_LAYOUT = $(call prove_netlist,$(EQUIV_DIR)_layout,$(1),"constants: {scan_en: 0$(comma) test_mode: 0}")
 
 # Gate-level netlist in the simulator, cell timing off: $(call SIMULATE_NETLIST,file list,top)
 # The netlist carries no time unit of its own.
