@@ -32,7 +32,7 @@ export TOP LANES THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT DESIGN_NETLIST RESULTS_
 include tools/tools.mk
 
 .PHONY: all synth floorplan place early check check-bad cts repair groute clock-report hold-report \
-	clock-report-bad hold-report-bad picture equiv bench test clean FORCE
+	clock-report-bad hold-report-bad picture equiv equiv-layout bench test clean FORCE
 
 all: place
 
@@ -234,8 +234,8 @@ netlist: $(GATE_NETLIST)
 
 $(RESULTS_DIR)/6_placed.odb: $(RESULTS_DIR)/6_placed.def
 
-$(GATE_NETLIST): $(NETLIST_DB) flow/write_netlist.tcl $(flow_common)
-	NETLIST_DB=$< $(call LAYOUT_STAGE,flow/write_netlist.tcl,write_netlist)
+$(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb flow/write_netlist.tcl $(flow_common)
+	NETLIST_DB=$< $(call LAYOUT_STAGE,flow/write_netlist.tcl,write_netlist_$*)
 
 # Scan flush
 # All 16 chains shift in shift mode at once, and each scan output must repeat its input after the
@@ -273,8 +273,12 @@ doc/placement.png: $(RESULTS_DIR)/6_placed.def flow/picture.tcl
 	PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
 
 # Equivalence
+# The synthesized netlist, and the routed one with scan and test mode held off
 equiv: $(DESIGN_NETLIST)
 	$(PROVE_SYNTHESIS)
+
+equiv-layout: $(RESULTS_DIR)/10_route.v $(DESIGN_NETLIST)
+	$(call PROVE_LAYOUT,$<)
 
 # Testbench
 # Kit cells and SRAMs are simulated from the PDK's own models.
@@ -349,6 +353,29 @@ unit:
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/test
+
+# Sign-off
+# Every result is rebuilt from the committed files up to the GDS, the sign-off command judges
+# all of it, and the project's own checks run on the routed design: floorplan and scan, the
+# scan flush and the equivalence of the routed netlist, the four-state reset check, skew,
+# insertion delay and hold buffers on the routed database, and the TopMetal2 spacing.
+ROUTED_DB = $(RESULTS_DIR)/10_route.odb
+OWN_CHECKS = check "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
+	"clock-report CLOCK_DB=$(ROUTED_DB) CLOCK_PARASITICS=global_routing" "hold-report HOLD_DB=$(ROUTED_DB)" tm2-check
+
+.PHONY: signoff
+signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full || failed=1; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then \
+			echo "PASS $$check"; \
+		else \
+			echo "FAIL $$check"; \
+			failed=1; \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv $(RESET_CHECK_DIR)

@@ -46,7 +46,6 @@ foreach inst $root_cells {
   puts [format "cts: %s moved %.0f um to the middle of its registers" [$inst getName] \
     [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
 }
-join_regions
 detailed_placement
 
 # Test inputs of the clock muxes
@@ -63,20 +62,12 @@ dict for {clock root} $clock_roots {
   }
 }
 
-# Engine regions off
-# With the regions in place, each engine's tree stood along the edges of its
-# region, its leaf buffers a median 200 um from their registers, and
-# core_clk had 1.4 ns of skew.
-set engine_regions [lift_regions]
-
 # Trees
 # The router's tree builder takes its skew bound from the tool settings.
 set tool_options [expr {[info exists ::env(CTS_TOOL_OPTIONS)] ? $::env(CTS_TOOL_OPTIONS) : {}}]
 clock_tree_synthesis -sink_clustering_size $clock_fanout_limit -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}$tool_options
 report_cts -out_file $reports_dir/7_cts_trees.rpt
-
-restore_regions $engine_regions
 
 set core_root [pad_core_net core_clk]
 foreach iterm $test_inputs {
@@ -236,7 +227,6 @@ if {$overloaded > 0} {
 
 # Legal placement
 global_connect
-join_regions
 detailed_placement
 check_placement -verbose
 

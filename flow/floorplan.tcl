@@ -308,7 +308,8 @@ puts "floorplan: [llength $channels] narrow channels blocked"
 # Each engine is held to the rectangle between its own two SRAMs, widened
 # as above. A turned SRAM in that rectangle is cut out with its halo and a
 # strip in front of its pins, where the unit that owns it is placed. The
-# region is inclusive, not a fence, so clock and repair cells may enter.
+# regions serve placement only and are removed once it is done, because the
+# legalizer keeps every later cell that belongs to no group out of them.
 proc subtract_box {boxes cut} {
   lassign $cut c1 d1 c2 d2
   set result [list]

@@ -41,20 +41,8 @@ foreach mode {func shift} {
 }
 
 # Setup, then hold
-# Hold repair keeps its buffers out of the engine regions, which put those
-# for the SRAM inputs in front of the engines up to 900 um from their pins,
-# past the SRAM slew limit. The regions are taken off for the hold rounds
-# alone. Off for the whole repair, they let sizing move engine cells out,
-# and legalization then moved cells up to 1.9 mm.
-proc repair_hold {} {
-  set regions [lift_regions]
-  repair_timing -hold -hold_margin $::hold_margin
-  restore_regions $regions
-  join_regions
-}
-
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
+repair_timing -hold -hold_margin $hold_margin
 
 # Slew behind the delay cells
 # Hold repair puts slow delay cells in front of SRAM inputs, whose 0.6 ns
@@ -63,11 +51,10 @@ repair_hold
 # checks then need a last round of setup and hold repair.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
+repair_timing -hold -hold_margin $hold_margin
 report_scenes repaired
 
 # Legal placement
-join_regions
 detailed_placement
 check_placement -verbose
 
