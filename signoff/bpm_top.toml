@@ -5,8 +5,11 @@ related_clocks = [["core_clk", "out_clk_int", "out_clk"]]
 
 [files]
 synth = "build/synth/bpm_top.v"
-def = "build/pnr/6_placed.def"
+def = "build/pnr/11_fill.def"
 gds = "build/pnr/bpm_top.gds"
+
+[power]
+workload = "test=workload +ring_load_ns=100"
 
 [[mode]]
 name = "func"

@@ -308,8 +308,14 @@ module bpm_tb;
 
   real b_phase = 8.9;
 
-  // Bulk loads run the ring faster; the register ring is still exercised at its true rate elsewhere
+  // Bulk loads run the ring faster; the register ring is still exercised at its true rate elsewhere.
+  // The power run keeps the ring at its specified 100 ns (+ring_load_ns=100).
   real load_period = 25.0;
+
+  initial begin
+    if ($value$plusargs("ring_load_ns=%f", load_period) == 0)
+      load_period = 25.0;
+  end
 
   task automatic load_taps(input int set, input real echo_gain);
     real saved = ring.period;
