@@ -93,7 +93,8 @@ module bpm_tb;
     .ring_clk   (ring_clk),
     .ring_in    (ring_in),
     .ring_frame (ring_frame),
-    .ring_out   (ring_out)
+    .ring_out   (ring_out),
+    .test_clk   (core_clk)
   );
 
   longint core_cycle = 0;
@@ -1125,6 +1126,34 @@ module bpm_tb;
     check_counters();
   endtask
 
+  // Core reset while no buffer is being sent, once after one train and once after two, so that it follows
+  // a send from each bank. Neither bank may go out again, so nothing comes out before the next train,
+  // which must come out whole.
+  task automatic idle_core_reset();
+    int     start_a;
+    int     start_b;
+    longint words;
+    for (int i = 0; i < 2; i++) begin
+      repeat (i + 1) begin
+        single_train($realtime + 300.0, start_a, start_b);
+        drain();
+      end
+      #(2000.0);
+      if (monitor.count != 0 || expected.size() != 0)
+        fail("bench: the output is not idle before the core reset");
+      words = monitor.words_seen;
+      write_reg(REG_SOFT_RESET, 32'h4);
+      core_reset();
+      #(12000.0);
+      if (monitor.words_seen != words)
+        fail($sformatf("core reset with the output idle: %0d output words followed, expected none",
+                       monitor.words_seen - words));
+    end
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_counters();
+  endtask
+
   // Tests
 
   task automatic test_normal();
@@ -1301,6 +1330,55 @@ module bpm_tb;
     check_counters();
     if (ring.not_done > 0)
       fail($sformatf("%0d ring responses were not done", ring.not_done));
+
+    reset_after_frames();
+    reset_after_frames();
+    capture_mode_access();
+  endtask
+
+  // rst_n after an odd number of frames since the last reset, the last of them a write. Twice in a row
+  // this leaves the handshake toggle of the ring at each level once, counted from power-on. After the
+  // release the ring must hold no response and take no command until the next frame, so the first frame
+  // comes back not done and the written registers read 0.
+  task automatic reset_after_frames();
+    logic [31:0] data;
+    bit done;
+    write_reg(REG_OFFSET, 32'h5A);
+    if (ring.frames_since_reset % 2 == 0)
+      write_reg(REG_LMS_STEP, 32'h15);
+    #(2000.0);
+    rst_n = 1'b0;
+    #(200.0);
+    release_reset();
+    forget_registers();
+
+    // Long enough for a command to cross to the core and its response to come back
+    #(3000.0);
+    ring.access(1'b0, REG_OFFSET, 32'h0, data, done);
+    if (done || data !== 32'h0)
+      fail($sformatf("first frame after rst_n: response done %b data 0x%08h, expected nothing", done, data));
+    check_reg(REG_OFFSET, 32'h0);
+    check_reg(REG_LMS_STEP, 32'h0);
+  endtask
+
+  // Capture mode, test_mode high with scan_en low. Every domain then runs from the core_clk pad and is in
+  // reset only while rst_n is low, so ring commands, tap accesses and the c tables work as in function.
+  // The switch is made while core_clk is low, which gives no clock tree an extra rising edge. out_data
+  // then carries the scan chain outputs and is not checked.
+  task automatic capture_mode_access();
+    @(negedge core_clk);
+    checking_output = 1'b0;
+    test_mode = 1'b1;
+    ring.on_test_clock = 1'b1;
+    ring.gap = 256;
+    check_reg(REG_ID, ID_BASE + lanes);
+    write_reg(REG_LMS_STEP, 32'h2A);
+    check_reg(REG_LMS_STEP, 32'h2A);
+    write_tap(2, 1, 13, -1234);
+    check_tap(2, 1, 13);
+    wait_fresh();
+    if (ring.not_done > 0)
+      fail($sformatf("capture mode: %0d ring responses were not done", ring.not_done));
   endtask
 
   task automatic test_resets();
@@ -1331,8 +1409,7 @@ module bpm_tb;
     #(30000.0);
     check_status(32'h0, STICKY_BITS | RUNNING | HELD);
     check_counters();
-    single_train($realtime + 300.0, start_a, start_b);
-    drain();
+    idle_core_reset();
 
     // ADC A reset mid-train aborts it
     single_train($realtime + 300.0, start_a, start_b);
@@ -1577,10 +1654,10 @@ module bpm_tb;
     end
     check_counters();
 
-    // Rewriting one weight keeps every table stale for some hundred nanoseconds, longer than the event
-    // takes to pair. The train must start at once with its own c and keep its oldest samples at offset 250.
+    // Weight write just before a trigger at offset 250. The train must start at once with the new weight
+    // and its c, and keep its oldest samples.
     ring.gap = 0;
-    write_reg(REG_MF_WEIGHT, 32'(unsigned'(weights_live[0])));
+    write_reg(REG_MF_WEIGHT + 2, 32'(unsigned'(shortint'(int'(weights_live[2]) * 7 / 8))));
     ring.gap = 16;
     fire(clear_time($realtime + 150.0), 100.0, mark_a, mark_b);
     if (!pairs())
@@ -1723,6 +1800,122 @@ module bpm_tb;
     drain();
     write_control(1'b1, 1'b0, 0);
     check_counters();
+
+    weight_write_sweep();
+    check_counters();
+  endtask
+
+  // Weight write swept across a train start
+  // With ADC B at exactly 20 ns every clock repeats each 1600 ns, so a frame that ends a given time after
+  // a trigger placed at a fixed phase of that period always reaches the register file in the same core
+  // cycle relative to the train start. A TRIGGER_DROPS read in that place finds the cycle, because it
+  // returns the old count of started trains up to the start cycle and the new count after it. A weight
+  // write then applies to the train only if it comes at least one cycle before that start cycle.
+  localparam real CLOCK_REPEAT = 1600.0;
+  localparam int  RACE_WEIGHT = 1;
+
+  realtime race_base = 0.0;
+  real     race_phase = 0.0;
+
+  // Moves the ring clock so that one of its falling edges comes at the given time
+  task automatic align_ring(input realtime fall);
+    real move;
+    @(negedge ring_clk);
+    move = fall - ($realtime + ring.period);
+    move -= ring.period * $floor(move / ring.period);
+    ring.skew(move);
+  endtask
+
+  // Trigger at the race phase of the next free period, with a ring frame taken a delay after it. The frame
+  // reads TRIGGER_DROPS and returns its count of started trains, or writes the race weight, which the
+  // expected train gets only where it applies.
+  task automatic start_race(input real delay, input bit write, input logic [31:0] value, input bit applies,
+                            output int started);
+    realtime     when;
+    realtime     frame_start;
+    logic [31:0] data = '1;
+    int          mark_a;
+    int          mark_b;
+    int          start_a;
+    int          start_b;
+    race_base += CLOCK_REPEAT * $ceil(22000.0 / CLOCK_REPEAT);
+    when = race_base + race_phase;
+    frame_start = when + delay - 48.5 * ring.period;
+    wait_until(frame_start - 3.0 * ring.period);
+    align_ring(frame_start);
+    wait_until(frame_start - 1.0);
+    fork
+      if (write)
+        ring.write(REG_MF_WEIGHT + RACE_WEIGHT, value);
+      else
+        read_reg(REG_TRIGGER_DROPS, data);
+      begin
+        fire(when, 100.0, mark_a, mark_b);
+        if (!pairs())
+          fail("bench: a race trigger did not pair");
+        start_a = start_for(0, mark_a);
+        start_b = start_for(1, mark_b);
+        if (write && applies)
+          apply_reg(REG_MF_WEIGHT + RACE_WEIGHT, value);
+        expect_train(next_train(start_a, start_b, 1'b0));
+        if (write && !applies)
+          apply_reg(REG_MF_WEIGHT + RACE_WEIGHT, value);
+      end
+    join
+    started = data[31:16];
+  endtask
+
+  task automatic weight_write_sweep();
+    int      started;
+    int      counted;
+    real     first_new = -1.0;
+    real     last_old = -1.0;
+    real     delay;
+    shortint original = weights_live[RACE_WEIGHT];
+
+    // Clocks that repeat, and a trigger phase clear of both ADC edges
+    adc_b.period = 20.0;
+    #(1000.0);
+    race_base = CLOCK_REPEAT * $ceil(($realtime + 2000.0) / CLOCK_REPEAT);
+    race_phase = clear_time(race_base + 300.0) - race_base;
+
+    // Frames are taken mid-way between rising core_clk edges, 4 cycles apart until the read sees the start,
+    // then one cycle apart from the last read that did not
+    for (int step = 0; step < 16 && first_new < 0.0; step++) begin
+      delay = 6.4 * (4 * step + 1) - (race_phase - 6.4 * $floor(race_phase / 6.4));
+      counted = starts;
+      start_race(delay, 1'b0, 32'h0, 1'b0, started);
+      if (started == counted + 1)
+        first_new = delay;
+      else if (started == counted)
+        last_old = delay;
+      else
+        fail($sformatf("TRIGGER_DROPS read at a train start gives %0d started trains, expected %0d or %0d",
+                       started, counted, counted + 1));
+    end
+    if (first_new < 0.0 || last_old < 0.0) begin
+      fail("bench: no TRIGGER_DROPS read on either side of the train start");
+      return;
+    end
+    for (delay = last_old + 6.4; delay < first_new - 1.0; delay += 6.4) begin
+      counted = starts;
+      start_race(delay, 1'b0, 32'h0, 1'b0, started);
+      if (started == counted + 1) begin
+        first_new = delay;
+        break;
+      end
+    end
+    note($sformatf("trains started read as new from a frame taken %0.1f ns after the trigger", first_new));
+
+    // Writes from three cycles before the first new read to two after it. Only the first two are
+    // earlier than the start cycle.
+    for (int cycle = -3; cycle <= 2; cycle++) begin
+      shortint weight = weights_live[RACE_WEIGHT] == original ? shortint'((int'(original) * 3) / 4) : original;
+      start_race(first_new + 6.4 * cycle, 1'b1, 32'(unsigned'(weight)), cycle <= -2, started);
+      note($sformatf("weight write %0d cycles from the first new read, expected in train %0d", cycle,
+                     cycle <= -2 ? trains_expected - 1 : trains_expected));
+    end
+    drain();
   endtask
 
   // Directed cases for pairing, start latency and writes during trains
@@ -2152,7 +2345,7 @@ module bpm_tb;
 
   // Tap write to an idle set and weight write, each taken shortly before the marked sample at offset 250
   task automatic writes_before_trigger();
-    real leads [4] = '{50.0, 150.0, 90.0, 180.0};
+    real leads [4] = '{50.0, 150.0, 60.0, 120.0};
     write_reg(REG_OFFSET, MAX_OFFSET);
     for (int i = 0; i < 4; i++) begin
       bit      weight = i >= 2;
@@ -2161,21 +2354,27 @@ module bpm_tb;
       realtime taken;
       realtime when;
       realtime first_mark;
+      // The weight cases run on set 3, which the table recomputes fourth, so that it is still stale when
+      // the train starts and the train computes its own c.
+      if (i == 2)
+        write_control(1'b1, 1'b0, 3);
       if (weight)
         what = "weight write";
       plan_frame_and_trigger($realtime + 14000.0, leads[i], 1'b0, frame_start, taken, when, first_mark);
       what = $sformatf("%s taken %0.1f ns before the marked sample", what, first_mark - taken);
       wait_until(frame_start - 1.0);
       // The weight reaches the register file about three core cycles after the ring takes it, long before
-      // the train starts, so the train expected here already has the new weight.
+      // the train starts, so the train expected here already has the new weight. Weights 1 and 2 meet
+      // the pulse taps h(5) and h(6), which are large in every channel, so the train's own c changes too.
       fork
         if (weight) begin
-          logic [31:0] value = 32'(unsigned'(shortint'(int'(weights_live[5]) * (i == 2 ? 3 : 5) / 4)));
+          int          index = i - 1;
+          logic [31:0] value = 32'(unsigned'(shortint'(int'(weights_live[index]) * (i == 2 ? 3 : 5) / 4)));
           fork
-            ring.write(REG_MF_WEIGHT + 5, value);
+            ring.write(REG_MF_WEIGHT + index, value);
             begin
               wait_until(taken + 40.0);
-              apply_reg(REG_MF_WEIGHT + 5, value);
+              apply_reg(REG_MF_WEIGHT + index, value);
             end
           join
         end else begin
@@ -2188,6 +2387,40 @@ module bpm_tb;
       check_no_abort(what);
       check_counters_after(what);
     end
+    write_control(1'b1, 1'b0, 0);
+  endtask
+
+  // STATUS[5] after a weight write early in a busy train, polled with one frame a read on the fast ring.
+  // At offset 250 the engines never wait for samples, so the c jobs get only the spare cycle of one slot
+  // in four. Forty table reads then take 160 slots, 12.5 us at 12.25 cycles a slot, and the train still
+  // runs about 15 us after the write. The bound adds one poll of 1.6 us to the 12.5 us, and the train
+  // must still show as running when the tables are current.
+  localparam real FRESH_BOUND = 14100.0;
+
+  task automatic fresh_during_train(input realtime taken);
+    real         saved = ring.period;
+    realtime     asked = 0.0;
+    realtime     fresh_at = 0.0;
+    bit          running = 1'b0;
+    string       state = "running";
+    logic [31:0] data;
+    bit          done;
+    ring.period = load_period;
+    for (int i = 0; i < 24 && fresh_at == 0.0; i++) begin
+      ring.access(1'b0, REG_STATUS, 32'h0, data, done);
+      if (i > 0 && done && (data & STALE) == 0) begin
+        fresh_at = asked;
+        running = data[3];
+      end
+      asked = $realtime - ring.gap * ring.period;
+    end
+    ring.period = saved;
+    if (!running)
+      state = "ended";
+    note($sformatf("c tables current %0.2f us after the weight write, train %s", (fresh_at - taken) / 1000.0, state));
+    if (fresh_at == 0.0 || fresh_at - taken > FRESH_BOUND || !running)
+      fail($sformatf("weight write early in a busy train: c tables current %0.2f us after it (bound %0.1f us), train %s",
+                     (fresh_at - taken) / 1000.0, FRESH_BOUND / 1000.0, state));
   endtask
 
   // Weight write early in a train at offset 250, then a train with the new weights
@@ -2208,6 +2441,8 @@ module bpm_tb;
         write_reg(REG_MF_WEIGHT + 1 + i, 32'(unsigned'(shortint'(int'(weights_live[1 + i]) * 7 / 8))));
         fire_offset_limit(when, what);
       join
+      if (i == 0)
+        fresh_during_train(taken);
       note(what);
       drain();
       check_no_abort(what);

@@ -5,13 +5,17 @@ module ring_master (
   output logic ring_clk,
   output logic ring_in,
   output logic ring_frame,
-  input  logic ring_out
+  input  logic ring_out,
+  input  logic test_clk
 );
 
   real     period = 100.0;
   real     stretch = 0.0;
   int      gap = 16;
   realtime last_fall = 0.0;
+
+  // In test mode the chip clocks its ring from the core_clk pad, so frames follow test_clk instead
+  bit      on_test_clock = 1'b0;
 
   // Lane count once the bench has read it; until then any legal ID passes
   int  lanes = 0;
@@ -25,6 +29,7 @@ module ring_master (
 
   int errors = 0;
   int frames = 0;
+  int frames_since_reset = 0;
   int not_done = 0;
 
   initial begin
@@ -40,19 +45,27 @@ module ring_master (
     end
   end
 
+  task automatic next_fall();
+    if (on_test_clock)
+      @(negedge test_clk);
+    else
+      @(negedge ring_clk);
+  endtask
+
   // Shift one frame, most significant bit first, and collect what comes out
   task automatic shift_frame(input logic [47:0] command, output logic [47:0] response);
-    @(negedge ring_clk);
+    next_fall();
     for (int i = 47; i >= 0; i--) begin
       response[i] = ring_out;
       ring_frame = 1'b1;
       ring_in = command[i];
-      @(negedge ring_clk);
+      next_fall();
     end
     ring_frame = 1'b0;
     ring_in = 1'b0;
     frames++;
-    repeat (gap) @(negedge ring_clk);
+    frames_since_reset++;
+    repeat (gap) next_fall();
   endtask
 
   // One access; returns the data of the previous command's response
@@ -115,6 +128,7 @@ module ring_master (
   function automatic void forget();
     pending = 1'b0;
     after_reset = 1'b1;
+    frames_since_reset = 0;
   endfunction
 
   // Ring edge that takes a command whose frame starts at a given falling edge
