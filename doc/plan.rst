@@ -663,10 +663,40 @@ first figure of 2575 um left out the bond pads and the seal-ring margin.
      - 2272.80 x 2271.78 um
 
 These figures come from the trial placement of the LANES = 3 netlist. The
-outline is fixed at RTL freeze, and until then it follows the netlist. The
 20 um halos take at most 0.415 mm2 around the macros, so the cells fill
 2.670 / (5.163 - 0.738 - 0.415) = 67% of the rows left to them, close to the
 target even with the halos.
+
+Outline at RTL freeze
+---------------------
+
+The outline is fixed from the routed area of the first full pass, in which
+the core still followed the 1.08 estimate. The routed database held
+2.692 mm2 of standard cells (scan flops, clock trees, repair and hold
+buffers and antenna cells included, filler cells left out) and the
+0.738 mm2 of SRAMs, 64.9% of its 2300.2 x 2298.2 um core. The estimate was
+therefore about 2% high.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - routed cells and SRAMs
+     - 3.430 mm2
+   * - core at 66%
+     - 5.197 mm2, 2279.6 um square
+   * - die, 2279.6 + 2 x 362.88 rounded up
+     - 3006 um, 9.04 mm2
+   * - core in whole sites and rows
+     - 2280.00 x 2279.34 um
+   * - utilization of the layout at this outline
+     - 65.9%
+
+The die side of 3006 um is set in the flow settings, so the core no longer
+follows the netlist. The layout at this outline routed with no overflow,
+no router violation and positive slack (Run records, Frozen outline).
 
 Pad ring
 --------
