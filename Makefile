@@ -354,6 +354,14 @@ unit:
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/test
 
+# Sign-off checks of the routed layout
+# Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies,
+# unrouted nets, router violations and negative slack fail here unless signoff/pending lists them.
+.PHONY: routed-signoff
+routed-signoff: $(RESULTS_DIR)/11_fill.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only placement,macros,grid,routing,slack,constrained,sdc \
+		--out $(SIGNOFF_DIR)/routed
+
 # Sign-off
 # Every result is rebuilt from the committed files up to the GDS, the sign-off command judges
 # all of it, and the project's own checks run on the routed design: floorplan and scan, the
