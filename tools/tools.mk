@@ -25,6 +25,8 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
 comma := ,
+equiv_libraries = [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]
+equiv_clocks = [core_clk, adca_clk, adcb_clk, ring_clk]
 
 define prove_netlist
 rm -rf $(1)
@@ -38,13 +40,12 @@ printf '%s\n' "input_paths:" \
 	"  - ['in/$(TOP).v', 'in/ref.v.boxes']" \
 	"verilog_design1_top: $(TOP)" \
 	"verilog_design2_top: $(TOP)" \
-	"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+	"liberty_files: $(equiv_libraries)" \
 	"mode: replace" \
 	"golden_x: dont_care" \
 	"coarse_cells: true" \
-	"clock: [core_clk, adca_clk, adcb_clk, ring_clk]" \
+	"clock: $(equiv_clocks)" \
 	"control_rule: off" \
-	$(3) \
 	"hints: ['in/stages']" \
 	"threads: $(THREADS)" \
 	"budget_wall_s: 1800" \
@@ -53,9 +54,46 @@ printf '%s\n' "input_paths:" \
 cd $(1) && eqcheck --config job.yaml
 endef
 
-# The synthesized netlist, and the routed one with its scan inputs held off
-PROVE_SYNTHESIS = $(call prove_netlist,$(EQUIV_DIR),$(DESIGN_NETLIST),)
-PROVE_LAYOUT = $(call prove_netlist,$(EQUIV_DIR)_layout,$(1),"constants: {scan_en: 0$(comma) test_mode: 0}")
+# The synthesized netlist
+PROVE_SYNTHESIS = $(call prove_netlist,$(EQUIV_DIR),$(DESIGN_NETLIST))
+
+# Equivalence of the routed netlist with the synthesized one, scan and test mode held off
+# eqcheck reads every pad cell as a box, so a constant on a top input stops at its pad, and the
+# scan-out muxes and scan enables behind it stay free. Both netlists therefore get the pads of the
+# held inputs as an assign from the pad side to the core side, which is the cell's own function.
+pads_as_wires = PORTS="$(1)" perl -0777 -pi -e 'for my $$port (split " ", $$ENV{PORTS}) { \
+	my $$count = s{\bsg13g2_IOPadIn\s+\\u_pad_\Q$$port\E\.u_cell\s*\((.*?)\);}{my $$pins = $$1; \
+		my ($$core) = $$pins =~ /\.p2c\(\s*(.*?)\s*\)/s; my ($$pad) = $$pins =~ /\.pad\(\s*(.*?)\s*\)/s; \
+		"assign $$core = $$pad ;"}gse; \
+	die "$$ARGV: no single input pad for $$port\n" unless $$count == 1 }' $(2)
+
+# Against the RTL, with the synthesis stages as hints, the routed netlist ends INCONCLUSIVE
+# (exit 2), because the hints stop serving once timing repair has rebuilt the buffer and inverter
+# trees. Against the synthesized netlist, which keeps every register name, it takes seconds.
+# $(call prove_layout,folder,netlist,exit code wanted)
+define prove_layout
+rm -rf $(1)
+mkdir -p $(1)/in
+cp "$$(readlink -f $(DESIGN_NETLIST))" $(1)/in/synthesized.v
+cp "$$(readlink -f $(2))" $(1)/in/$(TOP).v
+$(call pads_as_wires,scan_en test_mode,$(1)/in/synthesized.v $(1)/in/$(TOP).v)
+printf '%s\n' "input_paths: ['in/synthesized.v', 'in/$(TOP).v']" \
+	"verilog_design1_top: $(TOP)" \
+	"verilog_design2_top: $(TOP)" \
+	"liberty_files: $(equiv_libraries)" \
+	"mode: replace" \
+	"clock: $(equiv_clocks)" \
+	"control_rule: off" \
+	"constants: {scan_en: 0$(comma) test_mode: 0}" \
+	"threads: $(THREADS)" \
+	"budget_wall_s: 1800" \
+	"report_json: report.json" \
+	"log_file: eqcheck.log" > $(1)/job.yaml
+cd $(1) && status=0 && { eqcheck --config job.yaml || status=$$?; } && [ $$status -eq $(3) ]
+endef
+
+PROVE_LAYOUT = $(call prove_layout,$(EQUIV_DIR)_layout,$(1),0)
+REFUTE_LAYOUT = $(call prove_layout,$(EQUIV_DIR)_layout_bad,$(1),1)
 
 # Gate-level netlist in the simulator, cell timing off: $(call SIMULATE_NETLIST,file list,top)
 # The netlist carries no time unit of its own.
