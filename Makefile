@@ -32,7 +32,7 @@ export TOP LANES THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT DESIGN_NETLIST RESULTS_
 include tools/tools.mk
 
 .PHONY: all synth floorplan place early check check-bad cts repair groute clock-report hold-report \
-	clock-report-bad hold-report-bad picture equiv equiv-layout bench test clean FORCE
+	clock-report-bad hold-report-bad picture equiv equiv-layout equiv-layout-bad bench test clean FORCE
 
 all: place
 
@@ -273,12 +273,22 @@ doc/placement.png: $(RESULTS_DIR)/6_placed.def flow/picture.tcl
 	PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
 
 # Equivalence
-# The synthesized netlist, and the routed one with scan and test mode held off
 equiv: $(DESIGN_NETLIST)
 	$(PROVE_SYNTHESIS)
 
+# The routed netlist is proved equal to the synthesized one, with scan_en and test_mode held at 0,
+# and the synthesized netlist equal to the RTL, so the two proofs together cover the routed one.
 equiv-layout: $(RESULTS_DIR)/10_route.v $(DESIGN_NETLIST)
+	$(PROVE_SYNTHESIS)
 	$(call PROVE_LAYOUT,$<)
+
+# The proof must also be seen to fail, on a copy of the routed netlist in which the first XOR or
+# XNOR gate of the output port is turned into the other one.
+EQUIV_CASES_DIR := $(BUILD_DIR)/equiv_cases
+
+equiv-layout-bad: $(RESULTS_DIR)/10_route.v $(DESIGN_NETLIST) tests/cases/invert_gate.py
+	python3 tests/cases/invert_gate.py --netlist $< --under u_output --out $(EQUIV_CASES_DIR)/inverted_gate.v
+	$(call REFUTE_LAYOUT,$(EQUIV_CASES_DIR)/inverted_gate.v)
 
 # Testbench
 # Kit cells and SRAMs are simulated from the PDK's own models.
@@ -378,4 +388,5 @@ signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv $(RESET_CHECK_DIR)
+	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv $(BUILD_DIR)/equiv_layout \
+		$(BUILD_DIR)/equiv_layout_bad $(EQUIV_CASES_DIR) $(RESET_CHECK_DIR)
