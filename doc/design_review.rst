@@ -10,9 +10,9 @@ covered by a testbench run (named by its ``+test`` argument) or by a flow
 run, and the last column says whether that run has been made and passed.
 
 Every testbench run listed passes, and the workload run prints
-``FIGURE bunch_cycles 12.5``. The layout flow has so far run only up to
-placement of the LANES = 3 netlist, so the checks that need the clock tree,
-routing or a full sign-off run have not run yet.
+``FIGURE bunch_cycles 12.5``. The layout figures come from the first full
+pass to the GDS (run record First full pass to the GDS) unless a row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +138,8 @@ routing or a full sign-off run have not run yet.
        at RTL freeze.
      - Utilization of the floorplan check in CI on the placed design, and
        of the routed pass.
-     - Trial placement at LANES = 3 fills about 64% of the core. The routed
-       pass is not yet run.
+     - The first routed pass filled 64.9% of its core. The outline was then
+       fixed at a 3006 um die, where the routed layout fills 65.9%.
    * - R12
      - high
      - SRAM clock-to-output leaves about 0.2 ns at the slow corner, and none
@@ -148,11 +148,10 @@ routing or a full sign-off run have not run yet.
      - Read registers fixed at the pins, SRAM clocks 0.2 to 0.4 ns early,
        each engine between its two SRAMs.
      - Placed and routed timing of every SRAM read path at the slow corner.
-     - Placed, in func at the slow corner with ideal clocks, the pre-tree
-       clock estimates and placement parasitics, the read paths meet with
-       +0.74 ns from the tap SRAMs and +0.63 ns from the FIFO and result
-       SRAMs. The whole design has WNS +0.27 ns and TNS 0 there. Routed
-       timing is not yet run.
+     - Met. In the sign-off timing of the first routed pass (extracted
+       parasitics, func, slow corner) the worst read paths have +0.64 ns
+       from the tap SRAMs, +0.56 ns from the FIFOs and +0.52 ns from the
+       result SRAMs.
    * - R13
      - high
      - SRAM data inputs need about 1.0 ns of hold. Delay cells on 672 data
@@ -160,7 +159,9 @@ routing or a full sign-off run have not run yet.
      - Masks tied high, FIFO writes launched on the falling edge, early
        SRAM clocks, the rest counted as the SRAM pin class (0.8%).
      - Hold-buffer report per corner and class after routing.
-     - Not yet run. It needs the clock tree.
+     - Met. On the routed database the SRAM pin class holds 0.16 to 0.27%
+       of the cell area, depending on the corner that sorts the buffers,
+       and all hold buffers 0.60% (make hold-report).
    * - R14
      - medium
      - The input pad falls in 0.68 to 0.94 ns but rises in 0.13 ns, so bits
@@ -168,7 +169,9 @@ routing or a full sign-off run have not run yet.
      - Delay cells on the falling-edge bits (about 800 um2), short capture
        tree.
      - Hold in func at every corner on the adca_data and adcb_data paths.
-     - Not yet run.
+     - Met. Sign-off timing of the routed pass gives the ADC data inputs
+       +0.50, +0.63 and +0.71 ns of hold at the slow, typical and fast
+       corners.
    * - R15
      - medium
      - Turned SRAMs have their Metal4 supply pins parallel to the Metal5
@@ -177,8 +180,8 @@ routing or a full sign-off run have not run yet.
        unturned ones.
      - Supply connection check in CI, and the grid and macro checks of
        sign-off.
-     - The placed grid check finds a via on every SRAM Metal4 supply
-       stripe. The sign-off grid check waits for a full run.
+     - Met. The sign-off grid (11 of 11) and macro (15 of 15) checks pass
+       on the routed pass.
 
 Review of the changed plan
 ==========================
