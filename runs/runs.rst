@@ -4,8 +4,7 @@ Runs
 Each row is a full run from a clean build at the commit named. Timing is
 at the slow corner in func; before the clock tree it uses ideal clocks with
 the placement script's clock estimates. Area is the standard-cell area of
-the placed design without fill. Hold, overflow and DRC need the clock tree
-and routing and are not run yet.
+the placed or routed design without fill cells.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +89,23 @@ and routing and are not run yet.
      - not run
      - 2,694,335
      - First clock tree, repair and global route
+   * - d9cf9cb
+     - GDS, whole sign-off run
+     - 149,189
+     - +0.430 (func), +1.319 (shift), extracted
+     - 0.00
+     - +0.063 fast shift, 0.60% buffers
+     - 0
+     - 0 router; deck markers in the fill and pad rules
+     - 2,691,570
+     - First full pass to the GDS
+   * - 79a77c9
+     - GDS, frozen outline
+     - 149,189
+     - +0.51 (func, global route)
+     - 0.00
+     - +0.21 (global route), 0.63% buffers
+     - 0
+     - 0 router; decks not run
+     - 2,687,636
+     - First full pass to the GDS, section Frozen outline
