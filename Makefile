@@ -266,14 +266,11 @@ scan-flush-bad: $(GATE_NETLIST) $(SCAN_CHAINS) scripts/scan_flush.py tests/cases
 	[ "$$(grep -c '^ *[0-9].* FAIL$$' $(SCAN_FLUSH_DIR)/bad/scan_flush.log)" = 1 ]
 	grep -q 'out_data\[5\] repeats its input exactly with a delay of' $(SCAN_FLUSH_DIR)/bad/scan_flush.log
 
-# Placement picture
+# Layout picture
 picture: doc/layout.png
 
 doc/layout.png: $(RESULTS_DIR)/11_fill.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_ROUTED=1 PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
-
-doc/placement.png: $(RESULTS_DIR)/6_placed.def flow/picture.tcl
-	PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
 
 # Equivalence
 equiv: $(DESIGN_NETLIST)
