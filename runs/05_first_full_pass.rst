@@ -169,7 +169,12 @@ Outline at RTL freeze). The flow at that outline (commit 79a77c9) gave 65.9%
 routed utilization, no overflow, 0 router violations, func setup +0.51 ns
 and hold +0.21 ns at global route, core_clk skew 0.538 ns and insertion
 2.67 ns at the slow corner on the routed database, and hold buffers of
-0.63%. The whole sign-off run was not repeated at this outline.
+0.63%. The sign-off command's placement, macro, grid, routing, slack,
+constraint and sdc checks pass there (the CI step routed-signoff on a clean
+clone of commit b3c01c8): worst setup +0.483 ns and worst hold +0.038 ns over
+both modes and three corners, 83,217 timed endpoints, 8.56 m of wire. The
+whole sign-off run, with DRC, LVS, IR and power, was not repeated at this
+outline.
 
 Not run or not closed
 ---------------------
