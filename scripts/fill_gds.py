@@ -8,6 +8,7 @@ import klayout.db as db
 
 # Fill is drawn on datatype 22 of each layer.
 FILLER = 22
+GRID = 0.005
 ACTIV, GATPOLY, SEAL = 1, 5, 39
 
 # Metal fill: layer, space to the layer's own shapes, and the passes of square side and
@@ -64,19 +65,41 @@ def shapes(layer, datatype=0, skip=()):
     return region
 
 
-def fill(allowed, shapes_by_layer, step_x, step_y):
+def fill(allowed, shapes_by_layer, step_x, step_y, margin=None):
     """Fills allowed with a cell of the given shapes on a step, draws the fill flat in the
-    top cell and returns the fill of the first layer."""
+    top cell and returns the fill of the first layer. Without a margin the fill repeats
+    until nothing more fits. With one, a second round fills what the first left, that far
+    from its shapes."""
     pattern = layout.create_cell("fill_pattern")
     for layer, box in shapes_by_layer:
         pattern.shapes(layout.layer(layer, FILLER)).insert(box)
     holder = layout.create_cell("fill_holder")
-    # Each round shifts the grid to reach what the last one left.
-    holder.fill_region_multi(allowed, pattern.cell_index(), db.Box(0, 0, step_x, step_y),
-                             db.Vector(step_x, 0), db.Vector(0, step_y), db.Vector(0, 0))
+    first = layout.layer(shapes_by_layer[0][0], FILLER)
+    fill_box = db.Box(0, 0, step_x, step_y)
+    if margin is None:
+        holder.fill_region_multi(allowed, pattern.cell_index(), fill_box, db.Vector(step_x, 0),
+                                 db.Vector(0, step_y), db.Vector(0, 0))
+    else:
+        remaining = allowed
+        for _ in range(2):
+            # The free area of a routed layer is one polygon of some hundred thousand
+            # points, on which the fill takes hours, so it is cut into pieces first.
+            pieces = remaining.dup()
+            pieces.break_polygons(200, 0.0)
+            holder.fill_region(pieces, pattern.cell_index(), fill_box, db.Vector(step_x, 0),
+                               db.Vector(0, step_y), None, None, db.Vector(0, 0), None)
+            remaining = allowed - db.Region(holder.begin_shapes_rec(first)).sized(margin, 5)
+            remaining.threads = args.threads
+    # The fill picks its own origin for each polygon, to the database unit, so every
+    # placement is moved to the nearest point of the manufacturing grid. That moves a
+    # shape by 2 nm at most, which the spaces below leave room for.
+    grid = um(GRID)
+    for instance in holder.each_inst():
+        offset = instance.trans.disp
+        instance.trans = db.Trans(grid * round(offset.x / grid), grid * round(offset.y / grid))
     # Flattening also deletes the pattern cell, which nothing calls then.
     holder.flatten(True)
-    placed = db.Region(holder.shapes(layout.layer(shapes_by_layer[0][0], FILLER)))
+    placed = db.Region(holder.shapes(first))
     for layer, _ in shapes_by_layer:
         index = layout.layer(layer, FILLER)
         top.shapes(index).insert(holder.shapes(index))
@@ -143,14 +166,18 @@ for name, (layer, keep, passes) in METALS.items():
         skip += tuple(f"sg13g2_{letter}*" for letter in "abcdeghijklmnopqrstuvwxyz")
         blocked += logic_outlines
     blocked += shapes(layer, skip=skip) + shapes(layer, 2, skip=skip)
-    allowed = area - blocked.sized(um(keep))
-    count = 0
+    placed = db.Region()
     for side, space in passes:
+        # Each square sits in a box with half the space around it, which keeps squares of
+        # neighbouring polygons apart. The region is therefore drawn in by half a space less
+        # than the wanted distance, or a 1 um square would need a gap of 2.4 um between wires.
+        # The blockage is never shrunk, because that would drop its thin wires.
         margin = um(space / 2)
-        placed = fill(allowed, [(layer, db.Box(margin, margin, margin + um(side), margin + um(side)))],
-                      um(side + space), um(side + space))
-        allowed -= placed.sized(um(space))
-        count += placed.count()
+        allowed = area - blocked.sized(max(um(keep) - margin, 0), 5) - placed.sized(margin, 5)
+        allowed.threads = args.threads
+        placed += fill(allowed, [(layer, db.Box(margin, margin, margin + um(side), margin + um(side)))],
+                       um(side + space), um(side + space), margin)
+    count = placed.count()
     print(f"fill: {count} {name} squares, {time.time() - start:.0f} s", flush=True)
 
 # Densities over the die
