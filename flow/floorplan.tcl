@@ -194,10 +194,14 @@ proc put_macro {key x y orientation} {
 # Tap SRAMs
 # Each engine lies between its two tap SRAMs, whose pins (on the bottom edge
 # of the LEF) face the engine. SRAM 0 sits at the north or south core edge,
-# and the two SRAM 1s of a half meet back to back across the middle.
+# and the two SRAM 1s of a half meet back to back across the middle. Both
+# have NWell along that edge, which the kit's NW.b1 wants 1.8 um apart unless
+# it is one net, so the south one stands that much lower than the middle.
 lassign [master_size tap00] tap_width tap_height
 set core_y [microns [$core yMin]]
 set half [expr {0.42 * floor(($core_y + $core_height / 2.0) / 0.42) - $core_y}]
+set nwell_space 1.8
+set south_inner [expr {$half - $nwell_space - $tap_height}]
 foreach engine {0 1 2 3} {
   set west [expr {$engine < 2}]
   set north [expr {$engine % 2 == 0}]
@@ -207,7 +211,7 @@ foreach engine {0 1 2 3} {
     set inner [list $half MX R180]
   } else {
     set outer [list 0 MX R180]
-    set inner [list [expr {$half - $tap_height}] R0 MY]
+    set inner [list $south_inner R0 MY]
   }
   foreach number {0 1} spot [list $outer $inner] {
     lassign $spot y west_orientation east_orientation
@@ -340,7 +344,7 @@ foreach engine {0 1 2 3} {
   set x1 [expr {$west ? 0 : $core_width - $width}]
   set x2 [expr {$west ? $width : $core_width}]
   set y1 [expr {$north ? $half + $tap_height : $tap_height}]
-  set y2 [expr {$north ? $core_height - $tap_height : $half - $tap_height}]
+  set y2 [expr {$north ? $core_height - $tap_height : $south_inner}]
   set boxes [list [list [expr {[$core xMin] + [dbu $x1]}] [expr {[$core yMin] + [dbu $y1]}] \
     [expr {[$core xMin] + [dbu $x2]}] [expr {[$core yMin] + [dbu $y2]}]]]
   foreach key {fifo_a fifo_b bank0 bank1} {
