@@ -149,8 +149,10 @@ set clock_cluster_diameter 150
 set clock_skew_limit 0.6
 set clock_insertion_limit 3.5
 # SRAM clock pins are tapped this far (ns, slow corner) ahead of the
-# registers around them, within sram_clock_lead_range.
-set sram_clock_lead 0.3
+# registers around them, within sram_clock_lead_range. The core_clk skew
+# limit counts the SRAM pins too: with a lead of 0.3 ns on top of a 0.3 ns
+# spread of the registers, the slow corner's skew stood 6 to 62 ps under it.
+set sram_clock_lead 0.25
 set sram_clock_lead_range {0.2 0.4}
 
 # Timing repair
