@@ -215,12 +215,16 @@ early: $(RESULTS_DIR)/6_placed.def
 check: $(RESULTS_DIR)/6_placed.def
 	$(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_floorplan)
 
-# The check must also be seen to fail, once on a turned FIFO macro and once on settings that
-# allow signals on the top metals. A crash does not count as a failure here.
+# The check must also be seen to fail, once on a turned FIFO macro, once on chains that end on
+# an inverted clock without their lockup latch, and once on settings that allow signals on the
+# top metals. A crash does not count as a failure here.
 check-bad: $(RESULTS_DIR)/6_placed.def
 	$(call LAYOUT_STAGE,tests/cases/bad_macro_rotation.tcl,bad_macro_rotation)
 	! CHECK_DB=$(RESULTS_DIR)/bad_macro_rotation.odb $(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_bad_macro)
 	grep -q '^FAIL' $(REPORTS_DIR)/check_bad_macro.log
+	$(call LAYOUT_STAGE,tests/cases/drop_end_lockup.tcl,drop_end_lockup)
+	! CHECK_DB=$(RESULTS_DIR)/bad_end_lockup.odb $(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_bad_end_lockup)
+	grep -q '^FAIL scan_chains .*without a lockup latch' $(REPORTS_DIR)/check_bad_end_lockup.log
 	! CHECK_SETTINGS=tests/cases/bad_settings.tcl $(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_bad_settings)
 	grep -q '^FAIL' $(REPORTS_DIR)/check_bad_settings.log
 
@@ -378,13 +382,16 @@ routed-signoff: $(RESULTS_DIR)/11_fill.def
 # scan flush and the equivalence of the routed netlist, the four-state reset check, skew,
 # insertion delay and hold buffers on the routed database, and the TopMetal2 spacing.
 ROUTED_DB = $(RESULTS_DIR)/10_route.odb
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= $(THREADS)
 OWN_CHECKS = check "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
 	"clock-report CLOCK_DB=$(ROUTED_DB) CLOCK_PARASITICS=global_routing" "hold-report HOLD_DB=$(ROUTED_DB)" tm2-check
 
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full || failed=1; \
 	for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check; then \
 			echo "PASS $$check"; \

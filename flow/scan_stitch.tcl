@@ -205,6 +205,28 @@ foreach entry [lsort -integer -index 0 $costs] {
 # Stitching
 set lockup_master [$db findMaster $scan_lockup_master]
 set tie_master [$db findMaster $scan_tie_high_master]
+
+# A lockup latch after a flop, open while that flop's clock is low, with its
+# reset tied high. It returns the latch's output net.
+proc add_lockup {name data_net flop} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block $::lockup_master $name]
+  set tie [odb::dbInst_create $block $::tie_master ${name}_tie]
+  set high [odb::dbNet_create $block ${name}_high]
+  set latched [odb::dbNet_create $block ${name}_q]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm Q] connect $latched
+  lassign [location $flop] x y
+  foreach cell [list $latch $tie] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  return $latched
+}
+
 set report [open $reports_dir/scan_chains.txt w]
 set lengths [list]
 set lockup_total 0
@@ -218,21 +240,7 @@ dict for {index chain} $chain_of_segment {
     foreach inst [lindex $unit 1] {
       if {$previous_flop ne "" && [clock_tree $previous_flop] ne [clock_tree $inst]} {
         set name scan_lockup_${chain}_$lockups
-        set latch [odb::dbInst_create $block $lockup_master $name]
-        set tie [odb::dbInst_create $block $tie_master ${name}_tie]
-        set high [odb::dbNet_create $block ${name}_high]
-        set latched [odb::dbNet_create $block ${name}_q]
-        [$tie findITerm L_HI] connect $high
-        [$latch findITerm RESET_B] connect $high
-        [$latch findITerm D] connect $previous_net
-        [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
-        [$latch findITerm Q] connect $latched
-        lassign [location $previous_flop] x y
-        foreach cell [list $latch $tie] {
-          $cell setLocation $x $y
-          $cell setPlacementStatus PLACED
-        }
-        set previous_net $latched
+        set previous_net [add_lockup $name $previous_net $previous_flop]
         lappend cells $name
         incr lockups
       }
@@ -241,6 +249,17 @@ dict for {index chain} $chain_of_segment {
       set previous_flop $inst
       lappend cells [$inst getName]
     }
+  }
+  # A chain that ends on a flop of an inverted clock would hand its last bit
+  # to the scan-out pad on the falling edge, half a shift cycle ahead of the
+  # rising edge that the output budget counts from. A lockup latch after
+  # that flop holds the bit until the rising edge.
+  lassign [source_of [[$previous_flop findITerm CLK] getNet]] root inversions
+  if {$inversions % 2} {
+    set name scan_lockup_${chain}_$lockups
+    set previous_net [add_lockup $name $previous_net $previous_flop]
+    lappend cells $name
+    incr lockups
   }
   set scan_term [$mux findITerm A1]
   set tie_net [$scan_term getNet]

@@ -223,6 +223,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set net [[[$driver getInst] findITerm A1] getNet]
   set length 0
   set later_tree ""
+  set end_latch 0
   while {1} {
     lassign [source_of $net] driver inversions
     if {$driver eq "NULL" || $inversions % 2} {
@@ -240,7 +241,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     set tree [clock_tree $inst]
     if {$master eq $scan_lockup_master} {
-      if {$later_tree eq "" || $later_tree eq $tree} {
+      if {$length == 0 && $later_tree eq "" && !$end_latch} {
+        set end_latch 1
+      } elseif {$later_tree eq "" || $later_tree eq $tree} {
         incr extra_lockups
       }
       set later_tree ""
@@ -249,6 +252,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     if {$length == 0 && [is_first_stage $inst]} {
       lappend bad_ends "chain $chain ends on [$inst getName]"
+    }
+    # The last flop hands its bit to the scan-out pad. On an inverted clock
+    # it needs a lockup latch after it, which holds the bit until the rising
+    # edge; on a plain one a latch there would let it go half a cycle early.
+    if {$length == 0} {
+      lassign [source_of [[$inst findITerm CLK] getNet]] root clock_inversions
+      if {$clock_inversions % 2 != $end_latch} {
+        lappend bad_ends "chain $chain ends on [$inst getName] ([expr {$clock_inversions % 2 ? "inverted" : "plain"}] clock) [expr {$end_latch ? "with" : "without"}] a lockup latch"
+      }
     }
     if {$later_tree ne "" && $later_tree ne $tree} {
       incr missing_lockups
