@@ -27,6 +27,10 @@ METALS = {
     "TopMetal2": (134, 3.0, [(6.0, 3.0)]),
 }
 
+# Kit minimum space between fill squares (um)
+FILL_SPACE = {f"Metal{number}": 0.42 for number in range(1, 6)}
+FILL_SPACE.update({"TopMetal1": 3.0, "TopMetal2": 3.0})
+
 # Kit density limits over the whole die, in percent
 LIMITS = {"Activ": (35, 55), "GatPoly": (15, None), "TopMetal1": (25, 70), "TopMetal2": (25, 70)}
 LIMITS.update({f"Metal{number}": (35, 60) for number in range(1, 6)})
@@ -65,11 +69,11 @@ def shapes(layer, datatype=0, skip=()):
     return region
 
 
-def fill(allowed, shapes_by_layer, step_x, step_y, margin=None):
-    """Fills allowed with a cell of the given shapes on a step, draws the fill flat in the
-    top cell and returns the fill of the first layer. Without a margin the fill repeats
-    until nothing more fits. With one, a second round fills what the first left, that far
-    from its shapes."""
+def fill(allowed, shapes_by_layer, step_x, step_y, margin=None, draw=True):
+    """Fills allowed with a cell of the given shapes on a step and returns the fill of the
+    first layer, which it also draws flat in the top cell unless draw is False. Without a
+    margin the fill repeats until nothing more fits. With one, a second round fills what
+    the first left, that far from its shapes."""
     pattern = layout.create_cell("fill_pattern")
     for layer, box in shapes_by_layer:
         pattern.shapes(layout.layer(layer, FILLER)).insert(box)
@@ -100,11 +104,40 @@ def fill(allowed, shapes_by_layer, step_x, step_y, margin=None):
     # Flattening also deletes the pattern cell, which nothing calls then.
     holder.flatten(True)
     placed = db.Region(holder.shapes(first))
-    for layer, _ in shapes_by_layer:
-        index = layout.layer(layer, FILLER)
-        top.shapes(index).insert(holder.shapes(index))
+    placed.threads = args.threads
+    if draw:
+        for layer, _ in shapes_by_layer:
+            index = layout.layer(layer, FILLER)
+            top.shapes(index).insert(holder.shapes(index))
     layout.delete_cell(holder.cell_index())
     return placed
+
+
+def keep_legal(squares, metal_space, fill_space, near):
+    """The squares that stand on the 5 nm grid, at least metal_space from the region near
+    (drawn metal and blocked outlines) and at least fill_space from every other square.
+    The fill of cut pieces is not trusted to keep either distance, so each square is
+    checked here, and squares that come too close to each other are dropped together."""
+    grid = um(GRID)
+    squares = squares.snapped(grid, grid)
+    squares.merged_semantics = False
+    squares.threads = args.threads
+    # The squares are grown rather than the blockage, which has millions of shapes: a square
+    # whose outline grown by just under metal_space touches a blocked shape is too close.
+    # near is taken shape by shape (no merged semantics), which keeps the check fast.
+    grown = squares.sized(um(metal_space) - 1, 5)
+    grown.merged_semantics = False
+    grown.threads = args.threads
+    squares = squares.not_interacting(grown.interacting(near))
+    squares.merged_semantics = False
+    # A square is alone when its outline, grown by just under half the fill space, merges
+    # with no other square's.
+    grown = squares.sized(um(fill_space / 2) - 1, 5)
+    grown.threads = args.threads
+    merged = grown.merged()
+    merged.merged_semantics = False
+    alone = merged.interacting(squares, 1, 1)
+    return squares.inside(alone)
 
 
 # Fill area
@@ -139,6 +172,11 @@ for instance in top.each_inst():
         pad_outlines.insert(instance.bbox())
     elif instance.cell.name in args.macros:
         sram_outlines.insert(instance.bbox())
+# Unmerged copies of the outlines serve the fill's distance check, which is slow on the
+# merged ones: the logic cells merge into a few polygons of some hundred thousand points.
+single_outlines = {"logic": logic_outlines.dup(), "pad": pad_outlines.dup(), "sram": sram_outlines.dup()}
+for region in single_outlines.values():
+    region.merged_semantics = False
 for region in (outlines, logic_outlines, pad_outlines, sram_outlines):
     region.threads = args.threads
     region.merge()
@@ -165,8 +203,18 @@ for name, (layer, keep, passes) in METALS.items():
     if layer == 8:
         skip += tuple(f"sg13g2_{letter}*" for letter in "abcdeghijklmnopqrstuvwxyz")
         blocked += logic_outlines
-    blocked += shapes(layer, skip=skip) + shapes(layer, 2, skip=skip)
+    drawn = shapes(layer, skip=skip) + shapes(layer, 2, skip=skip)
+    blocked += drawn
+    # The same blockage shape by shape, for the distance check
+    near = single_outlines["pad"] + drawn
+    if layer in (8, 10, 30, 50):
+        near += single_outlines["sram"]
+    if layer == 8:
+        near += single_outlines["logic"]
+    near.merged_semantics = False
     placed = db.Region()
+    placed.merged_semantics = False
+    dropped = 0
     for side, space in passes:
         # Each square sits in a box with half the space around it, which keeps squares of
         # neighbouring polygons apart. The region is therefore drawn in by half a space less
@@ -175,10 +223,18 @@ for name, (layer, keep, passes) in METALS.items():
         margin = um(space / 2)
         allowed = area - blocked.sized(max(um(keep) - margin, 0), 5) - placed.sized(margin, 5)
         allowed.threads = args.threads
-        placed += fill(allowed, [(layer, db.Box(margin, margin, margin + um(side), margin + um(side)))],
-                       um(side + space), um(side + space), margin)
+        squares = fill(allowed, [(layer, db.Box(margin, margin, margin + um(side), margin + um(side)))],
+                       um(side + space), um(side + space), margin, draw=False)
+        # The kit's fill rules: metal_space from drawn metal, fill_space between squares.
+        near_all = near + placed
+        near_all.merged_semantics = False
+        legal = keep_legal(squares, keep, min(space, FILL_SPACE[name]), near_all)
+        dropped += squares.count() - legal.count()
+        placed += legal
+    top.shapes(layout.layer(layer, FILLER)).insert(placed)
     count = placed.count()
-    print(f"fill: {count} {name} squares, {time.time() - start:.0f} s", flush=True)
+    print(f"fill: {count} {name} squares ({dropped} dropped as too close), {time.time() - start:.0f} s",
+          flush=True)
 
 # Densities over the die
 # Each layer is measured in tiles on all threads, drawn shapes and fill together. The
