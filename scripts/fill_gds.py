@@ -119,6 +119,10 @@ def keep_legal(squares, metal_space, fill_space, near):
     The fill of cut pieces is not trusted to keep either distance, so each square is
     checked here, and squares that come too close to each other are dropped together."""
     grid = um(GRID)
+    # Without merged semantics, or overlapping squares would be merged into one polygon
+    # first and then pass as one lone shape.
+    squares = squares.dup()
+    squares.merged_semantics = False
     squares = squares.snapped(grid, grid)
     squares.merged_semantics = False
     squares.threads = args.threads
