@@ -157,6 +157,32 @@ tm2-check: $(RESULTS_DIR)/$(TOP).gds
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $< --top $(TOP) --threads $(THREADS) \
 		--report $(REPORTS_DIR)/tm2_spacing.txt
 
+# Well rules of the kit on the whole GDS
+# The sign-off run reads the SRAMs without their front-end layers, so it sees NWell columns
+# that each SRAM ties to one supply as different nets. The kit's deck with its well tables
+# runs here on the GDS as it is, and fails on any marker. It must also fail on two SRAMs back
+# to back 0.32 um apart, as the first full pass had them, and pass on them 2.0 um apart.
+WELLS_DECK = $(KLAYOUT_TECH)/tech/drc/ihp-sg13g2.drc
+wells_run = klayout -b -r $(WELLS_DECK) -rd input=$(abspath $(1)) -rd report=$(abspath $(2)) \
+	-rd topcell=$(3) -rd top_cell=$(3) -rd run_mode=deep -rd thr=$(THREADS) -rd threads=$(THREADS) \
+	-rd log=/dev/null -rd no_feol=true -rd no_beol=true -rd no_offgrid=true -rd no_angle=true \
+	-rd no_pin=true -rd no_forbidden=true -rd 'tables=nwell nbulay' > $(basename $(2)).log 2>&1
+
+.PHONY: wells-check wells-check-bad
+wells-check: $(RESULTS_DIR)/$(TOP).gds
+	$(call wells_run,$<,$(REPORTS_DIR)/wells.lyrdb,$(TOP))
+	python3 scripts/deck_markers.py $(REPORTS_DIR)/wells.lyrdb | tee $(REPORTS_DIR)/wells.txt
+
+wells-check-bad:
+	@mkdir -p $(BUILD_DIR)/wells
+	$(PYTHON_EXE) tests/cases/back_to_back_srams.py --gap 0.32 --out $(BUILD_DIR)/wells/close.gds
+	$(PYTHON_EXE) tests/cases/back_to_back_srams.py --gap 2.0 --out $(BUILD_DIR)/wells/apart.gds
+	$(call wells_run,$(BUILD_DIR)/wells/close.gds,$(BUILD_DIR)/wells/close.lyrdb,pair)
+	$(call wells_run,$(BUILD_DIR)/wells/apart.gds,$(BUILD_DIR)/wells/apart.lyrdb,pair)
+	! python3 scripts/deck_markers.py $(BUILD_DIR)/wells/close.lyrdb --expect NW.b > $(BUILD_DIR)/wells/close.txt
+	grep -q '^marker NW.b [0-9]' $(BUILD_DIR)/wells/close.txt
+	python3 scripts/deck_markers.py $(BUILD_DIR)/wells/apart.lyrdb
+
 tm2-check-bad:
 	@mkdir -p $(BUILD_DIR)/tm2
 	$(PYTHON_EXE) tests/cases/tm2_close_straps.py --out $(BUILD_DIR)/tm2/close_straps.gds
@@ -386,7 +412,8 @@ ROUTED_DB = $(RESULTS_DIR)/10_route.odb
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= $(THREADS)
 OWN_CHECKS = check "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
-	"clock-report CLOCK_DB=$(ROUTED_DB) CLOCK_PARASITICS=global_routing" "hold-report HOLD_DB=$(ROUTED_DB)" tm2-check
+	"clock-report CLOCK_DB=$(ROUTED_DB) CLOCK_PARASITICS=global_routing" "hold-report HOLD_DB=$(ROUTED_DB)" tm2-check \
+	wells-check
 
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def
