@@ -756,7 +756,9 @@ leaves a centre column of 2272.80 - 2 x 784.48 = 704 um.
 * West half. Engine 0 in the north-west and engine 1 in the south-west.
   Engine 0's SRAM 0 is at the north core edge, engine 1's at the south edge,
   and their SRAM 1s stand back to back across the middle, all four from
-  x = 0 to 784 um.
+  x = 0 to 784 um. The two SRAM 1s stand 2.0 um apart, since each has
+  NWell along that edge and the kit's NW.b1 wants 1.8 um between NWells
+  (0.32 um apart, they gave 2,864 NW.b1 markers).
 * East half. Engines 2 and 3 the same way, from the east edge inward.
 * FIFO A stands turned at the west edge of engine 0's quadrant with its pins
   facing east, and adc_capture A sits at the ADC A pads beside it.
@@ -1041,7 +1043,18 @@ Every flop except fwd_q becomes a scan flop after the floorplan, and the
 chains are stitched after global placement. In the trial placement of the
 LANES = 3 netlist at commit 6de9a08, 19,979 flops became scan flops. The 16
 chains hold 1,248 or 1,249 flops each, with 26 lockup latches across 11
-clock trees, and load in 1,249 x 40 ns = 50.0 us.
+clock trees, and load in 1,249 x 40 ns = 50.0 us. The layout at the frozen
+outline (commit 612c882 and later) holds 20,016 scan flops in 16 chains of
+1,251 with 27 lockup latches, one of them at the end of chain 12.
+
+The scan outputs have a budget against the rising shift edge. A last flop on
+an inverted clock (an ADC falling-edge tree, or core_clk's own inverter)
+would hand its bit over on the falling edge, half a cycle early: when chain
+12 came to end on one after a floorplan change, shift setup fell to -4.9 ns
+at the slow corner. The stitcher therefore ends such a chain with a lockup
+latch open while that flop's clock is low, and the floorplan check fails a
+chain that ends on an inverted clock without one, or on a plain clock with
+one.
 
 Each chain starts on the flop of its scan-in pad's own ADC domain that lies
 nearest the pad. The ADC data inputs carry a 4.5 ns input delay against
@@ -1075,7 +1088,9 @@ its input delayed by that count.
    * - tree changes
      - lockup latch (sg13g2_dllrq_1) at every step from one tree to another
    * - chain ends
-     - never on the first stage of a synchronizer
+     - never on the first stage of a synchronizer; a chain whose last flop
+       is on an inverted clock ends with a lockup latch, which holds the
+       bit for the scan-out pad until the rising shift edge
    * - scan_en
      - buffer tree from the north pad
    * - shift clock
