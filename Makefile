@@ -158,10 +158,11 @@ tm2-check: $(RESULTS_DIR)/$(TOP).gds
 		--report $(REPORTS_DIR)/tm2_spacing.txt
 
 # Well rules of the kit on the whole GDS
-# The sign-off run reads the SRAMs without their front-end layers, so it sees NWell columns
-# that each SRAM ties to one supply as different nets. The kit's deck with its well tables
-# runs here on the GDS as it is, and fails on any marker. It must also fail on two SRAMs back
-# to back 0.32 um apart, as the first full pass had them, and pass on them 2.0 um apart.
+# The sign-off run takes the kit's SRAMs as black boxes and counts no marker inside them, so
+# the NWell of two SRAMs that stand back to back is not judged there. The kit's deck with its
+# well tables runs here on the GDS as it is, and fails on any marker. It must also fail on two
+# SRAMs back to back 0.32 um apart, as the first full pass had them, and pass on them 2.0 um
+# apart.
 WELLS_DECK = $(KLAYOUT_TECH)/tech/drc/ihp-sg13g2.drc
 wells_run = klayout -b -r $(WELLS_DECK) -rd input=$(abspath $(1)) -rd report=$(abspath $(2)) \
 	-rd topcell=$(3) -rd top_cell=$(3) -rd run_mode=deep -rd thr=$(THREADS) -rd threads=$(THREADS) \
