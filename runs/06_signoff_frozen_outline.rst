@@ -170,7 +170,12 @@ which then took each pair for one lone shape. Commit 3dbbfc8 checks the
 squares one by one. On its GDS no two metal fill squares overlap, touch or
 stand under 0.42 um (3 um on the top metals) apart, and every square is on
 the 5 nm grid (a KLayout count over all seven metal fill layers, run by
-hand); no sign-off run has judged that GDS yet, so the rows stay pending.
+hand). A drc-only sign-off run on that GDS with the kit's extra rules left
+out (``signoff run --only drc`` on a configuration that includes
+``signoff/bpm_top.toml`` and sets ``[decks] extra_rules = false``, 32
+minutes) passed: no marker counted in the main rules, wells and density,
+Pad.fR noted and not counted. The extra rules, among them Fil.a1, have not
+judged it, so the row stays pending.
 
 The wells deck's 1,032 NW.b1 markers all lie between NWell columns 1.66 um
 apart inside the kit's 64x64 SRAM layout, in the bands where two SRAMs stand
@@ -238,7 +243,8 @@ beside the sign-off run).
 Not run or not closed
 ---------------------
 
-- No sign-off run has judged the GDS of commit 3dbbfc8, whose fill drops the
-  overlapping squares; the Fil.a1 and Fil.a2 rows stay pending until one
-  does.
+- No whole sign-off run has judged the GDS of commit 3dbbfc8, whose fill
+  drops the overlapping squares; only its main, well and density rules were
+  run (passed). The Fil.a1 and Fil.a2 row stays pending until the extra
+  rules have judged it too.
 - The stricter antenna deck ran on the intermediate GDS only.
