@@ -184,6 +184,36 @@ wells-check-bad:
 	grep -q '^marker NW.b [0-9]' $(BUILD_DIR)/wells/close.txt
 	python3 scripts/deck_markers.py $(BUILD_DIR)/wells/apart.lyrdb
 
+# Antenna rules of the kit, held strictly, on the whole GDS
+# Nets that cross the edge of an SRAM carry no antenna values in the layout database, so the
+# router's check and the sign-off command's antenna group cannot see them, and the kit's deck
+# counts any diffusion on a net as its diode, even one that only a higher metal reaches. A
+# stricter copy of the kit's deck, written into the build, holds each gate to the ratio without
+# a diode for the metal it sees before its driver joins, and fails on any marker. It must mark a
+# gate whose driver joins a 200 um2 Metal1 plate only through Metal2, and pass it joined on
+# Metal1. It runs in make signoff, not in CI: the whole chip takes about an hour.
+ANTENNA_DECK = $(BUILD_DIR)/antenna/strict.drc
+antenna_run = klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(1)) -rd report=$(abspath $(2)) \
+	-rd topcell=$(3) -rd threads=$(THREADS) -rd log=$(abspath $(basename $(2)).log) > $(basename $(2)).out 2>&1
+
+$(ANTENNA_DECK): scripts/strict_antenna_deck.py
+	python3 scripts/strict_antenna_deck.py --deck $(KLAYOUT_TECH)/tech/drc/rule_decks/antenna.drc --out $@
+
+.PHONY: antenna-check antenna-check-bad
+antenna-check: $(RESULTS_DIR)/$(TOP).gds $(ANTENNA_DECK)
+	$(call antenna_run,$<,$(REPORTS_DIR)/antenna.lyrdb,$(TOP))
+	python3 scripts/deck_markers.py $(REPORTS_DIR)/antenna.lyrdb | tee $(REPORTS_DIR)/antenna.txt
+
+antenna-check-bad: $(ANTENNA_DECK)
+	@mkdir -p $(BUILD_DIR)/antenna
+	$(PYTHON_EXE) tests/cases/antenna_late_driver.py --join metal2 --out $(BUILD_DIR)/antenna/late.gds
+	$(PYTHON_EXE) tests/cases/antenna_late_driver.py --join metal1 --out $(BUILD_DIR)/antenna/early.gds
+	$(call antenna_run,$(BUILD_DIR)/antenna/late.gds,$(BUILD_DIR)/antenna/late.lyrdb,antenna)
+	$(call antenna_run,$(BUILD_DIR)/antenna/early.gds,$(BUILD_DIR)/antenna/early.lyrdb,antenna)
+	! python3 scripts/deck_markers.py $(BUILD_DIR)/antenna/late.lyrdb --expect Ant.b_Metal1 > $(BUILD_DIR)/antenna/late.txt
+	grep -q '^marker Ant.b_Metal1 [0-9]' $(BUILD_DIR)/antenna/late.txt
+	python3 scripts/deck_markers.py $(BUILD_DIR)/antenna/early.lyrdb
+
 tm2-check-bad:
 	@mkdir -p $(BUILD_DIR)/tm2
 	$(PYTHON_EXE) tests/cases/tm2_close_straps.py --out $(BUILD_DIR)/tm2/close_straps.gds
@@ -414,7 +444,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= $(THREADS)
 OWN_CHECKS = check "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
 	"clock-report CLOCK_DB=$(ROUTED_DB) CLOCK_PARASITICS=global_routing" "hold-report HOLD_DB=$(ROUTED_DB)" tm2-check \
-	wells-check
+	wells-check antenna-check
 
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def
@@ -432,4 +462,5 @@ signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv $(BUILD_DIR)/equiv_layout \
-		$(BUILD_DIR)/equiv_layout_bad $(EQUIV_CASES_DIR) $(RESET_CHECK_DIR)
+		$(BUILD_DIR)/equiv_layout_bad $(EQUIV_CASES_DIR) $(RESET_CHECK_DIR) \
+		$(BUILD_DIR)/wells $(BUILD_DIR)/tm2 $(BUILD_DIR)/antenna
