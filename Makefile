@@ -437,7 +437,8 @@ routed-signoff: $(RESULTS_DIR)/11_fill.def
 # Every result is rebuilt from the committed files up to the GDS, the sign-off command judges
 # all of it, and the project's own checks run on the routed design: floorplan and scan, the
 # scan flush and the equivalence of the routed netlist, the four-state reset check, skew,
-# insertion delay and hold buffers on the routed database, and the TopMetal2 spacing.
+# insertion delay and hold buffers on the routed database, the TopMetal2 spacing, and the
+# kit's well rules and the stricter antenna deck on the GDS.
 ROUTED_DB = $(RESULTS_DIR)/10_route.odb
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
