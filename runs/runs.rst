@@ -119,3 +119,13 @@ the placed or routed design without fill cells.
      - 0 router; deck markers in the fill (fixed at 3dbbfc8) and NW.b1 (sign-off reading of the SRAMs)
      - 2,681,527
      - Whole sign-off run at the frozen outline
+   * - 547cd68 (GDS fill of 3dbbfc8)
+     - GDS, whole sign-off run
+     - 149,189
+     - +0.234 (func), +1.229 (shift), extracted
+     - 0.00
+     - +0.023 fast shift, 0.67% buffers
+     - 0
+     - 0 router; 0 counted deck markers
+     - 2,681,527
+     - Whole sign-off run on the fixed fill (SIGNOFF PASS)
