@@ -105,3 +105,8 @@ density = true
 [[goal]]
 figure = "bench_bunch_cycles"
 max = 12.5
+
+# Frozen outline: a 3006 um square die, 66% core utilization of the routed area inside the pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 9040000
