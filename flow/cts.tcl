@@ -80,13 +80,16 @@ estimate_parasitics -placement
 # Each SRAM read clock pin is moved up its tree until it sees the clock
 # sram_clock_lead ahead of the earliest of its read registers. The FIFO
 # write clocks stay as built, because their data is launched half an ADC
-# period earlier on the falling edge and needs no early clock. A second pass
-# mends the pins that the first left outside sram_clock_lead_range, since
-# the delays of new cells are only estimated. Nets that already drive
-# clock_fanout_limit pins, and nets above a clock gate, are passed over. Where
-# the nearest net with room is too early, the pin gets one or two buffers of
-# its own from there, and a pin that moves to a net of the other polarity
-# gets an inverter. New cells stand at the pin until legalization.
+# period earlier on the falling edge and needs no early clock. Nets that
+# already drive clock_fanout_limit pins, and nets above a clock gate, are
+# passed over. Where the nearest net with room is too early, the pin gets one
+# or two buffers of its own from there, and a pin that moves to a net of the
+# other polarity gets an inverter.
+# The delays of new cells and of the nets they load are only estimated, and
+# a new cell first stands on the SRAM pin, so every pass is legalized and
+# timed again before the next one mends the pins still further than
+# sram_clock_lead_tolerance from sram_clock_lead. A pin that is moved again
+# leaves its old tap cells, which are then removed.
 proc pin_arrival {iterm edge} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [get_property $pin arrival_max_$edge]
@@ -101,14 +104,13 @@ proc net_loads {net} {
 }
 
 set tap_buffer sg13g2_buf_4
-set tap_buffer_delay 0.15
+set tap_buffer_delay 0.2
 set tap_inverter sg13g2_inv_2
 set tap_inverter_delay 0.08
-set tap_count 0
 
-proc tap_cell {master input pin} {
+proc tap_cell {master input pin prefix} {
   set block [ord::get_db_block]
-  set name sram_clock_tap_[incr ::tap_count]
+  set name ${prefix}_[incr ::tap_count($prefix)]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
@@ -120,13 +122,69 @@ proc tap_cell {master input pin} {
   return $output
 }
 
-proc retap {pin reference} {
+# Hang a pin on a net, through an inverter and buffers of its own
+proc hang {pin net inverted buffers prefix} {
+  set old_net [$pin getNet]
+  $pin disconnect
+  if {$inverted} {
+    set net [tap_cell $::tap_inverter $net $pin $prefix]
+  }
+  for {set count 0} {$count < $buffers} {incr count} {
+    set net [tap_cell $::tap_buffer $net $pin $prefix]
+  }
+  $pin connect $net
+  remove_idle_taps $old_net $prefix
+}
+
+proc remove_idle_taps {net prefix} {
+  while {[net_loads $net] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${prefix}_* [[$driver getInst] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc sram_lead {pin registers} {
+  set reference [tcl::mathfunc::min {*}[lmap register $registers {pin_arrival [$register findITerm CLK] rise}]]
+  return [expr {$reference - [pin_arrival $pin rise]}]
+}
+
+proc lead_error {lead cells} {
   lassign $::sram_clock_lead_range low high
+  set error [expr {abs($lead - $::sram_clock_lead) + 0.01 * $cells}]
+  return [expr {$lead >= $low && $lead <= $high ? $error : $error + 1.0}]
+}
+
+proc net_sinks {net pin} {
+  set sinks [list]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $pin} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Move a pin up its tree
+# Each likely net is tried in turn: the pin is hung on it, legalized and
+# timed, and the best is kept. Estimated delays alone picked badly, because a
+# tap buffer with its wire to the SRAM came out up to 0.08 ns slower than
+# estimated, and a tap on a net with a small driver made that net's other
+# loads later, which adds to the skew. Such a slowdown therefore counts
+# against a net as much as a miss of the lead.
+proc retap {pin registers} {
+  lassign $::sram_clock_lead_range low high
+  set lead [sram_lead $pin $registers]
+  set reference [expr {$lead + [pin_arrival $pin rise]}]
   set net [$pin getNet]
   set inverted 0
-  set best ""
-  set lead [expr {$reference - [pin_arrival $pin rise]}]
-  set best_error [expr {$lead >= $low && $lead <= $high ? abs($lead - $::sram_clock_lead) : Inf}]
+  set candidates [list]
   while {1} {
     set driver [$net getFirstOutput]
     set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
@@ -149,63 +207,74 @@ proc retap {pin reference} {
       continue
     }
     foreach buffers {0 1 2} {
-      set lead [expr {$reference - $arrival - $buffers * $::tap_buffer_delay}]
-      set error [expr {abs($lead - $::sram_clock_lead) + 0.01 * $buffers}]
-      if {$error < $best_error} {
-        set best [list $net $inverted $buffers]
-        set best_error $error
-      }
+      set estimate [expr {$reference - $arrival - $buffers * $::tap_buffer_delay}]
+      lappend candidates [list [lead_error $estimate [expr {$buffers + $inverted}]] $net $inverted $buffers]
+    }
+  }
+  set best ""
+  set best_error [lead_error $lead 0]
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+    lassign $candidate estimate net inverted buffers
+    set original [$pin getNet]
+    set sinks [net_sinks $net $pin]
+    set before [lmap sink $sinks {pin_arrival $sink rise}]
+    hang $pin $net $inverted $buffers sram_clock_trial
+    detailed_placement
+    estimate_parasitics -placement
+    set slowdown 0.0
+    foreach sink $sinks old $before {
+      set slowdown [expr {max($slowdown, [pin_arrival $sink rise] - $old)}]
+    }
+    set error [expr {[lead_error [sram_lead $pin $registers] [expr {$buffers + $inverted}]] + $slowdown}]
+    hang $pin $original 0 0 sram_clock_trial
+    if {$error < $best_error} {
+      set best [list $net $inverted $buffers]
+      set best_error $error
     }
   }
   if {$best eq ""} {
     return 0
   }
-  lassign $best net inverted buffers
-  $pin disconnect
-  if {$inverted} {
-    set net [tap_cell $::tap_inverter $net $pin]
-  }
-  for {set count 0} {$count < $buffers} {incr count} {
-    set net [tap_cell $::tap_buffer $net $pin]
-  }
-  $pin connect $net
+  hang $pin {*}$best sram_clock_tap
   return 1
 }
 
 set read_registers [sram_read_registers]
 set sram_leads [dict create]
-foreach pass {1 2} {
+foreach pass {1 2 3} {
   dict for {key sram} [srams] {
     foreach pin [$sram getITerms] {
       if {![string match {[AB]_CLK} [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
         continue
       }
       set port [string index [[$pin getMTerm] getName] 0]
-      set neighbours [list]
+      set registers [list]
       dict for {register data_pin} $read_registers {
         if {[$data_pin getInst] eq $sram && [string index [[$data_pin getMTerm] getName] 0] eq $port} {
-          lappend neighbours [pin_arrival [$register findITerm CLK] rise]
+          lappend registers $register
         }
       }
-      if {[llength $neighbours] == 0} {
+      if {[llength $registers] == 0} {
         continue
       }
-      set reference [tcl::mathfunc::min {*}$neighbours]
-      set lead [expr {$reference - [pin_arrival $pin rise]}]
+      set lead [sram_lead $pin $registers]
       if {$pass == 1} {
-        dict set sram_leads "$key [[$pin getMTerm] getName]" [list $reference $lead]
+        dict set sram_leads "$key [[$pin getMTerm] getName]" [list $registers $lead]
       }
-      if {$pass == 1 || $lead < [lindex $sram_clock_lead_range 0] || $lead > [lindex $sram_clock_lead_range 1]} {
-        retap $pin $reference
+      if {$pass == 1 || abs($lead - $sram_clock_lead) > $sram_clock_lead_tolerance} {
+        set moved [retap $pin $registers]
+        puts [format "cts: pass %d SRAM %-7s %s lead %+.3f ns, %s" $pass $key [[$pin getMTerm] getName] $lead \
+          [expr {$moved ? "moved" : "left"}]]
       }
     }
   }
+  detailed_placement
   estimate_parasitics -placement
 }
 dict for {entry values} $sram_leads {
   lassign $entry key name
-  lassign $values reference before
-  set after [expr {$reference - [pin_arrival [[dict get [srams] $key] findITerm $name] rise]}]
+  lassign $values registers before
+  set after [sram_lead [[dict get [srams] $key] findITerm $name] $registers]
   puts [format "cts: SRAM %-7s %s lead %+.3f ns before, %+.3f ns after" $key $name $before $after]
 }
 

@@ -154,6 +154,8 @@ set clock_insertion_limit 3.5
 # spread of the registers, the slow corner's skew stood 6 to 62 ps under it.
 set sram_clock_lead 0.25
 set sram_clock_lead_range {0.2 0.4}
+# Pins further than this from sram_clock_lead are tapped again by trial.
+set sram_clock_lead_tolerance 0.05
 
 # Timing repair
 # Setup is repaired with a small margin for the wires still to come. Hold
