@@ -12,12 +12,17 @@ set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$results
 # Generated clocks take their source latency from every loaded corner, so
 # a report is only exact with a single corner in the session.
 read_scenes $database $mode $corner
-if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_routing"} {
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "extracted parasitics of $::env(CLOCK_SPEF)"
+} elseif {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_routing"} {
   estimate_parasitics -global_routing
+  set parasitics "global-route estimates"
 } else {
   estimate_parasitics -placement
+  set parasitics "placement estimates"
 }
-puts "clock_report: $database, $mode at $corner, with $settings_file"
+puts "clock_report: $database, $mode at $corner, with $settings_file and $parasitics"
 
 # Sink latencies
 # The latency of a clock pin is the arrival of its rising edge less the
@@ -97,6 +102,36 @@ if {[regexp -line {^\s*set_max_transition\s+(?:-clock_path\s+)?([0-9.]+)\s+(?:-c
   check [expr {$over == 0}] [format "clock slew: %d pins over %.3f ns, worst %.3f ns at %s" $over $limit $worst $worst_pin]
 } else {
   puts "NOTE the $mode constraints set no clock-path slew limit, so clock slew is not judged"
+}
+
+# SRAM read clocks
+# Each SRAM read clock pin is tapped early on its tree. The lead is the
+# earliest clock arrival at the SRAM's read registers less the arrival at its
+# clock pin, and the slack is that of the worst setup path launched by the
+# pin. Both are printed only.
+puts [format "%-7s %-5s %9s %16s" sram pin "lead (ns)" "read slack (ns)"]
+set read_registers [sram_read_registers]
+dict for {key sram} [srams] {
+  foreach iterm [$sram getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match {[AB]_CLK} $name] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set arrivals [list]
+    dict for {register data_pin} $read_registers {
+      if {[$data_pin getInst] eq $sram && [string index [[$data_pin getMTerm] getName] 0] eq [string index $name 0]} {
+        lappend arrivals [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set pin [get_pins [$sram getName]/$name]
+    set lead [expr {[tcl::mathfunc::min {*}$arrivals] - [get_property $pin arrival_max_rise]}]
+    set paths [find_timing_paths -from $pin -path_delay max -group_path_count 1 -sort_by_slack]
+    set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+    puts [format "%-7s %-5s %+9.3f %16s" $key $name $lead $slack]
+  }
 }
 
 if {$failures > 0} {

@@ -7,8 +7,18 @@ source $flow_dir/queries.tcl
 set corner $::env(HOLD_CORNER)
 set database [expr {[info exists ::env(HOLD_DB)] ? $::env(HOLD_DB) : "$results_dir/8_repair.odb"}]
 read_scenes $database {func shift} $corner
-estimate_parasitics -placement
-puts "hold_report: $database at $corner, with $settings_file"
+
+# Parasitics
+# A routed database is timed with the extracted parasitics of its layout
+# (HOLD_SPEF), any other with placement estimates.
+if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
+  read_spef $::env(HOLD_SPEF)
+  set parasitics "extracted parasitics of $::env(HOLD_SPEF)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+}
+puts "hold_report: $database at $corner, with $settings_file and $parasitics"
 
 # Standard-cell area
 set block [ord::get_db_block]
