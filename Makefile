@@ -333,6 +333,45 @@ picture: doc/layout.png
 doc/layout.png: $(RESULTS_DIR)/11_fill.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_ROUTED=1 PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
 
+# Density by region
+# Placement removes the engine regions once the engines are legalized, so the measured areas
+# come from the floorplan database and the global-route use from the routing database, each
+# in a layout session of its own. DENSITY_DB names the database that is measured, and
+# DENSITY_PARASITICS=placement times a database without global routes.
+.PHONY: density density-bad
+DENSITY_DB ?= $(RESULTS_DIR)/10_route.odb
+DENSITY_FLOORPLAN_DB ?= $(RESULTS_DIR)/1_floorplan.odb
+DENSITY_GROUTE_DB ?= $(RESULTS_DIR)/9_groute.odb
+density_scripts = scripts/density_areas.tcl scripts/density_groute.tcl scripts/density_report.tcl $(flow_common)
+
+# $(call density_run,floorplan database,routing database,measured database)
+define density_run
+DENSITY_FLOORPLAN_DB=$(1) $(call LAYOUT_STAGE,scripts/density_areas.tcl,density_areas)
+DENSITY_GROUTE_DB=$(2) $(call LAYOUT_STAGE,scripts/density_groute.tcl,density_groute)
+DENSITY_DB=$(3) $(call LAYOUT_STAGE,scripts/density_report.tcl,density)
+endef
+
+density: $(DENSITY_FLOORPLAN_DB) $(DENSITY_GROUTE_DB) $(DENSITY_DB) $(density_scripts)
+	$(call density_run,$(DENSITY_FLOORPLAN_DB),$(DENSITY_GROUTE_DB),$(DENSITY_DB))
+
+$(REPORTS_DIR)/density_cells.txt: $(RESULTS_DIR)/1_floorplan.odb $(RESULTS_DIR)/9_groute.odb $(RESULTS_DIR)/10_route.odb \
+		$(density_scripts)
+	$(call density_run,$(RESULTS_DIR)/1_floorplan.odb,$(RESULTS_DIR)/9_groute.odb,$(RESULTS_DIR)/10_route.odb)
+
+doc/placement.png: $(REPORTS_DIR)/density_cells.txt scripts/placement_picture.py
+	$(PYTHON_EXE) scripts/placement_picture.py $< --report $(REPORTS_DIR)/density.txt --out $@
+
+# The report must also be seen to fail, on a floorplan database that has lost the region of
+# engine 2 and on a measured database that does not exist. A crash does not count as a
+# failure here.
+density-bad: $(RESULTS_DIR)/1_floorplan.odb tests/cases/drop_engine_region.tcl $(density_scripts)
+	$(call LAYOUT_STAGE,tests/cases/drop_engine_region.tcl,drop_engine_region)
+	! DENSITY_FLOORPLAN_DB=$(RESULTS_DIR)/bad_no_region.odb DENSITY_AREAS=$(REPORTS_DIR)/density_bad_areas.tcl \
+		$(call LAYOUT_STAGE,scripts/density_areas.tcl,density_bad_region)
+	grep -q 'has no region engine2' $(REPORTS_DIR)/density_bad_region.log
+	! DENSITY_DB=$(RESULTS_DIR)/missing.odb $(call LAYOUT_STAGE,scripts/density_report.tcl,density_bad_missing)
+	grep -q 'no file .*missing.odb' $(REPORTS_DIR)/density_bad_missing.log
+
 # Equivalence
 equiv: $(DESIGN_NETLIST)
 	$(PROVE_SYNTHESIS)
