@@ -370,6 +370,7 @@ foreach entry $endpoints {
     set worst [dict get $figures $name worst_slack]
     if {$worst eq "" || $slack < $worst} {
       dict set figures $name worst_slack $slack
+      dict set figures $name worst_pin $pin
     }
   }
 }
@@ -419,6 +420,16 @@ if {$density_groute eq "none"} {
 } else {
   lappend lines "route use: global-route usage over capacity of $signal_layers in the gcells not over a macro"
   lappend lines "hot: share of those layer gcells at 90% of capacity or more, over: layer gcells beyond capacity"
+}
+
+# Worst endpoint of each area
+lappend lines ""
+lappend lines "Worst of the $worst_count endpoints in each area"
+foreach name $rows_shown {
+  if {[dict exists $figures $name worst_pin]} {
+    lappend lines [format "%-16s %7.3f  %s" [dict get $labels $name] [dict get $figures $name worst_slack] \
+      [dict get $figures $name worst_pin]]
+  }
 }
 
 # Cell area by unit
