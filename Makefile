@@ -285,6 +285,30 @@ check-bad: $(RESULTS_DIR)/6_placed.def
 	! CHECK_SETTINGS=tests/cases/bad_settings.tcl $(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_bad_settings)
 	grep -q '^FAIL' $(REPORTS_DIR)/check_bad_settings.log
 
+# Pad table
+# The bond-pad tables of the integration notes are written from the routed DEF, in the pad order of
+# the floorplan settings. The generator fails on any pad of those lists that the DEF lacks, and must
+# be seen to: it passes on a copy of the DEF cut down to its pad ring and fails on the same copy
+# without the trig pad.
+PAD_TABLE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+pad_table = python3 scripts/pad_table.py --def $(1) --settings flow/settings.tcl $(addprefix --lef ,$(PAD_TABLE_LEFS)) \
+	--out $(2)
+PAD_TABLE_DIR := $(BUILD_DIR)/pad_table
+
+.PHONY: pad-table pad-table-bad
+pad-table: doc/pads.rst
+
+doc/pads.rst: $(RESULTS_DIR)/11_fill.def scripts/pad_table.py flow/settings.tcl
+	$(call pad_table,$<,$@)
+
+pad-table-bad: $(RESULTS_DIR)/11_fill.def scripts/pad_table.py tests/cases/drop_pad.py
+	python3 tests/cases/drop_pad.py --def $< --out $(PAD_TABLE_DIR)/ring.def
+	python3 tests/cases/drop_pad.py --def $< --drop u_pad_trig.u_cell --out $(PAD_TABLE_DIR)/no_trig.def
+	$(call pad_table,$(PAD_TABLE_DIR)/ring.def,$(PAD_TABLE_DIR)/ring.rst)
+	! $(call pad_table,$(PAD_TABLE_DIR)/no_trig.def,$(PAD_TABLE_DIR)/no_trig.rst) 2> $(PAD_TABLE_DIR)/no_trig.log
+	grep -q '^FAIL pad trig on the north side: 1 ports and 0 bond pads' $(PAD_TABLE_DIR)/no_trig.log
+	[ ! -e $(PAD_TABLE_DIR)/no_trig.rst ]
+
 # Gate-level netlist
 # NETLIST_DB names the database, the placed one unless a later stage is given.
 .PHONY: netlist scan-flush scan-flush-bad
@@ -464,4 +488,4 @@ signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv $(BUILD_DIR)/equiv_layout \
 		$(BUILD_DIR)/equiv_layout_bad $(EQUIV_CASES_DIR) $(RESET_CHECK_DIR) \
-		$(BUILD_DIR)/wells $(BUILD_DIR)/tm2 $(BUILD_DIR)/antenna
+		$(BUILD_DIR)/wells $(BUILD_DIR)/tm2 $(BUILD_DIR)/antenna $(PAD_TABLE_DIR)
