@@ -74,8 +74,8 @@ previous run.
      - VDD 0.537% (6.44 mV), VSS 0.488%, limit 3% per rail, supplies at
        the pads' TopMetal2 pin shapes
    * - power, typical, workload run
-     - 67.0 mW (clock 14.9, sequential 35.1, pads 10.0, SRAMs 3.5,
-       leakage 0.03 mW)
+     - 67.0 mW (clock 14.9, sequential 35.1, combinational 3.5, pads
+       10.0, SRAMs 3.5, leakage 0.03 mW)
    * - size
      - 149,189 logic cells (buffers and ties aside), 20,017 registers
    * - DRC
@@ -178,6 +178,53 @@ Excerpt of the run's report (group lines, in the order they finished)::
 DRC notes of run B, as in run A: the kit's SRAMs, I/O cells, pads and pad
 fillers are black boxes, not checked inside, and 1,014 Pad.fR markers where
 a bond pad meets its I/O cell were not counted.
+
+Ports and supplies in run B
+---------------------------
+
+The integration notes take their port and supply figures from run B's
+timing, IR and power reports. The port slacks are the worst over the ports
+of each group, with the constraints' own port budgets (input and output
+delays, 8 pF on every output).
+
+.. list-table:: Port slack of run B (ns), slow / typical / fast
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports, mode
+     - Setup or max delay
+     - Hold
+   * - adca_data, adcb_data, func
+     - +2.546 / +3.315 / +3.739 (adcb_data[3])
+     - +0.489 / +0.651 / +0.686
+   * - out_data, out_valid, func
+     - +2.441 / +2.988 / +3.258 (out_data[15], out_data[0])
+     - +0.715 / +0.920 / +1.110 (out_valid)
+   * - ring_in, ring_frame, func
+     - +47.08 / +48.90 / +49.91
+     - +46.07 / +45.57 / +45.31
+   * - ring_out, func
+     - +48.90 / +52.12 / +53.75
+     - +46.78 / +43.88 / +42.49
+   * - trig, 6.4 ns bound
+     - +4.175 / +4.873 / +5.284
+     -
+   * - rst_n, 6.4 ns bound
+     - +3.370 / +4.545 / +5.154
+     -
+   * - chain inputs, shift
+     - +1.229 / +1.812 / +2.148 (adca_data[10])
+     -
+   * - chain outputs, shift
+     - +13.307 / +17.047 / +18.974
+     - +5.639 / +3.229 / +2.102
+
+The IR analysis took 57.0 mW from VDD, the workload power less the pads'
+own, with ideal supplies at the 8 bond-pad pin shapes of each rail. The
+worst drop of VDD (6.44 mV) lies at a clock buffer at (1462.5, 1545.5) um
+and that of VSS (5.86 mV) at (1440.4, 1542.5) um, both by the clock root
+at the die centre. IOVDD and IOVSS feed no logic cell and were not
+analysed.
 
 Not run or not closed
 ---------------------
