@@ -1,0 +1,643 @@
+==============================
+Fatsia-BPM integration notes
+==============================
+
+Fatsia-BPM is a complete chip: one flat level of logic and twelve SRAMs
+inside its own pad ring, on a 3006 x 3006 um die in IHP SG13G2. The core
+runs at 1.2 V and the pads at 3.3 V. It takes two dual-channel ADCs on the
+west and south sides, sends X, Y and intensity of every bunch on a 16-bit
+bus on the east side, and is set up through a serial register ring on the
+north side, where the core clock, reset and trigger also enter. The design
+is signed off (SIGNOFF PASS, run record Whole sign-off run on the fixed
+fill, run B).
+
+These notes are for placing the chip in a package, on a board and on a
+tester. Registers, data formats and the exact arithmetic are in the
+Interface Specification, and the reasons behind sizes and margins in the
+Design Specification. Figures come from runs A and B of the run record
+Whole sign-off run on the fixed fill unless a table names another run.
+Both runs used the same routed layout, and their timing, IR and power
+figures are equal.
+
+
+Pads
+====
+
+The die carries 79 pads: 53 signal pads and 26 supply pads, spread evenly
+along each side between the 180 um corner cells. Every pad is a kit IO
+cell (80 x 180 um) with a 70 x 70 um bond pad outside it, towards the die
+edge. The bond pads have their pin shapes on TopMetal2 and their centres
+105 um from the die edge, just inside the 70 um seal-ring margin. The
+smallest pitch is 90 um, on the east side with its 26 pads.
+
+Coordinates are bond-pad centres in um from the lower-left corner of the
+die, seen from above (the layout as drawn, not mirrored). Pads are
+numbered along each side in the direction given in the table title. The
+tables below are generated from the routed layout by ``make pad-table``,
+which takes the pad order from the floorplan settings and fails when the
+DEF lacks a pad of those lists, has one that is not listed, or places one
+out of order or away from its bond pad. ``make pad-table-bad`` shows it
+failing on a copy of the DEF without the trig pad.
+
+.. include:: pads.rst
+
+
+Supplies
+========
+
+.. list-table:: Supplies
+   :header-rows: 1
+   :widths: 14 22 20 44
+
+   * - Net
+     - Voltage, typical (slow to fast)
+     - Pads
+     - Feeds
+   * - VDD, VSS
+     - 1.20 V (1.08 to 1.32 V)
+     - 8 each, two per side
+     - core logic, SRAMs and the core side of every IO cell, through a
+       core ring and a TopMetal1 and TopMetal2 mesh
+   * - IOVDD, IOVSS
+     - 3.3 V (3.0 to 3.6 V)
+     - 5 each, one per side and a second pair on the east side
+     - the IO cells' drivers and receivers
+
+The voltages are those of the kit corners at which the chip was timed
+(slow 1.08 V at 125 C, typical 1.20 V at 25 C, fast 1.32 V at -40 C).
+
+Every VDD and VSS pad ties to the one core ring, so the core current
+shares over all eight pairs. We take the current behind each pair as the
+core power divided by the supply voltage and the number of pairs, which
+assumes an even share. The IR analysis of run B fed the grid from the
+eight bond-pad pin shapes of each rail as ideal supplies, and its worst
+points lie by the clock root at the die centre, as far from every pad as
+the core allows. The power behind these figures is the average of the
+workload run, which is idle most of the time (see Power).
+
+.. list-table:: Core supply current and static IR drop (run B, typical corner, workload run)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - VDD
+     - VSS
+   * - power in the core, 67.0 mW less the pads' 10.0 mW
+     - 57.0 mW
+     -
+   * - current, 57.0 mW / 1.20 V
+     - 47.5 mA
+     - 47.5 mA
+   * - per pad pair, 47.5 mA / 8
+     - 5.9 mA
+     - 5.9 mA
+   * - per pad pair if all 67.0 mW came from VDD, 55.8 mA / 8
+     - 7.0 mA
+     - 7.0 mA
+   * - worst static IR drop (limit 3%)
+     - 0.537% (6.44 mV)
+     - 0.488% (5.86 mV)
+
+The IO supplies were not analysed, since they feed no logic cell. The pad
+cells drew 10.0 mW in the workload run, about 3.0 mA if all of it came
+from IOVDD at 3.3 V. The east bus sets the worst case: out_clk into 8 pF
+at 78.125 MHz draws 8 pF x 3.3 V x 78.125 MHz = 2.1 mA, and each of the
+other 17 outputs, toggling on every word, 1.0 mA. That is 19.6 mA on the
+two east IO pairs, about 9.8 mA each. This is an estimate from the loads,
+and the peak current of 18 outputs switching together was not analysed.
+
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 13 9 16 20 42
+
+   * - Clock
+     - Pad
+     - Frequency
+     - Source
+     - Relation
+   * - core_clk
+     - N8
+     - 156.25 MHz (6.4 ns)
+     - board oscillator
+     - master of out_clk_int and out_clk
+   * - adca_clk
+     - W10
+     - 50 MHz (20 ns)
+     - ADC A
+     - asynchronous to every other clock
+   * - adcb_clk
+     - S10
+     - 50 MHz (20 ns)
+     - ADC B
+     - asynchronous to every other clock, ADC A's included
+   * - ring_clk
+     - N10
+     - 10 MHz (100 ns)
+     - ring master
+     - asynchronous to every other clock
+   * - out_clk (output)
+     - E14
+     - 78.125 MHz (12.8 ns)
+     - core_clk / 2, forwarded
+     - rises on a falling edge of core_clk, half a core period before the
+       bus changes, 50% duty cycle
+
+Every crossing between asynchronous clocks ends in a synchronizer, so the
+clocks can have any phase and a small frequency offset. The chip is
+signed off at the frequencies above, and none of them may run faster. The
+engines take at most 12.25 core cycles on average for the four ADC samples
+of a bunch slot, so core_clk must also stay above 12.25 / 4 = 3.0625 times
+the faster ADC clock (153.1 MHz with the ADCs at 50 MHz), or the readers
+fall behind the ADCs (Design Specification, section FIFO depth and start
+latency).
+
+out_clk runs whenever rst_n is high, also while out_valid is low, and
+stays low while rst_n is low. In test mode it carries a scan bit instead
+(see Test mode and scan).
+
+Jitter
+------
+
+The constraints give every clock a setup uncertainty of 3% of its period
+and a hold uncertainty of 50 ps. They do not split the 3% into jitter and
+margin, so the split below is ours, read from the rest of the
+constraints. After the clock tree the timer propagates the real clocks,
+so skew is in the arrival times and not in the uncertainty. On-chip
+variation is in the 5% early and late derates on cells and wires, and the
+spread of wire RC is in the sign-off's slow and fast extraction (the kit's
+nominal capacitance times 1.12 and 0.88 in run B). None of the 3% is therefore
+spent on the chip itself, and the whole of it is left for the jitter of
+each clock at its pin. The stage budget of the Design Specification
+(section Stage budget) keeps it apart from the clock's on-chip variation
+in the same way. The 50 ps of hold uncertainty is the chip's own margin,
+since a hold check compares two events of the same edge and does not see
+period jitter.
+
+.. list-table:: Jitter the board may add
+   :header-rows: 1
+   :widths: 20 14 26 40
+
+   * - Clock
+     - Period
+     - Period jitter, peak
+     - Measured setup slack (run B, slow)
+   * - core_clk
+     - 6.4 ns
+     - 192 ps
+     - +0.234 ns, the worst path of the chip (see Open items)
+   * - adca_clk, adcb_clk
+     - 20 ns
+     - 600 ps
+     - +2.546 ns at the ADC data pins
+   * - ring_clk
+     - 100 ns
+     - 3.0 ns
+     - +47.08 ns at the ring pins
+   * - core_clk in shift
+     - 40 ns
+     - 1.2 ns
+     - +1.229 ns, the worst path in shift (a chain input)
+
+out_clk_int and out_clk carry core_clk's jitter over two core periods,
+within their own 3% (384 ps). Duty-cycle error counts against the same
+budgets wherever a falling edge is used: at the ADC inputs, which are
+captured on both edges, and at core_clk, whose low phase sets the time
+from the out_clk edge to the bus change (see Output bus). The slack in the
+last column is what run B measured, not a promise, and only the 3% is
+budgeted.
+
+
+Reset and trigger
+=================
+
+rst_n is asynchronous and active low, and every reset is released through
+a synchronizer in its own domain. The board must hold it low for at least
+100 ns. What each reset does, the soft resets and the port behaviour in
+reset are in the Interface Specification, section Resets.
+
+.. list-table:: Start-up sequence
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - Hold rst_n low and tie test_mode and scan_en low while VDD and IOVDD
+       come up.
+   * - 2
+     - Start core_clk, both ADC clocks and ring_clk. A domain whose clock
+       is stopped stays in reset.
+   * - 3
+     - Release rst_n after at least 100 ns low. Each domain leaves reset two
+       to three of its own clock edges later, the ring domain last, within
+       300 ns.
+   * - 4
+     - Start the first ring frame 300 ns or more after the release. The
+       c tables are recomputed on their own after the release.
+   * - 5
+     - Write the taps (they power up unknown), the matched-filter weights
+       and the other settings through the ring (Interface Specification,
+       sections Registers and Tap access).
+   * - 6
+     - Set CONTROL[0]. Until then paired triggers start nothing.
+
+The reset check (``make reset-check``, run A) starts the RTL from unknown
+registers with every clock running, gives rst_n one pulse of 100 ns, and
+finds no unknown output in the 5 us that follow.
+
+trig is asynchronous and must be high and low for at least 60 ns each,
+three ADC periods. It is synchronized into each ADC domain, and the marked
+sample is the one completed three rising ADC edges after the first edge
+that sees trig high (Interface Specification, section Trigger and mark).
+The path from the trig pad to both synchronizers is bounded to 6.4 ns and
+takes at most 2.2 ns (run B, slow corner, +4.175 ns slack). A trig edge
+close to a rising ADC clock edge can be seen at that edge or the next, so
+the mark is exact to one sample, and the two ADCs can mark samples up to
+one sample apart. The train starts OFFSET samples
+before the mark (at most 250, 5.0 us), and a trigger during a train is
+held or dropped as the Interface Specification, section Trains, describes.
+Triggers 1024 samples (20.48 us) apart or more each start a train, back
+to back at that spacing, while closer ones are dropped and counted.
+
+
+ADC inputs
+==========
+
+Each ADC drives six pins per channel and its clock. On pin k of a channel
+it drives sample bit k after a rising edge and bit k+6 after a falling
+edge (Interface Specification, section ADC samples). The bits must change
+1.0 to 4.5 ns after either edge of the ADC clock, at the chip's pins, and
+each half is captured on the next edge. The data is thus valid from 4.5 ns
+after one edge to 1.0 ns after the next, 5.5 ns before and 1.0 ns after
+the capturing edge.
+
+.. list-table:: What the chip needs at its ADC pins (run B)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Around each capturing edge, ns
+     - slow
+     - typical
+     - fast
+   * - setup, 3% uncertainty included (5.5 less the slack)
+     - 2.95
+     - 2.18
+     - 1.76
+   * - hold, 50 ps included (1.0 less the slack)
+     - 0.51
+     - 0.35
+     - 0.31
+   * - margin to the ADC's window, setup / hold
+     - 2.55 / 0.49
+     - 3.32 / 0.65
+     - 3.74 / 0.69
+
+On the board the data lines may therefore be up to about 2.5 ns slower
+than the ADC clock line, but the clock line must not be more than 0.49 ns
+slower than the data lines. A half period shorter than 10 ns, from duty-cycle
+error or jitter, costs setup margin one for one. In test mode these pins
+are the scan inputs (see Test mode and scan).
+
+
+Output bus
+==========
+
+The chip sends 768 words per train, X, Y and intensity for each of the 256
+bunches, one word per out_clk period with out_valid high (Interface
+Specification, section Output bus). The receiving FPGA takes each word on
+the rising edge of out_clk that follows the change. out_clk, out_data and
+out_valid leave through 16 mA pads, and the chip is timed with 8 pF on
+each.
+
+The forwarding flop raises out_clk on a falling edge of core_clk, and the
+bus changes on the next rising edge, so the change comes one core_clk low
+phase (3.2 ns) after the out_clk edge plus the difference of the two
+paths (Design Specification, section Output timing window). The
+constraints hold the change to 1.0 to 7.0 ns after the rising edge of
+out_clk at its pad: output delay 5.8 ns max and -1.0 ns min against
+out_clk, for an FPGA that needs 3.0 ns setup and 1.0 ns hold in the
+12.8 ns period.
+
+.. list-table:: Bus change after the rising edge of out_clk, at the pads (run B)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ns
+     - slow
+     - typical
+     - fast
+   * - earliest change (1.05 plus the hold slack)
+     - 1.77
+     - 1.97
+     - 2.16
+   * - latest change (6.616 less the setup slack)
+     - 4.18
+     - 3.63
+     - 3.36
+   * - FPGA setup margin, 12.8 - 3.0 - latest
+     - 5.62
+     - 5.97
+     - 6.24
+   * - FPGA hold margin, earliest - 1.0
+     - 0.77
+     - 0.97
+     - 1.16
+
+With equal trace delays the FPGA sees 5.6 ns of setup margin and 0.77 ns
+of hold margin at the slow corner. The board should match the traces of
+out_clk and the 17 bus lines. The constraints allow the bus to reach the
+FPGA up to 2.8 ns after out_clk (5.8 ns less the FPGA's 3.0 ns setup) and
+never before it. Run B leaves 0.77 ns beyond that, so out_clk may arrive
+up to 0.77 ns after the bus lines at the slow corner. A short low
+phase of core_clk moves the change earlier by the same amount and comes
+out of the hold margin, so a duty cycle of 45 to 55% on core_clk costs up
+to 0.32 ns of it.
+
+
+Register ring
+=============
+
+The ring runs on ring_clk at 10 MHz. ring_in and ring_frame are sampled on
+the rising edge of ring_clk, and the constraints take them as changing
+45 ns after the previous rising edge. ring_out changes after a rising edge
+and must be valid 40 ns before the next one, with 8 pF assumed on it.
+Frame format, frame gap and chaining are in the Interface Specification,
+section Register ring.
+
+.. list-table:: Ring timing at the pins (run B)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - ns
+     - slow
+     - typical
+     - fast
+   * - ring_in, ring_frame valid before the rising edge (55 less the slack)
+     - 7.92
+     - 6.10
+     - 5.09
+   * - ring_in, ring_frame held after the rising edge (45 less the slack)
+     - -1.07
+     - -0.57
+     - -0.31
+   * - ring_out, earliest change after the rising edge
+     - 6.83
+     - 3.93
+     - 2.54
+   * - ring_out, latest change after the rising edge
+     - 8.11
+     - 4.88
+     - 3.25
+
+The master may therefore change ring_in and ring_frame at any time from
+the rising edge to 92 ns after it, and sample ring_out anywhere from 8.1 ns
+after a rising edge to 2.5 ns after the next, for example on the next
+rising edge. In a chain of chips, ring_out of one chip drives ring_in of
+the next with more than 80 ns to spare, and ring_clk may reach the later
+chip up to 2.8 ns after the earlier one (both at the fast corner) before
+its hold is at risk. A negative hold time in the table means the input may
+already change that long before the edge.
+
+
+Test mode and scan
+==================
+
+In function, test_mode and scan_en must be tied low. For scan shift the
+tester holds test_mode and scan_en high and rst_n high, and drives core_clk
+at 25 MHz (40 ns). Every clock tree then takes core_clk from its pad
+through a test mux, the reset synchronizers are bypassed to rst_n, and the
+soft resets are gated off. The pins adca_clk, adcb_clk and ring_clk are
+not used and should be held low, as should the inputs that are not chain
+inputs (adcb_data[11:4], trig, ring_in and ring_frame).
+
+.. list-table:: Tester timing in shift, against the rising edge of core_clk
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Timing
+   * - chain inputs adca_data[11:0], adcb_data[3:0]
+     - driven 2 to 16 ns after the rising edge, 1.229 ns setup slack at
+       the slow corner (run B)
+   * - chain outputs out_data[15:0]
+     - change 2.15 to 9.49 ns after the rising edge (run B, fast and slow
+       corners), so a strobe 16 ns before the next rising edge has over
+       14 ns to spare
+   * - out_clk
+     - carries the divider's scan bit half a period later, strobed 16 ns
+       before the next falling edge if at all
+
+The 16 chains hold 20,016 scan flops, 1,251 each, with 27 lockup latches
+between clock trees. A chain shifts one cycle per flop, plus one for each
+run of falling-edge flops between two lockup latches, so chains 12 and 14
+take 1,252 cycles. A full load takes 1,252 cycles, 50.1 us at 25 MHz. The
+ports come from the chain report of the placement stage, and the shift
+lengths from the scan flush of run A, which shifts all chains of the
+routed netlist at once and finds each scan output repeating its input
+after that many cycles (1,660 or 1,661 bits checked per chain, no
+mismatch).
+
+.. list-table:: Scan chains (run A)
+   :header-rows: 1
+   :widths: 12 22 22 14 14 16
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Lockup latches
+     - Shift cycles
+   * - 0
+     - adca_data[0]
+     - out_data[0]
+     - 1,251
+     - 1
+     - 1,251
+   * - 1
+     - adca_data[1]
+     - out_data[1]
+     - 1,251
+     - 1
+     - 1,251
+   * - 2
+     - adca_data[2]
+     - out_data[2]
+     - 1,251
+     - 3
+     - 1,251
+   * - 3
+     - adca_data[3]
+     - out_data[3]
+     - 1,251
+     - 1
+     - 1,251
+   * - 4
+     - adca_data[4]
+     - out_data[4]
+     - 1,251
+     - 1
+     - 1,251
+   * - 5
+     - adca_data[5]
+     - out_data[5]
+     - 1,251
+     - 2
+     - 1,251
+   * - 6
+     - adca_data[6]
+     - out_data[6]
+     - 1,251
+     - 2
+     - 1,251
+   * - 7
+     - adca_data[7]
+     - out_data[7]
+     - 1,251
+     - 1
+     - 1,251
+   * - 8
+     - adca_data[8]
+     - out_data[8]
+     - 1,251
+     - 1
+     - 1,251
+   * - 9
+     - adca_data[9]
+     - out_data[9]
+     - 1,251
+     - 1
+     - 1,251
+   * - 10
+     - adca_data[10]
+     - out_data[10]
+     - 1,251
+     - 1
+     - 1,251
+   * - 11
+     - adca_data[11]
+     - out_data[11]
+     - 1,251
+     - 1
+     - 1,251
+   * - 12
+     - adcb_data[0]
+     - out_data[12]
+     - 1,251
+     - 3
+     - 1,252
+   * - 13
+     - adcb_data[1]
+     - out_data[13]
+     - 1,251
+     - 1
+     - 1,251
+   * - 14
+     - adcb_data[2]
+     - out_data[14]
+     - 1,251
+     - 5
+     - 1,252
+   * - 15
+     - adcb_data[3]
+     - out_data[15]
+     - 1,251
+     - 2
+     - 1,251
+
+Only the shift is timed and signed off. A capture cycle (test_mode high,
+scan_en low) has no constraints of its own, and no test patterns have
+been generated (see Open items).
+
+
+Power
+=====
+
+.. list-table:: Power at the typical corner, workload run (run B)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - mW
+   * - clock trees
+     - 14.9
+   * - registers
+     - 35.1
+   * - combinational logic
+     - 3.5
+   * - SRAMs
+     - 3.5
+   * - pads
+     - 10.0
+   * - leakage
+     - 0.03
+   * - total
+     - 67.0
+
+The workload is the testbench run ``test=workload`` with the ring at its
+10 MHz. It loads the 144 taps of one set through the ring, 144 frames of
+at least 64 ring cycles or about 0.9 ms of its 1.24 ms, and then runs one
+train and six back to back, each about 20.5 us, at the ADC rate. The
+figure is thus an average over a chip that is idle most of the time, and
+the power while trains run back to back is likely higher, by an amount
+that has not been computed. Switching activity comes from the routed netlist
+simulated without cell delays, so glitch power is left out. Power was
+computed at the typical corner (1.20 V, 25 C) only.
+
+
+Hand-off views
+==============
+
+``make views`` writes the views below into ``build/views/`` from the
+routed database that sign-off reads, and ``make views-check`` reads each
+one back with another tool and fails on any miss. The LEF abstract and the
+three Liberty models are small and committed in ``views/``, and the
+sign-off command compares them with freshly built ones.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Contents
+   * - GDS
+     - the merged chip with seal ring and fill, as signed off
+   * - Verilog netlist
+     - the routed netlist, once without and once with supply pins
+   * - SPEF
+     - parasitics extracted with the kit's RC rules, which have one corner,
+       the nominal one, so there is one SPEF. Sign-off scaled its
+       capacitance by 1.12 at the slow corner and 0.88 at the fast one
+       (run B).
+   * - SDC
+     - the func and shift constraints as the timer writes them after
+       reading the routed netlist
+   * - LEF
+     - an abstract with the die outline, the bond-pad pins by name and
+       layer, and obstructions
+   * - Liberty
+     - a timing model of the ports in func mode at the slow, typical and
+       fast corners, from the routed and extracted design. Shift timing is
+       in the SDC and in these notes only.
+
+
+Open items
+==========
+
+- The worst setup path, +0.234 ns at the slow corner in func, is the read
+  of result SRAM bank1. Its clock tap leads the read registers by only
+  0.099 ns against the planned 0.25 ns (run record Whole sign-off run on
+  the fixed fill). This is the path that core_clk jitter beyond 192 ps
+  would reach first.
+- The design has 149,189 logic cells (run A), about 54% above the
+  planned 97,000 even at the lowest legal LANES, which is why the die is
+  3006 um (9.04 mm2) rather than the 2826 um of the plan's estimate.
+- Scan capture is not timed and no test patterns exist, so the chains are
+  only known to shift (scan flush, run A).
+- Power is known only as an average over the workload run, which is
+  mostly tap loading, and only at the typical corner. The supply currents
+  and IR drop above scale with it. The IO supplies and the simultaneous
+  switching of the east bus were not analysed.
