@@ -2,10 +2,12 @@
 Design review
 ===============
 
-Before design work started, the architecture was reviewed by engineers who
-had not written it and had only the requirements and the architecture to go
-on. They worked concrete cases through it and reported only faults they could
-show. Every fault below was fixed in the architecture before the RTL. Each is
+Before design work started, the architecture was read against the
+requirements alone, and concrete cases were worked through it step by step:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards, with
+its budgets computed again. Only faults that a failing case could show were
+kept. Every fault below was fixed in the architecture before the RTL. Each is
 covered by a testbench run (named by its ``+test`` argument) or by a flow
 run, and the last column says whether that run has been made and passed.
 
@@ -151,7 +153,11 @@ otherwise.
      - Met. In the sign-off timing of the first routed pass (extracted
        parasitics, func, slow corner) the worst read paths have +0.64 ns
        from the tap SRAMs, +0.56 ns from the FIFOs and +0.52 ns from the
-       result SRAMs.
+       result SRAMs. At the frozen outline result SRAM bank 1's clock led
+       its read registers by only 0.074 ns (+0.234 ns read slack). The
+       clock stage now taps every SRAM by trial, and each SRAM's lead and
+       read slack before and after are in the run record "Early SRAM
+       clocks and placement density".
    * - R13
      - high
      - SRAM data inputs need about 1.0 ns of hold. Delay cells on 672 data
@@ -188,9 +194,9 @@ Review of the changed plan
 
 The plan changed after the RTL was written: LANES = 3, the gated out_clk_int,
 the outline arithmetic, chains that start in the ADC domains, the staged tap
-requests and the reset outcomes. These changes got the same review, by a
-reviewer who had not worked on the design and had only the requirements, the
-plan and the interface specification. The output clock window, the outline
+requests and the reset outcomes. These changes got the same review: the
+changed plan and the interface specification were read against the
+requirements alone, and the same kinds of cases were worked through them. The output clock window, the outline
 and pad counts, the scan counts and the tap access path held. The faults
 below were found. Rows marked as fixed name the run that must show it, and
 the last column says whether it has.

@@ -98,14 +98,76 @@ are ADC B channels 0 and 1 (+y and -y).
 Size and the choice of LANES
 ============================
 
-The first full synthesis gave 211,653 logic cells at the planned LANES = 7
-and 141,430 at LANES = 3 (run record "First synthesis and the choice of
-LANES"). A lane costs about 4,400 cells in each engine. We build LANES = 3,
-the legal value nearest to the planned 97,000 cells. The chip is still about
-45% over that estimate, mainly because of the LMS store and the prediction
-line. An engine has about 32,000 cells at three lanes, where the plan
-expected 21,000 at seven. LANES stays a parameter (3 to 8), and the sizes
-that follow from it are listed below.
+The requirements estimate the chip at about 97,000 cells with seven lanes.
+The first full synthesis gave 211,653 logic cells at LANES = 7 and 141,430
+at LANES = 3 (run record "First synthesis and the choice of LANES"). A lane
+costs about 4,400 cells in each engine. We build LANES = 3, the legal value
+nearest to the estimate, and the planned size of the chip is the built one:
+149,189 logic cells and 20,029 registers at LANES = 3 in the frozen netlist
+(synthesis report by unit, commit 79a77c9). The design is neither padded nor
+cut to meet the estimate.
+
+.. list-table:: Estimated and built logic cells (buffers, ties and pads aside)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Estimate (LANES = 7)
+     - Built (LANES = 3)
+     - Registers built
+   * - each cancel_engine
+     - 21,000
+     - 33,853
+     - 4,160
+   * - four engines
+     - 84,000
+     - 135,412
+     - 16,640
+   * - position unit
+     - 13,000 for all the rest
+     - 6,386
+     - 1,251
+   * - register file
+     -
+     - 2,128
+     - 541
+   * - train control
+     -
+     - 1,330
+     - 257
+   * - FIFO readers A and B
+     -
+     - 1,937
+     - 536
+   * - result staging, output port
+     -
+     - 957
+     - 406
+   * - ADC capture A and B
+     -
+     - 666
+     - 292
+   * - register ring, clocks and resets, scan outputs, top
+     -
+     - 373
+     - 104
+   * - chip
+     - 97,000
+     - 149,189
+     - 20,029
+
+The rest of the chip came out at 13,777 cells, close to its estimate. The
+engine is where the estimate fell short. It counted the multiply lanes but
+not the two stores that come with them: the prediction line keeps a 24-bit
+sum with its adder for each of the 12 x LANES entries (1,174 registers of an
+engine at three lanes), and the LMS unit holds a copy of the whole tap set
+while an update runs (950 registers). A lane with its multiplier, its twelve
+line entries and its twelve held taps costs about 4,400 cells, so the part of
+an engine that does not depend on LANES (matched filter, c table, loop
+correction, LMS arithmetic, tap access and control) comes to about
+33,853 - 3 x 4,400 = 20,650 cells, nearly the whole estimate for an engine.
+LANES stays a parameter (3 to 8), and the sizes that follow from it are
+listed below.
 
 .. list-table:: Sizes that follow from LANES
    :header-rows: 1
@@ -131,7 +193,7 @@ that follow from it are listed below.
      - ceil(LANES/2) / the rest
      - 2 / 1
      - 4 / 3
-   * - logic cells of one engine (synthesis)
+   * - logic cells of one engine (first synthesis)
      -
      - 31,979
      - 49,533
@@ -698,16 +760,57 @@ The die side of 3006 um is set in the flow settings, so the core no longer
 follows the netlist. The layout at this outline routed with no overflow,
 no router violation and positive slack (Run records, Frozen outline).
 
+Die area against the estimate
+-----------------------------
+
+The requirements estimate the die at about 5.2 mm2, and the frozen die is
+9.04 mm2. Since the die is priced by area, the difference is accounted for
+here.
+
+.. list-table:: What makes the 9.04 mm2 die
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - Die (mm2)
+     - Added (mm2)
+   * - core of the estimate, 97,000 cells (2.14 mm2 with scan, trees and
+       repair) and the kit's SRAMs (0.738 mm2) at 66%, 4.36 mm2, with the
+       IO row and core ring only (2 x 222.88 um)
+     - 6.42
+     -
+   * - bond pads and seal-ring margin outside the IO row (2 x 140 um)
+     - 7.92
+     - 1.50
+   * - built cells, 2.692 mm2 routed instead of 2.14 mm2
+     - 9.04
+     - 1.12
+
+The 5.2 mm2 of the requirements is about the size of the core alone. The
+IO row, core ring, bond pads and seal-ring margin add 362.88 um to each side
+of the core whatever its size, and at this die the band of bond pads and
+seal ring alone covers 1.60 mm2. The cells above the estimate cost the other
+1.12 mm2.
+
+Area could be recovered in a later release in three places. A package that
+bonds to pads over the IO cells would remove the 70 um bond-pad band from
+each side (0.82 mm2 at this die). The LMS unit's copy of the tap set
+(950 registers of each engine) could be held in the tap SRAMs, whose two
+64x64 macros per engine have room for it beside the five tap sets, which
+would remove those registers and their write multiplexers from every engine. The die is core-limited, not
+pad-limited (the east side alone needs 2720 um), so every mm2 of cells saved
+shrinks it.
+
 Pad ring
 --------
 
 The IO cells are 80 um wide and the corner cells 180 um square. Outside the
 IO row lie the bond pad and the seal-ring margin (140 um), so between the
-corners a side has 2999 - 2 x (140 + 180) = 2359 um. Each side carries two
+corners a side has 3006 - 2 x (140 + 180) = 2366 um. Each side carries two
 core supply pairs and one IO supply pair, and the east side a second IO pair
 for its 16 mA drivers. The pads of a side are spread evenly along it.
 
-.. list-table:: Pads per side at a 2999 um die
+.. list-table:: Pads per side at the 3006 um die
    :header-rows: 1
    :widths: 12 44 11 11 11 11
 
@@ -723,25 +826,25 @@ for its 16 mA drivers. The pads of a side are spread evenly along it.
      - 9
      - 6
      - 15
-     - 1159
+     - 1166
    * - East
      - out_clk, out_data[15:0], out_valid
      - 18
      - 8
      - 26
-     - 279
+     - 286
    * - South
      - adcb_clk, adcb_data[11:0]
      - 13
      - 6
      - 19
-     - 839
+     - 846
    * - West
      - adca_clk, adca_data[11:0]
      - 13
      - 6
      - 19
-     - 839
+     - 846
 
 The east side sets the smallest die at 26 x 80 + 2 x (140 + 180) = 2720 um.
 
@@ -777,6 +880,38 @@ centre column. In the trial placement the regions were 784 to 948 um wide.
 SRAMs keep a 20 um halo, and their read registers are fixed within 40 um of
 their pins. A channel narrower than 40 um between two halos, or between a
 halo and the core edge, gets a placement blockage.
+
+Placement density
+-----------------
+
+.. image:: placement.png
+   :width: 600
+   :alt: Routed placement with the cells coloured by unit, macros and halos
+
+The placement picture (``make doc/placement.png``) shows the routed design
+with its cells coloured by unit. The engines fill their quadrants at 74.6 to
+75.8% of the free row area, while the centre column holds the position unit
+in the middle, the register file, train control and FIFO reader B at its
+foot, and little else. Its north half runs at 32.5% and its south half at
+29.6%, and the strip east of FIFO B at 11.3% (``make density`` on the routed
+database, run record "Early SRAM clocks and placement density"). The north
+end of the column and that strip, about a tenth of the core, carry mostly
+wires between the engines, the pads and the result SRAMs.
+
+The split follows from the regions. Each engine is held to the space between
+its two tap SRAMs at 75% density, and the units of the column are small
+(0.29 mm2 of cells against 0.94 mm2 of free rows). The column is not a
+problem for timing, hold or routing. Of the 100 worst setup endpoints 78
+lie outside the engine quadrants, most of them read registers beside the
+result and FIFO SRAMs, the engines hold 55% of the hold buffers on 87% of the
+cell area, and the gcells at 90% of capacity or more stand mostly beside the
+SRAMs (6.3% there against at most 1.0% in the engines), with no overflow
+anywhere. A trial on the layout before the change of the SRAM clock taps, with the
+engine regions widened into the column (region density 0.70), brought the
+engines to 69 to 70% and the column halves to 40 to 44%, but added 124 hold
+buffers and left the engines' worst slack where it was, so the regions stay
+as they are. The spare column is where a later release
+with more lanes would grow.
 
 Power grid
 ----------
