@@ -209,6 +209,12 @@ hold-report-bad: $(RESULTS_DIR)/8_repair.odb
 		$(call LAYOUT_STAGE,scripts/hold_report.tcl,hold_bad_budget)
 	grep -q '^FAIL hold buffers' $(REPORTS_DIR)/hold_bad_budget.log
 
+# Endpoints under each timing exception, per mode, on the routed database
+.PHONY: exception-report
+exception-report: $(RESULTS_DIR)/10_route.odb scripts/exception_report.tcl
+	$(call LAYOUT_STAGE,scripts/exception_report.tcl,exceptions)
+	grep -E '^(mode|func|shift) ' $(REPORTS_DIR)/exceptions.log
+
 # Checks on the placed design
 early: $(RESULTS_DIR)/6_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_DIR)/early
