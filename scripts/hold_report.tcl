@@ -63,9 +63,11 @@ set classes {within crossing sram scan}
 set class_names {within "within domain" crossing crossing sram "SRAM pin" scan "scan shift"}
 set counts [dict create]
 set areas [dict create]
+set worst_paths [dict create]
 foreach class $classes {
   dict set counts $class 0
   dict set areas $class 0.0
+  dict set worst_paths $class [list Inf "" ""]
 }
 set worst_slack Inf
 set unmatched 0
@@ -104,6 +106,9 @@ foreach inst $buffers {
   }
   dict incr counts $class
   dict set areas $class [expr {[dict get $areas $class] + [cell_area $inst]}]
+  if {$slack < [lindex [dict get $worst_paths $class] 0]} {
+    dict set worst_paths $class [list $slack [get_full_name [get_property $end startpoint]] [get_full_name $endpoint] $mode]
+  }
 }
 
 # Report
@@ -113,6 +118,15 @@ foreach class $classes {
   puts [format "%-15s %7d %11.1f %8.3f%%" [dict get $class_names $class] [dict get $counts $class] $area [expr {100.0 * $area / $cell_area}]]
 }
 puts [format "%-15s %7d %11.1f %8.3f%%" total [llength $buffers] $total [expr {100.0 * $total / $cell_area}]]
+puts "worst hold path through a buffer of each class:"
+foreach class $classes {
+  lassign [dict get $worst_paths $class] slack from to mode
+  if {$from eq ""} {
+    puts [format "  %-15s none" [dict get $class_names $class]]
+  } else {
+    puts [format "  %-15s %+.3f ns %s, %s to %s" [dict get $class_names $class] $slack $mode $from $to]
+  }
+}
 puts [format "standard-cell area %.1f um2, budget %.3f%% (%.1f um2), worst hold slack through a buffer %s ns" \
   $cell_area [expr {100.0 * $hold_buffer_budget}] [expr {$hold_buffer_budget * $cell_area}] $worst_slack]
 if {$unmatched > 0} {
