@@ -101,3 +101,7 @@ SIMULATE_NETLIST = poppy sim -f $(1) --top $(2) --threads $(THREADS) --seed 1 -n
 
 # RTL in the simulator from unknown registers: $(call SIMULATE_RTL,file list,top,plusargs)
 SIMULATE_RTL = poppy sim -f $(1) --top $(2) --threads 1 --seed 1 --timescale 1ns/1ps +notimingchecks $(3)
+
+# Liberty read by synthesis, for the read-back of the timing model views: $(call READ_LIBERTY,file)
+# The last word prints the line that tells the read finished.
+READ_LIBERTY = gatesyn -e "read_liberty $(1)" "puts {liberty read: $(1)}"
