@@ -351,6 +351,133 @@ equiv-layout-bad: $(RESULTS_DIR)/10_route.v $(DESIGN_NETLIST) tests/cases/invert
 	python3 tests/cases/invert_gate.py --netlist $< --under u_output --out $(EQUIV_CASES_DIR)/inverted_gate.v
 	$(call REFUTE_LAYOUT,$(EQUIV_CASES_DIR)/inverted_gate.v)
 
+# Hand-off views
+# GDS, netlists, SPEF, constraints, abstract and timing models of the filled database that
+# sign-off judges, in build/views. The abstract and the models are committed in views/.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
+VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
+VIEW_CORNERS := slow typ fast
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_WRITTEN := $(addprefix $(VIEWS_DIR)/$(TOP),.v _pg.v .lef _func.sdc _shift.sdc)
+views_scripts = scripts/views_common.tcl $(flow_common)
+export VIEWS_DIR
+
+.PHONY: views views-check views-check-bad
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEW_WRITTEN) $(VIEWS_DIR)/$(TOP).spef $(VIEW_MODELS)
+	@ls -l $^
+
+$(RESULTS_DIR)/11_fill.odb: $(RESULTS_DIR)/11_fill.def
+
+$(VIEWS_DIR)/$(TOP).gds: $(RESULTS_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_WRITTEN) &: $(RESULTS_DIR)/11_fill.odb $(SDC_FUNC) $(SDC_SHIFT) scripts/views_write.tcl $(views_scripts)
+	@mkdir -p $(VIEWS_DIR)
+	$(call LAYOUT_STAGE,scripts/views_write.tcl,views_write)
+
+# The extraction runs in a session of its own.
+$(VIEWS_DIR)/$(TOP).spef: $(RESULTS_DIR)/11_fill.odb scripts/views_extract.tcl $(views_scripts)
+	@mkdir -p $(VIEWS_DIR)
+	$(call LAYOUT_STAGE,scripts/views_extract.tcl,views_extract)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef $(SDC_FUNC) scripts/views_model.tcl $(views_scripts)
+	VIEWS_CORNER=$* $(call LAYOUT_STAGE,scripts/views_model.tcl,views_model_$*)
+
+# Read-back checks
+# Each view is read by another tool than the one that wrote it: the GDS by KLayout, the
+# abstract and the netlist with supply pins by OpenROAD against the kit's LEF, the netlist, SPEF
+# and constraints by OpenSTA on the routed netlist, and the models by OpenSTA and by synthesis.
+# A tool log fails on any warning or error. $(call NAME,view,log) runs one check.
+TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+check_log = python3 scripts/check_log.py $(1) --name $(2) --expect '$(3)'
+
+views_gds_check = $(PYTHON_EXE) scripts/check_views_gds.py $(1) --def $(RESULTS_DIR)/11_fill.def --top $(TOP) > $(2) 2>&1
+views_lef_check = VIEWS_LEF=$(1) VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP)_pg.v VIEWS_DEF=$(RESULTS_DIR)/11_fill.def \
+	$(OPENROAD) scripts/check_views_lef.tcl > $(2) 2>&1 && $(call check_log,$(2),lef,^views abstract:)
+views_netlist_check = VIEWS_NETLIST=$(1) VIEWS_LINK=liberty $(TIMER) scripts/check_views_netlist.tcl > $(2) 2>&1; \
+	$(call check_log,$(2),netlist,^views netlist: .* linked)
+views_netlist_pg_check = VIEWS_NETLIST=$(1) VIEWS_LINK=lef $(OPENROAD) scripts/check_views_netlist.tcl > $(2) 2>&1; \
+	$(call check_log,$(2),netlist_pg,^views netlist: .* linked)
+views_spef_check = VIEWS_SPEF=$(1) VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v $(TIMER) scripts/check_views_spef.tcl > $(2) 2>&1; \
+	$(call check_log,$(2),spef,^PASS every driver with a load)
+views_sdc_check = VIEWS_SDC=$(1) VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v $(TIMER) scripts/check_views_sdc.tcl > $(2) 2>&1; \
+	$(call check_log,$(2),sdc,^views constraints: .* read)
+views_liberty_check = VIEWS_LIBERTY=$(1) $(TIMER) scripts/check_views_liberty.tcl > $(2) 2>&1; \
+	$(call check_log,$(2),liberty,^views liberty: .* read$(comma) 1 cells)
+views_liberty_synth_check = $(call READ_LIBERTY,$(1)) > $(2) 2>&1; $(call check_log,$(2),liberty_synthesis,^liberty read: )
+views_model_check = python3 scripts/check_views_model.py --liberty $(1) --paths $(3) --sdc $(SDC_FUNC) > $(2) 2>&1
+
+# Full timing of the ports at one corner, which the models are compared with
+# It runs in the timer that wrote the models, on the routed database and the SPEF, so that the
+# comparison judges the model and not two timers. OpenSTA on the same netlist and SPEF reads the
+# hold of the ADC data 12 to 19 ps later at the slow corner. It gives each ADC clock mux an
+# output slew of 0.084 ns for late paths against 0.053 ns here, likely from the deselected
+# core_clk input, whose slew is 0.23 ns.
+$(VIEWS_CHECK_DIR)/port_timing_%.txt: $(VIEWS_DIR)/$(TOP).spef $(SDC_FUNC) scripts/views_port_timing.tcl $(views_scripts)
+	@mkdir -p $(@D)
+	VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_REPORT=$@.new $(call LAYOUT_STAGE,scripts/views_port_timing.tcl,views_port_timing_$*)
+	mv $@.new $@
+
+# Every check runs before the target fails.
+define views_try
+if $(2); then echo "PASS $(1)"; else echo "FAIL $(1), see $(3)"; failed=$$((failed + 1)); fi
+endef
+
+views-check: views $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/port_timing_$(corner).txt)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@failed=0; \
+	$(call views_try,gds,$(call views_gds_check,$(VIEWS_DIR)/$(TOP).gds,$(VIEWS_CHECK_DIR)/gds.log),$(VIEWS_CHECK_DIR)/gds.log); \
+	$(call views_try,lef,$(call views_lef_check,$(VIEWS_DIR)/$(TOP).lef,$(VIEWS_CHECK_DIR)/lef.log),$(VIEWS_CHECK_DIR)/lef.log); \
+	$(call views_try,netlist,$(call views_netlist_check,$(VIEWS_DIR)/$(TOP).v,$(VIEWS_CHECK_DIR)/netlist.log),$(VIEWS_CHECK_DIR)/netlist.log); \
+	$(call views_try,netlist_pg,$(call views_netlist_pg_check,$(VIEWS_DIR)/$(TOP)_pg.v,$(VIEWS_CHECK_DIR)/netlist_pg.log),$(VIEWS_CHECK_DIR)/netlist_pg.log); \
+	$(call views_try,spef,$(call views_spef_check,$(VIEWS_DIR)/$(TOP).spef,$(VIEWS_CHECK_DIR)/spef.log),$(VIEWS_CHECK_DIR)/spef.log); \
+	for mode in func shift; do \
+		$(call views_try,sdc_$$mode,$(call views_sdc_check,$(VIEWS_DIR)/$(TOP)_$$mode.sdc,$(VIEWS_CHECK_DIR)/sdc_$$mode.log),$(VIEWS_CHECK_DIR)/sdc_$$mode.log); \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+		model=$(VIEWS_DIR)/$(TOP)_$$corner.lib; \
+		$(call views_try,liberty_$$corner,$(call views_liberty_check,$$model,$(VIEWS_CHECK_DIR)/liberty_$$corner.log),$(VIEWS_CHECK_DIR)/liberty_$$corner.log); \
+		$(call views_try,liberty_synthesis_$$corner,$(call views_liberty_synth_check,$$model,$(VIEWS_CHECK_DIR)/liberty_synthesis_$$corner.log),$(VIEWS_CHECK_DIR)/liberty_synthesis_$$corner.log); \
+		$(call views_try,model_$$corner,$(call views_model_check,$$model,$(VIEWS_CHECK_DIR)/model_$$corner.txt,$(VIEWS_CHECK_DIR)/port_timing_$$corner.txt),$(VIEWS_CHECK_DIR)/model_$$corner.txt); \
+		tail -n 2 $(VIEWS_CHECK_DIR)/model_$$corner.txt; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Each check must also be seen to fail, on its own broken copy of a view (tests/cases/views_bad_cases.py),
+# and for the reason planted. A crash does not count as a failure here.
+bad_case = $(PYTHON_EXE) tests/cases/views_bad_cases.py
+
+define views_refute
+if $(2); then echo "FAIL $(1) passed its bad case"; failed=$$((failed + 1)); \
+elif grep -q -- $(3) $(4); then echo "PASS $(1) failed its bad case"; \
+else echo "FAIL $(1) failed its bad case for another reason, see $(4)"; failed=$$((failed + 1)); fi
+endef
+
+views-check-bad: views $(VIEWS_CHECK_DIR)/port_timing_slow.txt tests/cases/views_bad_cases.py
+	@mkdir -p $(VIEWS_BAD_DIR)
+	$(bad_case) gds --output $(VIEWS_BAD_DIR)/narrow.gds --top $(TOP)
+	$(bad_case) lef --input $(VIEWS_DIR)/$(TOP).lef --output $(VIEWS_BAD_DIR)/renamed_pin.lef
+	$(bad_case) netlist --input $(VIEWS_DIR)/$(TOP).v --output $(VIEWS_BAD_DIR)/unknown_cell.v
+	$(bad_case) netlist --input $(VIEWS_DIR)/$(TOP)_pg.v --output $(VIEWS_BAD_DIR)/unknown_cell_pg.v
+	$(bad_case) spef --input $(VIEWS_DIR)/$(TOP).spef --output $(VIEWS_BAD_DIR)/dropped_net.spef
+	$(bad_case) sdc --input $(VIEWS_DIR)/$(TOP)_func.sdc --output $(VIEWS_BAD_DIR)/missing_pin.sdc
+	$(bad_case) liberty --input $(VIEWS_DIR)/$(TOP)_slow.lib --output $(VIEWS_BAD_DIR)/open_library.lib
+	$(bad_case) model --input $(VIEWS_DIR)/$(TOP)_slow.lib --output $(VIEWS_BAD_DIR)/late_setup.lib
+	@failed=0; \
+	$(call views_refute,gds,$(call views_gds_check,$(VIEWS_BAD_DIR)/narrow.gds,$(VIEWS_BAD_DIR)/gds.log),'^FAIL top cell $(TOP) box',$(VIEWS_BAD_DIR)/gds.log); \
+	$(call views_refute,lef,$(call views_lef_check,$(VIEWS_BAD_DIR)/renamed_pin.lef,$(VIEWS_BAD_DIR)/lef.log),'^FAIL .*missing {adca_clk}',$(VIEWS_BAD_DIR)/lef.log); \
+	$(call views_refute,netlist,$(call views_netlist_check,$(VIEWS_BAD_DIR)/unknown_cell.v,$(VIEWS_BAD_DIR)/netlist.log),'sg13g2_buf_3',$(VIEWS_BAD_DIR)/netlist.log); \
+	$(call views_refute,netlist_pg,$(call views_netlist_pg_check,$(VIEWS_BAD_DIR)/unknown_cell_pg.v,$(VIEWS_BAD_DIR)/netlist_pg.log),'sg13g2_buf_3',$(VIEWS_BAD_DIR)/netlist_pg.log); \
+	$(call views_refute,spef,$(call views_spef_check,$(VIEWS_BAD_DIR)/dropped_net.spef,$(VIEWS_BAD_DIR)/spef.log),'^FAIL .* loads without parasitics',$(VIEWS_BAD_DIR)/spef.log); \
+	$(call views_refute,sdc,$(call views_sdc_check,$(VIEWS_BAD_DIR)/missing_pin.sdc,$(VIEWS_BAD_DIR)/sdc.log),'u_out_clk_mux.u_mux/Z.*not found',$(VIEWS_BAD_DIR)/sdc.log); \
+	$(call views_refute,liberty,$(call views_liberty_check,$(VIEWS_BAD_DIR)/open_library.lib,$(VIEWS_BAD_DIR)/liberty.log),'open_library.lib',$(VIEWS_BAD_DIR)/liberty.log); \
+	$(call views_refute,liberty_synthesis,$(call views_liberty_synth_check,$(VIEWS_BAD_DIR)/open_library.lib,$(VIEWS_BAD_DIR)/liberty_synthesis.log),'open_library.lib',$(VIEWS_BAD_DIR)/liberty_synthesis.log); \
+	$(call views_refute,model,$(call views_model_check,$(VIEWS_BAD_DIR)/late_setup.lib,$(VIEWS_BAD_DIR)/model.txt,$(VIEWS_CHECK_DIR)/port_timing_slow.txt),'^adca_data\[0\] .* setup  rising   rise .* FAIL',$(VIEWS_BAD_DIR)/model.txt); \
+	[ $$failed -eq 0 ]
+
 # Testbench
 # Kit cells and SRAMs are simulated from the PDK's own models.
 kit_models = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -464,4 +591,4 @@ signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv $(BUILD_DIR)/equiv_layout \
 		$(BUILD_DIR)/equiv_layout_bad $(EQUIV_CASES_DIR) $(RESET_CHECK_DIR) \
-		$(BUILD_DIR)/wells $(BUILD_DIR)/tm2 $(BUILD_DIR)/antenna
+		$(BUILD_DIR)/wells $(BUILD_DIR)/tm2 $(BUILD_DIR)/antenna $(VIEWS_DIR)
