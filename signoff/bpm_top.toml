@@ -119,3 +119,11 @@ reason = "lockup latches between clock trees on the scan chains"
 [[mutants.keep]]
 module = "tap_access"
 reason = "The merge of a tap into its 64-bit SRAM word is a variable part-select, which the mutant build's netlist writer turns into a select with a negative start that the simulator reads as zero, so the unmutated design fails there; it is simulated as written."
+
+[[rebuilt]]
+committed = "views/bpm_top.lef"
+built = "build/views/bpm_top.lef"
+
+[[rebuilt]]
+committed = "views/bpm_top_*.lib"
+built = "build/views/bpm_top_*.lib"
