@@ -88,8 +88,8 @@ estimate_parasitics -placement
 # The delays of new cells and of the nets they load are only estimated, and
 # a new cell first stands on the SRAM pin, so every pass is legalized and
 # timed again before the next one mends the pins still further than
-# sram_clock_lead_tolerance from sram_clock_lead. A pin that is moved again
-# leaves its old tap cells, which are then removed.
+# sram_clock_lead_tolerance from sram_clock_lead. The tree buffers and old
+# tap cells that drove only a moved pin are removed.
 proc pin_arrival {iterm edge} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [get_property $pin arrival_max_$edge]
@@ -123,7 +123,9 @@ proc tap_cell {master input pin prefix} {
 }
 
 # Hang a pin on a net, through an inverter and buffers of its own
-proc hang {pin net inverted buffers prefix} {
+# The cells that drove only the pin before are removed, if their names
+# match one of the patterns.
+proc hang {pin net inverted buffers prefix patterns} {
   set old_net [$pin getNet]
   $pin disconnect
   if {$inverted} {
@@ -133,13 +135,20 @@ proc hang {pin net inverted buffers prefix} {
     set net [tap_cell $::tap_buffer $net $pin $prefix]
   }
   $pin connect $net
-  remove_idle_taps $old_net $prefix
+  remove_idle_cells $old_net $patterns
 }
 
-proc remove_idle_taps {net prefix} {
+proc remove_idle_cells {net patterns} {
   while {[net_loads $net] == 0} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match ${prefix}_* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL"} {
+      return
+    }
+    set matched 0
+    foreach pattern $patterns {
+      set matched [expr {$matched || [string match $pattern [[$driver getInst] getName]]}]
+    }
+    if {!$matched} {
       return
     }
     set inst [$driver getInst]
@@ -218,7 +227,7 @@ proc retap {pin registers} {
     set original [$pin getNet]
     set sinks [net_sinks $net $pin]
     set before [lmap sink $sinks {pin_arrival $sink rise}]
-    hang $pin $net $inverted $buffers sram_clock_trial
+    hang $pin $net $inverted $buffers sram_clock_trial {}
     detailed_placement
     estimate_parasitics -placement
     set slowdown 0.0
@@ -226,7 +235,7 @@ proc retap {pin registers} {
       set slowdown [expr {max($slowdown, [pin_arrival $sink rise] - $old)}]
     }
     set error [expr {[lead_error [sram_lead $pin $registers] [expr {$buffers + $inverted}]] + $slowdown}]
-    hang $pin $original 0 0 sram_clock_trial
+    hang $pin $original 0 0 sram_clock_trial sram_clock_trial_*
     if {$error < $best_error} {
       set best [list $net $inverted $buffers]
       set best_error $error
@@ -235,7 +244,7 @@ proc retap {pin registers} {
   if {$best eq ""} {
     return 0
   }
-  hang $pin {*}$best sram_clock_tap
+  hang $pin {*}$best sram_clock_tap {sram_clock_tap_* clkbuf_*}
   return 1
 }
 
