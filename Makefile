@@ -251,6 +251,13 @@ pad-table: doc/pads.rst
 doc/pads.rst: $(RESULTS_DIR)/11_fill.def scripts/pad_table.py flow/settings.tcl
 	$(call pad_table,$<,$@)
 
+# The committed table must equal one written from the current layout.
+.PHONY: pad-table-check
+pad-table-check: $(RESULTS_DIR)/11_fill.def scripts/pad_table.py flow/settings.tcl
+	@mkdir -p $(PAD_TABLE_DIR)
+	$(call pad_table,$<,$(PAD_TABLE_DIR)/pads.rst)
+	diff doc/pads.rst $(PAD_TABLE_DIR)/pads.rst
+
 pad-table-bad: $(RESULTS_DIR)/11_fill.def scripts/pad_table.py tests/cases/drop_pad.py
 	python3 tests/cases/drop_pad.py --def $< --out $(PAD_TABLE_DIR)/ring.def
 	python3 tests/cases/drop_pad.py --def $< --drop u_pad_trig.u_cell --out $(PAD_TABLE_DIR)/no_trig.def
@@ -574,19 +581,23 @@ routed-signoff: $(RESULTS_DIR)/11_fill.def
 		--out $(SIGNOFF_DIR)/routed
 
 # Sign-off
-# Every result is rebuilt from the committed files up to the GDS, the sign-off command judges
-# all of it, and the project's own checks run on the routed design: floorplan and scan, the
-# scan flush and the equivalence of the routed netlist, the four-state reset check, skew,
-# insertion delay and hold buffers on the routed database, and the TopMetal2 spacing.
+# Every result is rebuilt from the committed files up to the GDS and the hand-off views, the
+# sign-off command judges all of it (the committed abstract and timing models against the ones
+# just built too), and the project's own checks run on the routed design: floorplan and scan,
+# the scan flush and the equivalence of the routed netlist, the four-state reset check, skew,
+# insertion delay and hold buffers with the extracted parasitics, the TopMetal2 spacing and the
+# read-back of every view.
 ROUTED_DB = $(RESULTS_DIR)/10_route.odb
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= $(THREADS)
+ROUTED_SPEF = $(VIEWS_DIR)/$(TOP).spef
 OWN_CHECKS = check "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
-	"clock-report CLOCK_DB=$(ROUTED_DB) CLOCK_PARASITICS=global_routing" "hold-report HOLD_DB=$(ROUTED_DB)" tm2-check
+	"clock-report CLOCK_DB=$(ROUTED_DB) CLOCK_SPEF=$(ROUTED_SPEF)" "hold-report HOLD_DB=$(ROUTED_DB) HOLD_SPEF=$(ROUTED_SPEF)" \
+	tm2-check views-check
 
 .PHONY: signoff
-signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def
+signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full || failed=1; \
 	for check in $(OWN_CHECKS); do \
