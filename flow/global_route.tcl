@@ -56,13 +56,16 @@ dict for {layer adjustment} $routing_adjustments {
 file delete $reports_dir/9_groute_congestion.rpt
 global_route -congestion_report_file $reports_dir/9_groute_congestion.rpt -verbose
 
-# Hold on the routes
-# In shift the ring and ADC trees, short and fed from the core_clk pad,
-# launch into core registers about 1 ns down the core_clk tree. The routed
-# estimate of those paths came out about 0.2 ns shorter than the placed one,
-# so hold is repaired once more here, with incremental routing.
+# Loads and hold on the routes
+# The loads of the routes exceed the placement estimate, so the electrical
+# repair runs once more on them. In shift the ring and ADC trees, short and
+# fed from the core_clk pad, launch into core registers about 1 ns down the
+# core_clk tree. The routed estimate of those paths came out about 0.2 ns
+# shorter than the placed one, so hold is repaired once more here too, with
+# incremental routing.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/9_groute_congestion.rpt

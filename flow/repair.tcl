@@ -23,7 +23,7 @@ report_scenes before
 # Electrical repair
 # Clock buffers and the SRAM taps can leave slew and load misses on the
 # data side.
-repair_design
+repair_design -cap_margin $cap_margin
 
 # Hold margin into the SRAMs
 # SRAM inputs need about 1 ns of hold at the slow corner, and the estimate
@@ -49,7 +49,7 @@ repair_timing -hold -hold_margin $hold_margin
 # slew limit they then break, so the electrical repair runs once more. It
 # also lengthens the reset buffer chains into the engines, whose recovery
 # checks then need a last round of setup and hold repair.
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 report_scenes repaired

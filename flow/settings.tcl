@@ -165,6 +165,11 @@ set sram_clock_lead_tolerance 0.05
 set setup_margin 0.05
 set hold_margin 0.1
 set sram_hold_margin 0.1
+# Electrical repair keeps this share (percent) of each load limit in hand.
+# A repair buffer (sg13g2_buf_1, 0.3 pF limit) held 0.27 pF by the placement
+# estimate and 0.31 pF by global routing, but 0.41 pF once extracted, where
+# the sign-off timer extrapolates its tables to a 2.56 ns slew.
+set cap_margin 30
 # Hold repair names its buffers hold<number>. Their area must stay under
 # this share of the standard-cell area.
 set hold_buffer_pattern {^hold\d+$}
