@@ -889,29 +889,28 @@ Placement density
    :alt: Routed placement with the cells coloured by unit, macros and halos
 
 The placement picture (``make doc/placement.png``) shows the routed design
-with its cells coloured by unit. The engines fill their quadrants at 74.5 to
-75.8% of the free row area, while the centre column holds the position unit
+with its cells coloured by unit. The engines fill their quadrants at 74.8 to
+76.0% of the free row area, while the centre column holds the position unit
 in the middle, the register file, train control and FIFO reader B at its
-foot, and little else. Its north half runs at 32.5% and its south half at
-29.6%, and the strip east of FIFO B at 11.3% (``make density`` on the routed
+foot, and little else. Its north half runs at 32.6% and its south half at
+29.7%, and the strip east of FIFO B at 11.3% (``make density`` on the routed
 database, run record "Early SRAM clocks and placement density"). The north
 end of the column and that strip, about a tenth of the core, carry mostly
 wires between the engines, the pads and the result SRAMs.
 
 The split follows from the regions. Each engine is held to the space between
 its two tap SRAMs at 75% density, and the units of the column are small
-(0.29 mm2 of cells against 0.94 mm2 of free rows). The column is not a
-problem for timing, hold or routing. Of the 100 worst setup endpoints 86
-lie outside the engine quadrants, most of them read registers beside the
-result and FIFO SRAMs, the engines hold 55% of the hold buffers on 87% of the
-cell area, and the gcells at 90% of capacity or more stand mostly beside the
-SRAMs (6.4% there against at most 1.0% in the engines), with no overflow
-anywhere. A trial on the layout before the change of the SRAM clock taps, with the
-engine regions widened into the column (region density 0.70), brought the
-engines to 69 to 70% and the column halves to 40 to 44%, but added 124 hold
-buffers and left the engines' worst slack where it was, so the regions stay
-as they are. The spare column is where a later release
-with more lanes would grow.
+(0.29 mm2 of cells against 0.94 mm2 of free rows). The dense quadrants do
+not gather the problems. The chip's worst setup paths lie in engine 0's LMS
+multiplier (+0.343 ns), but the engines hold 40 of the 100 worst setup
+endpoints and 55% of the hold buffers on 87% of the cell area, and the
+gcells at 90% of capacity or more stand mostly beside the SRAMs (6.2% there
+against at most 1.0% in the engines), with no overflow anywhere. A trial on
+the layout before the change of the SRAM clock taps, with the engine regions
+widened into the column (region density 0.70), brought the engines to 69 to
+70% and the column halves to 40 to 44%, but added 124 hold buffers and left
+the engines' worst slack where it was, so the regions stay as they are. The
+spare column is where a later release with more lanes would grow.
 
 Power grid
 ----------
