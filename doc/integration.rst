@@ -7,17 +7,20 @@ inside its own pad ring, on a 3006 x 3006 um die in IHP SG13G2. The core
 runs at 1.2 V and the pads at 3.3 V. It takes two dual-channel ADCs on the
 west and south sides, sends X, Y and intensity of every bunch on a 16-bit
 bus on the east side, and is set up through a serial register ring on the
-north side, where the core clock, reset and trigger also enter. The design
-is signed off (SIGNOFF PASS, run record Whole sign-off run on the fixed
-fill, run B).
+north side, where the core clock, reset and trigger also enter. The layout
+described here is not signed off: its release run (run record Release 1.0)
+failed the max slew limit at nine reset pins of the result staging
+registers (2.59 ns against 2.507 ns, slow corner) and was stopped before
+its power, IR, LVS and DRC groups.
 
 These notes are for placing the chip in a package, on a board and on a
 tester. Registers, data formats and the exact arithmetic are in the
 Interface Specification, and the reasons behind sizes and margins in the
-Design Specification. Figures come from runs A and B of the run record
-Whole sign-off run on the fixed fill unless a table names another run.
-Both runs used the same routed layout, and their timing, IR and power
-figures are equal.
+Design Specification. Figures come from the run record Release 1.0, on
+the routed layout of commit cd78927, and are the timing and power figures
+that the sign-off command recorded for the release. The static IR drop is
+that of the previous layout (run record Whole sign-off run on the fixed
+fill), which has the same placement and differs from the clock trees on.
 
 
 Pads
@@ -69,34 +72,24 @@ The voltages are those of the kit corners at which the chip was timed
 Every VDD and VSS pad ties to the one core ring, so the core current
 shares over all eight pairs. We take the current behind each pair as the
 core power divided by the supply voltage and the number of pairs, which
-assumes an even share. The IR analysis of run B fed the grid from the
-eight bond-pad pin shapes of each rail as ideal supplies, and its worst
-points lie by the clock root at the die centre, as far from every pad as
-the core allows. The power behind these figures is the average of the
-workload run, which is idle most of the time (see Power).
+assumes an even share. The IR analysis of the previous layout fed the
+grid from the eight bond-pad pin shapes of each rail as ideal supplies,
+and its worst points lie by the clock root at the die centre, as far from
+every pad as the core allows. The power behind these figures is the
+average of the workload run, which is idle most of the time (see Power).
 
-.. list-table:: Core supply current and static IR drop (run B, typical corner, workload run)
-   :header-rows: 1
-   :widths: 50 25 25
+.. table:: Core supply current and static IR drop (typical corner, workload run)
 
-   * - Item
-     - VDD
-     - VSS
-   * - power in the core, 67.0 mW less the pads' 10.0 mW
-     - 57.0 mW
-     -
-   * - current, 57.0 mW / 1.20 V
-     - 47.5 mA
-     - 47.5 mA
-   * - per pad pair, 47.5 mA / 8
-     - 5.9 mA
-     - 5.9 mA
-   * - per pad pair if all 67.0 mW came from VDD, 55.8 mA / 8
-     - 7.0 mA
-     - 7.0 mA
-   * - worst static IR drop (limit 3%)
-     - 0.537% (6.44 mV)
-     - 0.488% (5.86 mV)
+   ======================================================  =======  =======
+   Item                                                    VDD      VSS
+   ======================================================  =======  =======
+   power in the core, 67.0 mW less the pads' 10.0 mW       57.0 mW
+   current, 57.0 mW / 1.20 V                               47.5 mA  47.5 mA
+   per pad pair, 47.5 mA / 8                               5.9 mA   5.9 mA
+   per pad pair if all 67.0 mW came from VDD, 55.8 mA / 8  7.0 mA   7.0 mA
+   worst static IR drop, previous layout (limit 3%)        0.537%   0.488%
+                                                           6.44 mV  5.86 mV
+   ======================================================  =======  =======
 
 The IO supplies were not analysed, since they feed no logic cell. The pad
 cells drew 10.0 mW in the workload run, about 3.0 mA if all of it came
@@ -110,45 +103,26 @@ and the peak current of 18 outputs switching together was not analysed.
 Clocks
 ======
 
-.. list-table:: Clocks
-   :header-rows: 1
-   :widths: 13 9 16 20 42
+.. table:: Clocks
 
-   * - Clock
-     - Pad
-     - Frequency
-     - Source
-     - Relation
-   * - core_clk
-     - N8
-     - 156.25 MHz (6.4 ns)
-     - board oscillator
-     - master of out_clk_int and out_clk
-   * - adca_clk
-     - W10
-     - 50 MHz (20 ns)
-     - ADC A
-     - asynchronous to every other clock
-   * - adcb_clk
-     - S10
-     - 50 MHz (20 ns)
-     - ADC B
-     - asynchronous to every other clock, ADC A's included
-   * - ring_clk
-     - N10
-     - 10 MHz (100 ns)
-     - ring master
-     - asynchronous to every other clock
-   * - out_clk (output)
-     - E14
-     - 78.125 MHz (12.8 ns)
-     - core_clk / 2, forwarded
-     - rises on a falling edge of core_clk, half a core period before the
-       bus changes, 50% duty cycle
+   ================  ===  ====================  =============  ===================================
+   Clock             Pad  Frequency             Source         Relation
+   ================  ===  ====================  =============  ===================================
+   core_clk          N8   156.25 MHz (6.4 ns)   board          master of out_clk_int and out_clk
+                                                oscillator
+   adca_clk          W10  50 MHz (20 ns)        ADC A          asynchronous to every other clock
+   adcb_clk          S10  50 MHz (20 ns)        ADC B          asynchronous to every other clock,
+                                                               ADC A's included
+   ring_clk          N10  10 MHz (100 ns)       ring master    asynchronous to every other clock
+   out_clk (output)  E14  78.125 MHz (12.8 ns)  core_clk / 2,  rises on a falling edge of
+                                                forwarded      core_clk, half a core period
+                                                               before the bus changes, 50% duty
+                                                               cycle
+   ================  ===  ====================  =============  ===================================
 
 Every crossing between asynchronous clocks ends in a synchronizer, so the
 clocks can have any phase and a small frequency offset. The chip is
-signed off at the frequencies above, and none of them may run faster. The
+timed at the frequencies above, and none of them may run faster. The
 engines take at most 12.25 core cycles on average for the four ADC samples
 of a bunch slot, so core_clk must also stay above 12.25 / 4 = 3.0625 times
 the faster ADC clock (153.1 MHz with the ADCs at 50 MHz), or the readers
@@ -169,7 +143,7 @@ constraints. After the clock tree the timer propagates the real clocks,
 so skew is in the arrival times and not in the uncertainty. On-chip
 variation is in the 5% early and late derates on cells and wires, and the
 spread of wire RC is in the sign-off's slow and fast extraction (the kit's
-nominal capacitance times 1.12 and 0.88 in run B). None of the 3% is therefore
+nominal capacitance times 1.12 and 0.88). None of the 3% is therefore
 spent on the chip itself, and the whole of it is left for the jitter of
 each clock at its pin. The stage budget of the Design Specification
 (section Stage budget) keeps it apart from the clock's on-chip variation
@@ -177,38 +151,26 @@ in the same way. The 50 ps of hold uncertainty is the chip's own margin,
 since a hold check compares two events of the same edge and does not see
 period jitter.
 
-.. list-table:: Jitter the board may add
-   :header-rows: 1
-   :widths: 20 14 26 40
+.. table:: Jitter the board may add
 
-   * - Clock
-     - Period
-     - Period jitter, peak
-     - Measured setup slack (run B, slow)
-   * - core_clk
-     - 6.4 ns
-     - 192 ps
-     - +0.234 ns, the worst path of the chip (see Open items)
-   * - adca_clk, adcb_clk
-     - 20 ns
-     - 600 ps
-     - +2.546 ns at the ADC data pins
-   * - ring_clk
-     - 100 ns
-     - 3.0 ns
-     - +47.08 ns at the ring pins
-   * - core_clk in shift
-     - 40 ns
-     - 1.2 ns
-     - +1.229 ns, the worst path in shift (a chain input)
+   ==================  ======  ===================  =============================================
+   Clock               Period  Period jitter, peak  Measured setup slack (slow)
+   ==================  ======  ===================  =============================================
+   core_clk            6.4 ns  192 ps               +0.408 ns, the worst path of the chip (result
+                                                    SRAM bank 1's read)
+   adca_clk, adcb_clk  20 ns   600 ps               +2.653 ns at the ADC data pins
+   ring_clk            100 ns  3.0 ns               +47.01 ns at the ring pins
+   core_clk in shift   40 ns   1.2 ns               +1.233 ns, the worst path in shift (a chain
+                                                    input)
+   ==================  ======  ===================  =============================================
 
 out_clk_int and out_clk carry core_clk's jitter over two core periods,
 within their own 3% (384 ps). Duty-cycle error counts against the same
 budgets wherever a falling edge is used: at the ADC inputs, which are
 captured on both edges, and at core_clk, whose low phase sets the time
 from the out_clk edge to the bus change (see Output bus). The slack in the
-last column is what run B measured, not a promise, and only the 3% is
-budgeted.
+last column is what was recorded for the release, not a promise, and only
+the 3% is budgeted.
 
 
 Reset and trigger
@@ -245,7 +207,7 @@ reset are in the Interface Specification, section Resets.
    * - 6
      - Set CONTROL[0]. Until then paired triggers start nothing.
 
-The reset check (``make reset-check``, run A) starts the RTL from unknown
+The reset check (``make reset-check``) starts the RTL from unknown
 registers with every clock running, gives rst_n one pulse of 100 ns, and
 finds no unknown output in the 5 us that follow.
 
@@ -254,14 +216,14 @@ three ADC periods. It is synchronized into each ADC domain, and the marked
 sample is the one completed three rising ADC edges after the first edge
 that sees trig high (Interface Specification, section Trigger and mark).
 The path from the trig pad to both synchronizers is bounded to 6.4 ns and
-takes at most 2.2 ns (run B, slow corner, +4.175 ns slack). A trig edge
+takes at most 2.25 ns (slow corner, +4.151 ns slack). A trig edge
 close to a rising ADC clock edge can be seen at that edge or the next, so
 the mark is exact to one sample, and the two ADCs can mark samples up to
-one sample apart. The train starts OFFSET samples
-before the mark (at most 250, 5.0 us), and a trigger during a train is
-held or dropped as the Interface Specification, section Trains, describes.
-Triggers 1024 samples (20.48 us) apart or more each start a train, back
-to back at that spacing, while closer ones are dropped and counted.
+one sample apart. The train starts OFFSET samples before the mark (at most
+250, 5.0 us), and a trigger during a train is held or dropped as the
+Interface Specification, section Trains, describes. Triggers 1024 samples
+(20.48 us) apart or more each start a train, back to back at that spacing,
+while closer ones are dropped and counted.
 
 
 ADC inputs
@@ -275,32 +237,22 @@ each half is captured on the next edge. The data is thus valid from 4.5 ns
 after one edge to 1.0 ns after the next, 5.5 ns before and 1.0 ns after
 the capturing edge.
 
-.. list-table:: What the chip needs at its ADC pins (run B)
-   :header-rows: 1
-   :widths: 40 20 20 20
+.. table:: What the chip needs at its ADC pins
 
-   * - Around each capturing edge, ns
-     - slow
-     - typical
-     - fast
-   * - setup, 3% uncertainty included (5.5 less the slack)
-     - 2.95
-     - 2.18
-     - 1.76
-   * - hold, 50 ps included (1.0 less the slack)
-     - 0.51
-     - 0.35
-     - 0.31
-   * - margin to the ADC's window, setup / hold
-     - 2.55 / 0.49
-     - 3.32 / 0.65
-     - 3.74 / 0.69
+   ===================================================  ===========  ===========  ===========
+   Around each capturing edge, ns                       slow         typical      fast
+   ===================================================  ===========  ===========  ===========
+   setup, 3% uncertainty included (5.5 less the slack)  2.85         2.15         1.76
+   hold, 50 ps included (1.0 less the slack)            0.50         0.34         0.33
+   margin to the ADC's window, setup / hold             2.65 / 0.50  3.35 / 0.66  3.74 / 0.67
+   ===================================================  ===========  ===========  ===========
 
-On the board the data lines may therefore be up to about 2.5 ns slower
-than the ADC clock line, but the clock line must not be more than 0.49 ns
-slower than the data lines. A half period shorter than 10 ns, from duty-cycle
-error or jitter, costs setup margin one for one. In test mode these pins
-are the scan inputs (see Test mode and scan).
+On the board the data lines may therefore be up to about 2.6 ns slower
+than the ADC clock line, but the clock line must not be more than 0.50 ns
+slower than the data lines. A half period shorter than 10 ns, from
+duty-cycle error or jitter, costs setup margin one for one. The timing
+models understate the hold at these pins slightly (see Hand-off views). In
+test mode these pins are the scan inputs (see Test mode and scan).
 
 
 Output bus
@@ -322,40 +274,26 @@ out_clk at its pad: output delay 5.8 ns max and -1.0 ns min against
 out_clk, for an FPGA that needs 3.0 ns setup and 1.0 ns hold in the
 12.8 ns period.
 
-.. list-table:: Bus change after the rising edge of out_clk, at the pads (run B)
-   :header-rows: 1
-   :widths: 40 20 20 20
+.. table:: Bus change after the rising edge of out_clk, at the pads
 
-   * - ns
-     - slow
-     - typical
-     - fast
-   * - earliest change (1.05 plus the hold slack)
-     - 1.77
-     - 1.97
-     - 2.16
-   * - latest change (6.616 less the setup slack)
-     - 4.18
-     - 3.63
-     - 3.36
-   * - FPGA setup margin, 12.8 - 3.0 - latest
-     - 5.62
-     - 5.97
-     - 6.24
-   * - FPGA hold margin, earliest - 1.0
-     - 0.77
-     - 0.97
-     - 1.16
+   ==========================================  ====  =======  ====
+   ns                                          slow  typical  fast
+   ==========================================  ====  =======  ====
+   earliest change (1.05 plus the hold slack)  1.93  2.08     2.23
+   latest change (6.616 less the setup slack)  4.20  3.64     3.36
+   FPGA setup margin, 12.8 - 3.0 - latest      5.60  6.16     6.44
+   FPGA hold margin, earliest - 1.0            0.93  1.08     1.23
+   ==========================================  ====  =======  ====
 
-With equal trace delays the FPGA sees 5.6 ns of setup margin and 0.77 ns
+With equal trace delays the FPGA sees 5.6 ns of setup margin and 0.93 ns
 of hold margin at the slow corner. The board should match the traces of
 out_clk and the 17 bus lines. The constraints allow the bus to reach the
 FPGA up to 2.8 ns after out_clk (5.8 ns less the FPGA's 3.0 ns setup) and
-never before it. Run B leaves 0.77 ns beyond that, so out_clk may arrive
-up to 0.77 ns after the bus lines at the slow corner. A short low
-phase of core_clk moves the change earlier by the same amount and comes
-out of the hold margin, so a duty cycle of 45 to 55% on core_clk costs up
-to 0.32 ns of it.
+never before it. The recorded timing leaves 0.93 ns beyond that, so out_clk
+may arrive up to 0.93 ns after the bus lines at the slow corner. A short
+low phase of core_clk moves the change earlier by the same amount and
+comes out of the hold margin, so a duty cycle of 45 to 55% on core_clk
+costs up to 0.32 ns of it.
 
 
 Register ring
@@ -368,33 +306,19 @@ and must be valid 40 ns before the next one, with 8 pF assumed on it.
 Frame format, frame gap and chaining are in the Interface Specification,
 section Register ring.
 
-.. list-table:: Ring timing at the pins (run B)
-   :header-rows: 1
-   :widths: 46 18 18 18
+.. table:: Ring timing at the pins
 
-   * - ns
-     - slow
-     - typical
-     - fast
-   * - ring_in, ring_frame valid before the rising edge (55 less the slack)
-     - 7.92
-     - 6.10
-     - 5.09
-   * - ring_in, ring_frame held after the rising edge (45 less the slack)
-     - -1.07
-     - -0.57
-     - -0.31
-   * - ring_out, earliest change after the rising edge
-     - 6.83
-     - 3.93
-     - 2.54
-   * - ring_out, latest change after the rising edge
-     - 8.11
-     - 4.88
-     - 3.25
+   ====================================================================  =====  =======  =====
+   ns                                                                    slow   typical  fast
+   ====================================================================  =====  =======  =====
+   ring_in, ring_frame valid before the rising edge (55 less the slack)  7.99   6.13     5.11
+   ring_in, ring_frame held after the rising edge (45 less the slack)    -1.11  -0.59    -0.32
+   ring_out, earliest change after the rising edge                       6.87   3.95     2.56
+   ring_out, latest change after the rising edge                         8.13   4.90     3.27
+   ====================================================================  =====  =======  =====
 
 The master may therefore change ring_in and ring_frame at any time from
-the rising edge to 92 ns after it, and sample ring_out anywhere from 8.1 ns
+the rising edge to 92 ns after it, and sample ring_out anywhere from 8.2 ns
 after a rising edge to 2.5 ns after the next, for example on the next
 rising edge. In a chain of chips, ring_out of one chip drives ring_in of
 the next with more than 80 ns to spare, and ring_clk may reach the later
@@ -421,12 +345,12 @@ inputs (adcb_data[11:4], trig, ring_in and ring_frame).
    * - Pins
      - Timing
    * - chain inputs adca_data[11:0], adcb_data[3:0]
-     - driven 2 to 16 ns after the rising edge, 1.229 ns setup slack at
-       the slow corner (run B)
+     - driven 2 to 16 ns after the rising edge, 1.233 ns setup slack at
+       the slow corner
    * - chain outputs out_data[15:0]
-     - change 2.15 to 9.49 ns after the rising edge (run B, fast and slow
+     - change 2.27 to 10.49 ns after the rising edge (fast and slow
        corners), so a strobe 16 ns before the next rising edge has over
-       14 ns to spare
+       13 ns to spare
    * - out_clk
      - carries the divider's scan bit half a period later, strobed 16 ns
        before the next falling edge if at all
@@ -436,119 +360,34 @@ between clock trees. A chain shifts one cycle per flop, plus one for each
 run of falling-edge flops between two lockup latches, so chains 12 and 14
 take 1,252 cycles. A full load takes 1,252 cycles, 50.1 us at 25 MHz. The
 ports come from the chain report of the placement stage, and the shift
-lengths from the scan flush of run A, which shifts all chains of the
-routed netlist at once and finds each scan output repeating its input
-after that many cycles (1,660 or 1,661 bits checked per chain, no
-mismatch).
+lengths from the scan flush, which shifts all chains of the routed netlist
+at once and finds each scan output repeating its input after that many
+cycles (1,660 or 1,661 bits checked per chain, no mismatch).
 
-.. list-table:: Scan chains (run A)
-   :header-rows: 1
-   :widths: 12 22 22 14 14 16
+.. table:: Scan chains
 
-   * - Chain
-     - Scan in
-     - Scan out
-     - Flops
-     - Lockup latches
-     - Shift cycles
-   * - 0
-     - adca_data[0]
-     - out_data[0]
-     - 1,251
-     - 1
-     - 1,251
-   * - 1
-     - adca_data[1]
-     - out_data[1]
-     - 1,251
-     - 1
-     - 1,251
-   * - 2
-     - adca_data[2]
-     - out_data[2]
-     - 1,251
-     - 3
-     - 1,251
-   * - 3
-     - adca_data[3]
-     - out_data[3]
-     - 1,251
-     - 1
-     - 1,251
-   * - 4
-     - adca_data[4]
-     - out_data[4]
-     - 1,251
-     - 1
-     - 1,251
-   * - 5
-     - adca_data[5]
-     - out_data[5]
-     - 1,251
-     - 2
-     - 1,251
-   * - 6
-     - adca_data[6]
-     - out_data[6]
-     - 1,251
-     - 2
-     - 1,251
-   * - 7
-     - adca_data[7]
-     - out_data[7]
-     - 1,251
-     - 1
-     - 1,251
-   * - 8
-     - adca_data[8]
-     - out_data[8]
-     - 1,251
-     - 1
-     - 1,251
-   * - 9
-     - adca_data[9]
-     - out_data[9]
-     - 1,251
-     - 1
-     - 1,251
-   * - 10
-     - adca_data[10]
-     - out_data[10]
-     - 1,251
-     - 1
-     - 1,251
-   * - 11
-     - adca_data[11]
-     - out_data[11]
-     - 1,251
-     - 1
-     - 1,251
-   * - 12
-     - adcb_data[0]
-     - out_data[12]
-     - 1,251
-     - 3
-     - 1,252
-   * - 13
-     - adcb_data[1]
-     - out_data[13]
-     - 1,251
-     - 1
-     - 1,251
-   * - 14
-     - adcb_data[2]
-     - out_data[14]
-     - 1,251
-     - 5
-     - 1,252
-   * - 15
-     - adcb_data[3]
-     - out_data[15]
-     - 1,251
-     - 2
-     - 1,251
+   =====  =============  ============  =====  ==============  ============
+   Chain  Scan in        Scan out      Flops  Lockup latches  Shift cycles
+   =====  =============  ============  =====  ==============  ============
+   0      adca_data[0]   out_data[0]   1,251  1               1,251
+   1      adca_data[1]   out_data[1]   1,251  1               1,251
+   2      adca_data[2]   out_data[2]   1,251  3               1,251
+   3      adca_data[3]   out_data[3]   1,251  1               1,251
+   4      adca_data[4]   out_data[4]   1,251  1               1,251
+   5      adca_data[5]   out_data[5]   1,251  2               1,251
+   6      adca_data[6]   out_data[6]   1,251  2               1,251
+   7      adca_data[7]   out_data[7]   1,251  1               1,251
+   8      adca_data[8]   out_data[8]   1,251  1               1,251
+   9      adca_data[9]   out_data[9]   1,251  1               1,251
+   10     adca_data[10]  out_data[10]  1,251  1               1,251
+   11     adca_data[11]  out_data[11]  1,251  1               1,251
+   12     adcb_data[0]   out_data[12]  1,251  3               1,252
+   13     adcb_data[1]   out_data[13]  1,251  1               1,251
+   14     adcb_data[2]   out_data[14]  1,251  5               1,252
+   15     adcb_data[3]   out_data[15]  1,251  2               1,251
+   =====  =============  ============  =====  ==============  ============
 
-Only the shift is timed and signed off. A capture cycle (test_mode high,
+Only the shift is timed. A capture cycle (test_mode high,
 scan_en low) has no constraints of its own, and no test patterns have
 been generated (see Open items).
 
@@ -556,26 +395,19 @@ been generated (see Open items).
 Power
 =====
 
-.. list-table:: Power at the typical corner, workload run (run B)
-   :header-rows: 1
-   :widths: 60 40
+.. table:: Power at the typical corner, workload run
 
-   * - Part
-     - mW
-   * - clock trees
-     - 14.9
-   * - registers
-     - 35.1
-   * - combinational logic
-     - 3.5
-   * - SRAMs
-     - 3.5
-   * - pads
-     - 10.0
-   * - leakage
-     - 0.03
-   * - total
-     - 67.0
+   ====================  =====
+   Part                  mW
+   ====================  =====
+   clock trees           14.8
+   registers             35.1
+   combinational logic   3.5
+   SRAMs                 3.5
+   pads                  10.0
+   leakage               0.03
+   total                 67.0
+   ====================  =====
 
 The workload is the testbench run ``test=workload`` with the ring at its
 10 MHz. It loads the 144 taps of one set through the ring, 144 frames of
@@ -595,49 +427,86 @@ Hand-off views
 routed database that sign-off reads, and ``make views-check`` reads each
 one back with another tool and fails on any miss. The LEF abstract and the
 three Liberty models are small and committed in ``views/``, and the
-sign-off command compares them with freshly built ones.
+sign-off command compares them with freshly built ones (rebuilt group,
+4 of 4 items passed in the release run).
 
-.. list-table:: Views
+.. list-table:: Views of the release layout
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 24 10 46
 
    * - View
-     - Contents
-   * - GDS
-     - the merged chip with seal ring and fill, as signed off
-   * - Verilog netlist
-     - the routed netlist, once without and once with supply pins
+     - File
+     - Size
+     - Read back
+   * - GDS, merged chip with seal ring and fill
+     - ``bpm_top.gds``
+     - 469 MB
+     - KLayout finds the top cell bpm_top with the box of the die,
+       3006 x 3006 um
+   * - Verilog netlist, routed
+     - ``bpm_top.v``
+     - 35 MB
+     - OpenSTA links 338,398 instances and 53 ports against the kit's
+       Liberty
+   * - Verilog netlist with supply pins
+     - ``bpm_top_pg.v``
+     - 44 MB
+     - OpenROAD links the same instances and 57 ports against the kit's
+       LEF
    * - SPEF
-     - parasitics extracted with the kit's RC rules, which have one corner,
-       the nominal one, so there is one SPEF. Sign-off scaled its
-       capacitance by 1.12 at the slow corner and 0.88 at the fast one
-       (run B).
-   * - SDC
-     - the func and shift constraints as the timer writes them after
-       reading the routed netlist
-   * - LEF
-     - an abstract with the die outline, the bond-pad pins by name and
-       layer, and obstructions
-   * - Liberty
-     - a timing model of the ports in func mode at the slow, typical and
-       fast corners, from the routed and extracted design. Shift timing is
-       in the SDC and in these notes only.
+     - ``bpm_top.spef``
+     - 286 MB
+     - OpenSTA annotates every driver with a load (66 drivers without
+       parasitics, none of them with a load)
+   * - SDC, func and shift
+     - ``bpm_top_func.sdc``, ``bpm_top_shift.sdc``
+     - 20 kB, 13 kB
+     - OpenSTA reads each on the netlist, with 6 clocks in func and 1 in
+       shift
+   * - LEF abstract
+     - ``bpm_top.lef``
+     - 67 kB
+     - OpenROAD finds the outline of the die and 57 pins for the 57
+       ports, each pin a bond pad on TopMetal2
+   * - Liberty, func, slow, typical and fast corners
+     - ``bpm_top_slow.lib``, ``bpm_top_typ.lib``, ``bpm_top_fast.lib``
+     - 193 to 196 kB
+     - OpenSTA and synthesis each read one cell. At each corner 282 arcs
+       agree with the full timing of the ports within 5 ps or 1%.
+
+There is one SPEF because the kit's RC rules have one corner, the nominal
+one, which sign-off scales for the slow and fast corners (see Jitter). The
+SDC files are the func and shift constraints as the timer writes them
+after reading the routed netlist. The models cover func mode only, and
+shift timing is in the SDC and in these notes.
+
+The models are written by the layout tool's timer and checked against that
+timer's full timing of the ports. OpenSTA, the sign-off timer, reads the
+same netlist and SPEF differently at the ADC clock muxes and needs the ADC
+data held 12 to 19 ps longer at the slow corner than the models state.
+Board timing done with the models should therefore add 20 ps to their ADC
+hold times, or take the hold from the table in ADC inputs.
 
 
 Open items
 ==========
 
-- The worst setup path, +0.234 ns at the slow corner in func, is the read
-  of result SRAM bank1. Its clock tap leads the read registers by only
-  0.099 ns against the planned 0.25 ns (run record Whole sign-off run on
-  the fixed fill). This is the path that core_clk jitter beyond 192 ps
-  would reach first.
-- The design has 149,189 logic cells (run A), about 54% above the
-  planned 97,000 even at the lowest legal LANES, which is why the die is
-  3006 um (9.04 mm2) rather than the 2826 um of the plan's estimate.
-- Scan capture is not timed and no test patterns exist, so the chains are
-  only known to shift (scan flush, run A).
+- The two FIFO read clocks lead their read registers by 0.17 to 0.18 ns in
+  the extracted timing, below the 0.2 ns that the clock stage aims at (run
+  record Early SRAM clocks and placement density). Their reads keep +0.43
+  and +0.46 ns of slack at the slow corner.
+- The design has 149,189 logic cells, about 54% above the planned 97,000
+  even at the lowest legal LANES, which is why the die is 3006 um
+  (9.04 mm2) rather than the 2826 um of the plan's estimate.
+- The timing models understate the ADC data hold by 12 to 19 ps at the
+  slow corner against the sign-off timer (see Hand-off views).
+- The release run of this layout failed max slew at nine reset pins and
+  stopped before its IR, LVS and DRC groups, so the IR drop above is that
+  of the previous layout.
 - Power is known only as an average over the workload run, which is
   mostly tap loading, and only at the typical corner. The supply currents
-  and IR drop above scale with it. The IO supplies and the simultaneous
-  switching of the east bus were not analysed.
+  and IR drop above scale with it.
+- The IO supplies and the simultaneous switching of the east bus were not
+  analysed.
+- Scan capture is not timed and no test patterns exist, so the chains are
+  only known to shift (scan flush).
