@@ -7,20 +7,14 @@ inside its own pad ring, on a 3006 x 3006 um die in IHP SG13G2. The core
 runs at 1.2 V and the pads at 3.3 V. It takes two dual-channel ADCs on the
 west and south sides, sends X, Y and intensity of every bunch on a 16-bit
 bus on the east side, and is set up through a serial register ring on the
-north side, where the core clock, reset and trigger also enter. The layout
-described here is not signed off: its release run (run record Release 1.0)
-failed the max slew limit at nine reset pins of the result staging
-registers (2.59 ns against 2.507 ns, slow corner) and was stopped before
-its power, IR, LVS and DRC groups.
+north side, where the core clock, reset and trigger also enter. The design
+is signed off (SIGNOFF PASS, run record Release 1.0).
 
 These notes are for placing the chip in a package, on a board and on a
 tester. Registers, data formats and the exact arithmetic are in the
 Interface Specification, and the reasons behind sizes and margins in the
-Design Specification. Figures come from the run record Release 1.0, on
-the routed layout of commit cd78927, and are the timing and power figures
-that the sign-off command recorded for the release. The static IR drop is
-that of the previous layout (run record Whole sign-off run on the fixed
-fill), which has the same placement and differs from the clock trees on.
+Design Specification. Figures come from the run record Release 1.0, the
+release run on the routed layout of commit 607df96.
 
 
 Pads
@@ -72,10 +66,10 @@ The voltages are those of the kit corners at which the chip was timed
 Every VDD and VSS pad ties to the one core ring, so the core current
 shares over all eight pairs. We take the current behind each pair as the
 core power divided by the supply voltage and the number of pairs, which
-assumes an even share. The IR analysis of the previous layout fed the
-grid from the eight bond-pad pin shapes of each rail as ideal supplies,
-and its worst points lie by the clock root at the die centre, as far from
-every pad as the core allows. The power behind these figures is the
+assumes an even share. The IR analysis fed the grid from the eight
+bond-pad pin shapes of each rail as ideal supplies, and its worst points
+lie at clock buffers within 150 um of the die centre, as far from every
+pad as the core allows. The power behind these figures is the
 average of the workload run, which is idle most of the time (see Power).
 
 .. table:: Core supply current and static IR drop (typical corner, workload run)
@@ -87,8 +81,8 @@ average of the workload run, which is idle most of the time (see Power).
    current, 57.0 mW / 1.20 V                               47.5 mA  47.5 mA
    per pad pair, 47.5 mA / 8                               5.9 mA   5.9 mA
    per pad pair if all 67.0 mW came from VDD, 55.8 mA / 8  7.0 mA   7.0 mA
-   worst static IR drop, previous layout (limit 3%)        0.537%   0.488%
-                                                           6.44 mV  5.86 mV
+   worst static IR drop (limit 3%)                         0.537%   0.489%
+                                                           6.45 mV  5.87 mV
    ======================================================  =======  =======
 
 The IO supplies were not analysed, since they feed no logic cell. The pad
@@ -122,7 +116,7 @@ Clocks
 
 Every crossing between asynchronous clocks ends in a synchronizer, so the
 clocks can have any phase and a small frequency offset. The chip is
-timed at the frequencies above, and none of them may run faster. The
+signed off at the frequencies above, and none of them may run faster. The
 engines take at most 12.25 core cycles on average for the four ADC samples
 of a bunch slot, so core_clk must also stay above 12.25 / 4 = 3.0625 times
 the faster ADC clock (153.1 MHz with the ADCs at 50 MHz), or the readers
@@ -156,11 +150,11 @@ period jitter.
    ==================  ======  ===================  =============================================
    Clock               Period  Period jitter, peak  Measured setup slack (slow)
    ==================  ======  ===================  =============================================
-   core_clk            6.4 ns  192 ps               +0.408 ns, the worst path of the chip (result
-                                                    SRAM bank 1's read)
-   adca_clk, adcb_clk  20 ns   600 ps               +2.653 ns at the ADC data pins
-   ring_clk            100 ns  3.0 ns               +47.01 ns at the ring pins
-   core_clk in shift   40 ns   1.2 ns               +1.233 ns, the worst path in shift (a chain
+   core_clk            6.4 ns  192 ps               +0.343 ns, the worst path of the chip (engine
+                                                    0's LMS multiplier)
+   adca_clk, adcb_clk  20 ns   600 ps               +2.686 ns at the ADC data pins
+   ring_clk            100 ns  3.0 ns               +48.48 ns at the ring pins
+   core_clk in shift   40 ns   1.2 ns               +1.234 ns, the worst path in shift (a chain
                                                     input)
    ==================  ======  ===================  =============================================
 
@@ -216,7 +210,7 @@ three ADC periods. It is synchronized into each ADC domain, and the marked
 sample is the one completed three rising ADC edges after the first edge
 that sees trig high (Interface Specification, section Trigger and mark).
 The path from the trig pad to both synchronizers is bounded to 6.4 ns and
-takes at most 2.25 ns (slow corner, +4.151 ns slack). A trig edge
+takes at most 2.32 ns (slow corner, +4.081 ns slack). A trig edge
 close to a rising ADC clock edge can be seen at that edge or the next, so
 the mark is exact to one sample, and the two ADCs can mark samples up to
 one sample apart. The train starts OFFSET samples before the mark (at most
@@ -242,9 +236,9 @@ the capturing edge.
    ===================================================  ===========  ===========  ===========
    Around each capturing edge, ns                       slow         typical      fast
    ===================================================  ===========  ===========  ===========
-   setup, 3% uncertainty included (5.5 less the slack)  2.85         2.15         1.76
-   hold, 50 ps included (1.0 less the slack)            0.50         0.34         0.33
-   margin to the ADC's window, setup / hold             2.65 / 0.50  3.35 / 0.66  3.74 / 0.67
+   setup, 3% uncertainty included (5.5 less the slack)  2.81         2.10         1.70
+   hold, 50 ps included (1.0 less the slack)            0.50         0.34         0.32
+   margin to the ADC's window, setup / hold             2.69 / 0.50  3.40 / 0.66  3.80 / 0.68
    ===================================================  ===========  ===========  ===========
 
 On the board the data lines may therefore be up to about 2.6 ns slower
@@ -279,18 +273,18 @@ out_clk, for an FPGA that needs 3.0 ns setup and 1.0 ns hold in the
    ==========================================  ====  =======  ====
    ns                                          slow  typical  fast
    ==========================================  ====  =======  ====
-   earliest change (1.05 plus the hold slack)  1.93  2.08     2.23
-   latest change (6.616 less the setup slack)  4.20  3.64     3.36
-   FPGA setup margin, 12.8 - 3.0 - latest      5.60  6.16     6.44
-   FPGA hold margin, earliest - 1.0            0.93  1.08     1.23
+   earliest change (1.05 plus the hold slack)  1.87  2.05     2.22
+   latest change (6.616 less the setup slack)  4.19  3.65     3.38
+   FPGA setup margin, 12.8 - 3.0 - latest      5.61  6.15     6.42
+   FPGA hold margin, earliest - 1.0            0.87  1.05     1.22
    ==========================================  ====  =======  ====
 
-With equal trace delays the FPGA sees 5.6 ns of setup margin and 0.93 ns
+With equal trace delays the FPGA sees 5.6 ns of setup margin and 0.87 ns
 of hold margin at the slow corner. The board should match the traces of
 out_clk and the 17 bus lines. The constraints allow the bus to reach the
 FPGA up to 2.8 ns after out_clk (5.8 ns less the FPGA's 3.0 ns setup) and
-never before it. The recorded timing leaves 0.93 ns beyond that, so out_clk
-may arrive up to 0.93 ns after the bus lines at the slow corner. A short
+never before it. The recorded timing leaves 0.87 ns beyond that, so out_clk
+may arrive up to 0.87 ns after the bus lines at the slow corner. A short
 low phase of core_clk moves the change earlier by the same amount and
 comes out of the hold margin, so a duty cycle of 45 to 55% on core_clk
 costs up to 0.32 ns of it.
@@ -311,20 +305,27 @@ section Register ring.
    ====================================================================  =====  =======  =====
    ns                                                                    slow   typical  fast
    ====================================================================  =====  =======  =====
-   ring_in, ring_frame valid before the rising edge (55 less the slack)  7.99   6.13     5.11
-   ring_in, ring_frame held after the rising edge (45 less the slack)    -1.11  -0.59    -0.32
-   ring_out, earliest change after the rising edge                       6.87   3.95     2.56
-   ring_out, latest change after the rising edge                         8.13   4.90     3.27
+   ring_in, ring_frame valid before the rising edge (55 less the slack)  6.21   5.04     4.38
+   ring_in, ring_frame held after the rising edge (45 less the slack)    0.09   0.15     0.15
+   ring_out, earliest change after the rising edge                       7.08   4.06     2.62
+   ring_out, latest change after the rising edge                         8.52   5.12     3.38
    ====================================================================  =====  =======  =====
 
 The master may therefore change ring_in and ring_frame at any time from
-the rising edge to 92 ns after it, and sample ring_out anywhere from 8.2 ns
-after a rising edge to 2.5 ns after the next, for example on the next
-rising edge. In a chain of chips, ring_out of one chip drives ring_in of
-the next with more than 80 ns to spare, and ring_clk may reach the later
-chip up to 2.8 ns after the earlier one (both at the fast corner) before
-its hold is at risk. A negative hold time in the table means the input may
-already change that long before the edge.
+0.15 ns after the rising edge to 93.7 ns after it, and sample ring_out
+anywhere from 8.6 ns after a rising edge to 2.6 ns after the next, for
+example on the next rising edge.
+
+Note that both inputs must be held a little after the rising edge, from
+0.09 ns at the slow corner to 0.15 ns at the fast one. ring_frame reaches
+its first flop through the pad and two inverters, 0.39 ns at the fast
+corner, while ring_clk takes 0.61 ns through its pad, the test mux and its
+tree, and ring_in is only a little slower than ring_frame. A master that
+changes them on the falling edge, or 45 ns after the rising edge as the
+constraints assume, is far from this limit. In a chain of chips, ring_out
+of one chip drives ring_in of the next with more than 80 ns to spare, and
+ring_clk may reach the later chip up to 2.4 ns after the earlier one (both
+at the fast corner) before its hold is at risk.
 
 
 Test mode and scan
@@ -345,10 +346,10 @@ inputs (adcb_data[11:4], trig, ring_in and ring_frame).
    * - Pins
      - Timing
    * - chain inputs adca_data[11:0], adcb_data[3:0]
-     - driven 2 to 16 ns after the rising edge, 1.233 ns setup slack at
+     - driven 2 to 16 ns after the rising edge, 1.234 ns setup slack at
        the slow corner
    * - chain outputs out_data[15:0]
-     - change 2.27 to 10.49 ns after the rising edge (fast and slow
+     - change 2.27 to 10.04 ns after the rising edge (fast and slow
        corners), so a strobe 16 ns before the next rising edge has over
        13 ns to spare
    * - out_clk
@@ -440,22 +441,22 @@ sign-off command compares them with freshly built ones (rebuilt group,
      - Read back
    * - GDS, merged chip with seal ring and fill
      - ``bpm_top.gds``
-     - 469 MB
+     - 470 MB
      - KLayout finds the top cell bpm_top with the box of the die,
        3006 x 3006 um
    * - Verilog netlist, routed
      - ``bpm_top.v``
      - 35 MB
-     - OpenSTA links 338,398 instances and 53 ports against the kit's
+     - OpenSTA links 338,683 instances and 53 ports against the kit's
        Liberty
    * - Verilog netlist with supply pins
      - ``bpm_top_pg.v``
-     - 44 MB
+     - 45 MB
      - OpenROAD links the same instances and 57 ports against the kit's
        LEF
    * - SPEF
      - ``bpm_top.spef``
-     - 286 MB
+     - 287 MB
      - OpenSTA annotates every driver with a load (66 drivers without
        parasitics, none of them with a load)
    * - SDC, func and shift
@@ -465,12 +466,12 @@ sign-off command compares them with freshly built ones (rebuilt group,
        shift
    * - LEF abstract
      - ``bpm_top.lef``
-     - 67 kB
+     - 65 kB
      - OpenROAD finds the outline of the die and 57 pins for the 57
        ports, each pin a bond pad on TopMetal2
    * - Liberty, func, slow, typical and fast corners
      - ``bpm_top_slow.lib``, ``bpm_top_typ.lib``, ``bpm_top_fast.lib``
-     - 193 to 196 kB
+     - 193 to 197 kB
      - OpenSTA and synthesis each read one cell. At each corner 282 arcs
        agree with the full timing of the ports within 5 ps or 1%.
 
@@ -482,10 +483,11 @@ shift timing is in the SDC and in these notes.
 
 The models are written by the layout tool's timer and checked against that
 timer's full timing of the ports. OpenSTA, the sign-off timer, reads the
-same netlist and SPEF differently at the ADC clock muxes and needs the ADC
-data held 12 to 19 ps longer at the slow corner than the models state.
-Board timing done with the models should therefore add 20 ps to their ADC
-hold times, or take the hold from the table in ADC inputs.
+same netlist and SPEF a little differently and needs the ADC data held up
+to 9 ps longer at the slow corner than the models state (0.1 to 9 ps,
+depending on the pin). Board timing done with the models should therefore
+add 10 ps to their ADC hold times, or take the hold from the table in ADC
+inputs.
 
 
 Open items
@@ -494,15 +496,12 @@ Open items
 - The two FIFO read clocks lead their read registers by 0.17 to 0.18 ns in
   the extracted timing, below the 0.2 ns that the clock stage aims at (run
   record Early SRAM clocks and placement density). Their reads keep +0.43
-  and +0.46 ns of slack at the slow corner.
+  and +0.47 ns of slack at the slow corner.
 - The design has 149,189 logic cells, about 54% above the planned 97,000
   even at the lowest legal LANES, which is why the die is 3006 um
   (9.04 mm2) rather than the 2826 um of the plan's estimate.
-- The timing models understate the ADC data hold by 12 to 19 ps at the
+- The timing models understate the ADC data hold by up to 9 ps at the
   slow corner against the sign-off timer (see Hand-off views).
-- The release run of this layout failed max slew at nine reset pins and
-  stopped before its IR, LVS and DRC groups, so the IR drop above is that
-  of the previous layout.
 - Power is known only as an average over the workload run, which is
   mostly tap loading, and only at the typical corner. The supply currents
   and IR drop above scale with it.
