@@ -433,9 +433,9 @@ views_model_check = python3 scripts/check_views_model.py --liberty $(1) --paths 
 # Full timing of the ports at one corner, which the models are compared with
 # It runs in the timer that wrote the models, on the routed database and the SPEF, so that the
 # comparison judges the model and not two timers. OpenSTA on the same netlist and SPEF reads the
-# hold of the ADC data 12 to 19 ps later at the slow corner. It gives each ADC clock mux an
-# output slew of 0.084 ns for late paths against 0.053 ns here, likely from the deselected
-# core_clk input, whose slew is 0.23 ns.
+# hold of the ADC data up to 19 ps later at the slow corner (up to 9 ps on the release layout).
+# It gives each ADC clock mux an output slew of 0.084 ns for late paths against 0.053 ns here,
+# likely from the deselected core_clk input, whose slew is 0.23 ns.
 $(VIEWS_CHECK_DIR)/port_timing_%.txt: $(VIEWS_DIR)/$(TOP).spef $(SDC_FUNC) scripts/views_port_timing.tcl $(views_scripts)
 	@mkdir -p $(@D)
 	VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_REPORT=$@.new $(call LAYOUT_STAGE,scripts/views_port_timing.tcl,views_port_timing_$*)
