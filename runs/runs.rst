@@ -129,3 +129,33 @@ the placed or routed design without fill cells.
      - 0 router; 0 counted deck markers
      - 2,681,527
      - Whole sign-off run on the fixed fill (SIGNOFF PASS)
+   * - 514825b with engine regions at 70% (trial, not committed)
+     - detailed routing
+     - 149,189
+     - +0.374 (func, global route)
+     - 0.00
+     - 1,393 buffers
+     - 0
+     - 0 router
+     - not read
+     - Early SRAM clocks and placement density, section Placement density
+   * - cd78927 (record at 9f9bdef)
+     - GDS, views, release run
+     - 149,189
+     - +0.408 (func), +1.233 (shift), extracted
+     - 0.00
+     - +0.018 fast shift, 0.61% buffers
+     - 0
+     - 0 router; electrical failed (max slew on 9 reset pins), run stopped before DRC
+     - 2,685,985
+     - Release 1.0, section What was run
+   * - 607df96 (record at ccc695b)
+     - GDS, views, release run (SIGNOFF PASS)
+     - 149,189
+     - +0.343 (func), +1.234 (shift), extracted
+     - 0.00
+     - +0.031 fast shift, 0.61% buffers
+     - 0
+     - 0 router; 0 counted deck markers (591 rules and density)
+     - 2,696,135
+     - Release 1.0
