@@ -414,4 +414,14 @@ What failed or went unchecked
 Extra DRC decks
 ---------------
 
-@EXTRA_RESULT@
+``signoff run signoff/bpm_top.toml --only drc -j 4`` on the release run's
+GDS passed in 118 minutes (SIGNOFF PARTIAL, as with any ``--only`` run):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7053 s
+   deck | ran 863 KLayout rules, density; 0 counted markers
+
+It ran the kit's main and extra decks 0 to 5 and the density rules with
+0 counted markers, and noted the same 1,014 Pad.fR markers inside the
+kit's IO cells without counting them.
