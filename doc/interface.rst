@@ -674,8 +674,8 @@ The decision is taken once, at pairing, for both planes.
    * - no train running or held
      - start now
    * - a train running, none held
-     - hold if 1024 <= (S_new - S_run) mod 2^15 < 16384 on both sides,
-       otherwise drop and count
+     - hold if 1024 <= (S_new - S_run) mod 2^15 < 16384 on both sides and
+       the train does not abort in that cycle, otherwise drop and count
    * - a train running and one held
      - drop and count (third trigger)
 
@@ -691,11 +691,18 @@ first is held and starts the moment the first train ends.
 Contiguous trains
 -----------------
 
-If S_new = S_run + 1024 on both sides and the old train ended without an
-abort, the new train continues the old one. The engines keep their
-prediction line and a_line of the last bunch, and the readers do not deliver
-samples S_new to S_new + 3 again, because they were the old train's last
-window. Any other start clears the line and the amplitudes.
+If S_new = S_run + 1024 on both sides, the old train ended without an
+abort, and the new train is paired before the write index of either side
+reaches S_new + 512, the new train continues the old one. The engines keep
+their prediction line and a_line of the last bunch, and the readers do not
+deliver samples S_new to S_new + 3 again, because they were the old train's
+last window. Any other start clears the line and the amplitudes.
+
+The window keeps a trigger one whole lap of the index later (2^15 + 1024
+samples, about 676 us) from passing as contiguous, since its S_new matches
+too. A trigger exactly 1024 samples after the last is paired within about
+256 samples of S_new even at P = 250, and a held train starts as soon as the
+old one ends, so both stay well inside the window.
 
 Start latency
 -------------
@@ -720,7 +727,9 @@ train_control aborts the running train in both planes when:
   (watchdog).
 
 On abort the engines and readers stop at once, STATUS records the cause, and
-a held train is dropped and counted. The bunches that the position unit has
+a held train is dropped and counted. A trigger that pairs in the cycle in
+which the abort is decided is dropped and counted in the same way, and one
+that pairs a cycle later starts a new train. The bunches that the position unit has
 already taken finish with their real values. Marker triplets then fill the
 rest of the train's buffer, and the buffer is sent as usual. If the previous
 train's last bunches were still in the engines when the aborted train
@@ -781,6 +790,15 @@ address or resource, and what happens.
      - Held or dropped as in Trains, section Decision.
    * - third trigger
      - Dropped and counted.
+   * - trigger paired in the cycle in which the running train aborts
+     - Dropped and counted, like the held train that the abort drops. A
+       trigger paired one cycle later starts a train.
+   * - trigger event and a core reset (SOFT_RESET[2])
+     - An event that arrives while the core is in reset is discarded without
+       a count, except in the last two cycles of the reset, whose events leave
+       train_control's synchronizer after the release and are taken. Every
+       event in the cycles after the release is taken as usual, the first
+       core edge included.
    * - ring read of a counter or status bit that changes in the same cycle
      - The read returns the value before the change.
    * - ring write to STATUS and a sticky event in the same cycle
@@ -840,9 +858,12 @@ so a frame, trigger or sample that comes at that edge is taken.
        status. The buffer being filled and a full one not yet sent are lost,
        while one being sent keeps its full flag and completes, and the next
        train writes the other bank. A posted tap write not yet performed
-       is lost. Registers, counters and STATUS keep their values. A tap read
-       waits and completes after the reset, and the c tables are
-       recomputed.
+       is lost. Registers, counters and STATUS keep their values, the marks
+       in STATUS[9:6] included. train_control keeps following both ADCs'
+       event toggles and reset states through the reset, so an event at the
+       first core edge after the release is taken (see Conflicts and
+       ordering). A tap read waits and completes after the reset, and the
+       c tables are recomputed.
      - 32 core cycles. The logic needs less than one cycle, since assertion
        is asynchronous and the release takes two to three cycles. The event
        synchronizers must not produce an event on release.
