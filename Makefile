@@ -8,7 +8,19 @@ TOP := bpm_top
 LANES ?= 3
 THREADS ?= 8
 
-BUILD_DIR := build
+# Releases
+# Release 1.0 is built from the committed RTL through the whole flow. ECO=1 builds release
+# 1.1 in build/eco1 instead: eco/ holds its RTL and testbench changes as patches, which are
+# applied to a copy of the sources, and its layout is a functional ECO on the routed
+# database of release 1.0 (Design Specification, section Functional ECO).
+ECO ?=
+ECO_DIR_NAME ?= eco1
+RELEASE_DIR := build
+ifeq ($(ECO),1)
+BUILD_DIR := $(RELEASE_DIR)/$(ECO_DIR_NAME)
+else
+BUILD_DIR := $(RELEASE_DIR)
+endif
 PYTHON_EXE ?= python3
 SYNTH_DIR := $(BUILD_DIR)/synth
 RESULTS_DIR := $(BUILD_DIR)/pnr
@@ -26,6 +38,18 @@ design_field = $(shell python3 -c 'import json; d = json.load(open("design.json"
 RTL_FILES := $(call design_field,["files"])
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES := $(call design_field,["bench"]["files"])
+DESIGN_JSON := design.json
+BENCH_LIBRARY := tb
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_BENCH_PATCHES := $(sort $(wildcard eco/*_bench_*.patch))
+ifeq ($(ECO),1)
+SOURCE_DIR := $(BUILD_DIR)/src
+RTL_FILES := $(addprefix $(SOURCE_DIR)/,$(RTL_FILES))
+BENCH_FILES := $(addprefix $(SOURCE_DIR)/,$(BENCH_FILES))
+DESIGN_JSON := $(BUILD_DIR)/design.json
+BENCH_LIBRARY := $(SOURCE_DIR)/tb
+SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
+endif
 
 export TOP LANES THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT DESIGN_NETLIST RESULTS_DIR REPORTS_DIR SYNTH_DIR RTL_FILES
 
@@ -110,8 +134,65 @@ route_inputs = $(RESULTS_DIR)/9_groute.odb $(SDC_FUNC) $(SDC_SHIFT) flow/detail_
 route: $(RESULTS_DIR)/10_route.odb
 	@awk '{ print } $$2 != "0" { failed = 1 } END { exit failed || NR != 3 }' $(REPORTS_DIR)/10_route_summary.txt
 
+ifneq ($(ECO),1)
 $(RESULTS_DIR)/10_route.odb: $(SUMS_DIR)/route.sum
 	$(call LAYOUT_STAGE,flow/detail_route.tcl,10_route)
+endif
+
+# Functional ECO
+# The patched sources are a copy of the committed ones with every patch of eco/ applied in
+# name order, and the patched design description names the copies. The ECO stage takes
+# release 1.0's routed database, its netlist and its synthesized netlist, which a make of
+# release 1.0 brings up to date first, and writes the routed database of release 1.1 in
+# place of detailed routing, so that every later stage and check runs on it unchanged.
+ifeq ($(ECO),1)
+RELEASE_RESULTS := $(RELEASE_DIR)/pnr
+RELEASE_NETLIST := $(RELEASE_DIR)/synth/$(TOP).v
+SCAN_CHAINS := $(RELEASE_DIR)/reports/scan_chains.txt
+RELEASE_INPUTS := $(RELEASE_RESULTS)/10_route.odb $(RELEASE_RESULTS)/10_route.v $(RELEASE_NETLIST) $(SCAN_CHAINS)
+committed_sources = $(shell git ls-files rtl tb 2>/dev/null || find rtl tb -type f)
+
+$(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON) &: design.json $(committed_sources) $(ECO_PATCHES)
+	rm -rf $(SOURCE_DIR)
+	mkdir -p $(SOURCE_DIR)
+	cp -r rtl tb design.json $(SOURCE_DIR)/
+	for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch: $$(head -n 1 $$patch)"; \
+		patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -s -d $(SOURCE_DIR) < $$patch; \
+	done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+		d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
+		json.dump(d, open(sys.argv[3], "w"), indent=2)' $(SOURCE_DIR)/design.json $(SOURCE_DIR) $(DESIGN_JSON)
+
+$(RELEASE_INPUTS) &: FORCE
+	$(MAKE) --no-print-directory ECO= $(RELEASE_INPUTS) NETLIST_DB=$(RELEASE_RESULTS)/10_route.odb
+
+ECO_LIBERTY := $(SLOW_LIBS)
+eco_inputs = $(RELEASE_INPUTS) $(DESIGN_NETLIST) scripts/eco_cones.py flow/eco_patch.tcl flow/eco_route.tcl \
+	$(SDC_FUNC) $(SDC_SHIFT) $(flow_common)
+eco_settings = $(ECO_LIBERTY)
+
+$(RESULTS_DIR)/10_route.odb: $(SUMS_DIR)/eco.sum
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR)
+	python3 scripts/eco_cones.py --old $(RELEASE_NETLIST) --new $(DESIGN_NETLIST) \
+		--layout $(RELEASE_RESULTS)/10_route.v $(addprefix --liberty ,$(ECO_LIBERTY)) --scope u_train_control. \
+		--prefix eco1 --out $(BUILD_DIR)/cones.tcl | tee $(REPORTS_DIR)/eco_cones.log
+	ECO_START_DB=$(RELEASE_RESULTS)/10_route.odb ECO_CONES=$(BUILD_DIR)/cones.tcl ECO_PREFIX=eco1 \
+		$(call LAYOUT_STAGE,flow/eco_patch.tcl,eco_patch)
+	ECO_PREFIX=eco1 $(call LAYOUT_STAGE,flow/eco_route.tcl,10_route)
+
+# The cone comparison must also be seen to fail, when it is told that the patches change the
+# register file instead, since train_control's changed pins then lie outside that unit.
+.PHONY: eco-cones-bad
+eco-cones-bad: $(RELEASE_INPUTS) $(DESIGN_NETLIST)
+	@mkdir -p $(REPORTS_DIR)
+	! python3 scripts/eco_cones.py --old $(RELEASE_NETLIST) --new $(DESIGN_NETLIST) \
+		--layout $(RELEASE_RESULTS)/10_route.v $(addprefix --liberty ,$(ECO_LIBERTY)) --scope u_regs. \
+		--prefix eco1 --out $(BUILD_DIR)/cones_bad.tcl > $(REPORTS_DIR)/eco_cones_bad.log 2>&1
+	cat $(REPORTS_DIR)/eco_cones_bad.log
+	grep -q '^FAIL [0-9]* pins outside u_regs. change function' $(REPORTS_DIR)/eco_cones_bad.log
+endif
 
 # Filler cells
 fill_inputs = $(RESULTS_DIR)/10_route.odb flow/fill.tcl $(flow_common)
@@ -171,7 +252,10 @@ tm2-check-bad:
 # before the target fails.
 CORNERS := slow typ fast
 
-clock-report: $(RESULTS_DIR)/8_repair.odb
+CLOCK_DB ?= $(RESULTS_DIR)/8_repair.odb
+HOLD_DB ?= $(RESULTS_DIR)/8_repair.odb
+
+clock-report: $(CLOCK_DB)
 	@failed=0; \
 	for mode in func shift; do \
 		for corner in $(CORNERS); do \
@@ -185,7 +269,7 @@ clock-report: $(RESULTS_DIR)/8_repair.odb
 	done; \
 	[ $$failed -eq 0 ]
 
-hold-report: $(RESULTS_DIR)/8_repair.odb
+hold-report: $(HOLD_DB)
 	@failed=0; \
 	for corner in $(CORNERS); do \
 		if HOLD_CORNER=$$corner $(call LAYOUT_STAGE,scripts/hold_report.tcl,hold_$${corner}) > /dev/null; then \
@@ -199,12 +283,12 @@ hold-report: $(RESULTS_DIR)/8_repair.odb
 
 # Both reports must also be seen to fail, on a 0.05 ns skew limit and on a hold-buffer budget
 # of 0.01%. A crash does not count as a failure here.
-clock-report-bad: $(RESULTS_DIR)/8_repair.odb
+clock-report-bad: $(CLOCK_DB)
 	! CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SETTINGS=tests/cases/tight_clock_skew.tcl \
 		$(call LAYOUT_STAGE,scripts/clock_report.tcl,clock_bad_skew)
 	grep -q '^FAIL .* skew' $(REPORTS_DIR)/clock_bad_skew.log
 
-hold-report-bad: $(RESULTS_DIR)/8_repair.odb
+hold-report-bad: $(HOLD_DB)
 	! HOLD_CORNER=slow HOLD_SETTINGS=tests/cases/tiny_hold_budget.tcl \
 		$(call LAYOUT_STAGE,scripts/hold_report.tcl,hold_bad_budget)
 	grep -q '^FAIL hold buffers' $(REPORTS_DIR)/hold_bad_budget.log
@@ -219,7 +303,9 @@ exception-report: $(RESULTS_DIR)/10_route.odb scripts/exception_report.tcl
 early: $(RESULTS_DIR)/6_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_DIR)/early
 
-check: $(RESULTS_DIR)/6_placed.def
+CHECK_DB ?= $(RESULTS_DIR)/6_placed.odb
+
+check: $(CHECK_DB)
 	$(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_floorplan)
 
 # The check must also be seen to fail, once on a turned FIFO macro, once on chains that end on
@@ -274,7 +360,7 @@ GATE_NETLIST = $(basename $(NETLIST_DB)).v
 
 netlist: $(GATE_NETLIST)
 
-$(RESULTS_DIR)/6_placed.odb: $(RESULTS_DIR)/6_placed.def
+$(RESULTS_DIR)/6_placed.odb $(REPORTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/6_placed.def
 
 $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb flow/write_netlist.tcl $(flow_common)
 	NETLIST_DB=$< $(call LAYOUT_STAGE,flow/write_netlist.tcl,write_netlist_$*)
@@ -506,10 +592,10 @@ KIT_MODELS := $(kit_models)/sg13g2_stdcell/verilog/sg13g2_udp.v $(kit_models)/sg
 	$(foreach sram,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
 		RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(kit_models)/sg13g2_sram/verilog/$(sram).v)
 
-$(BUILD_DIR)/bench/files.f: design.json
+$(BUILD_DIR)/bench/files.f: $(DESIGN_JSON)
 	@mkdir -p $(@D)
 	@printf -- '-v %s\n' $(KIT_MODELS) > $@
-	@printf '%s\n' $(RTL_FILES) $(wildcard $(BENCH_FILES)) -y tb +libext+.sv >> $@
+	@printf '%s\n' $(RTL_FILES) $(wildcard $(BENCH_FILES)) -y $(BENCH_LIBRARY) +libext+.sv >> $@
 
 # A run passes when its last line is BENCH PASS, as in sign-off. Every run is tried before the
 # target fails.
@@ -523,8 +609,49 @@ bench: $(BUILD_DIR)/bench/files.f
 			echo "FAIL $$run, see $$log"; \
 			failed=$$((failed + 1)); \
 		fi; \
-	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'); \
 	[ $$failed -eq 0 ]
+
+# White-box runs
+# Two runs put their stimulus on exact cycles of train_control (a pairing in the cycle of an
+# abort, an event at each edge around a core reset) and find those cycles through signals inside
+# the design. The sign-off testbench may hold no such reference, so these runs are compiled with
+# BENCH_PROBES and run here. Without the define they fail.
+PROBE_RUNS := +test=abort_pairing +test=core_reset_event
+
+.PHONY: bench-probes
+bench-probes: $(BUILD_DIR)/bench/files.f
+	@{ echo +define+BENCH_PROBES; cat $<; } > $(BUILD_DIR)/bench/probes.f
+	@failed=0; \
+	for run in $(PROBE_RUNS); do \
+		log=$(BUILD_DIR)/bench/probes_$${run//[^a-z0-9_=]/}.log; \
+		if $(call SIMULATE,$(BUILD_DIR)/bench/probes.f,$$run +period_ns=6.4) > $$log 2>&1 && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+			echo "PASS $$run"; \
+		else \
+			echo "FAIL $$run, see $$log"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Errata of release 1.0
+# The testbench of release 1.1 runs on the RTL of 1.0, and exactly the runs that check the four
+# train-control faults of 1.0 must fail there, each with its error.
+ERRATA_RUNS := $(ERRATA_SIGNOFF_RUNS) abort_pairing core_reset_event
+ERRATA_DIR := $(RELEASE_DIR)/errata_1.0
+
+.PHONY: errata-1.0
+errata-1.0:
+	@status=0; \
+	$(MAKE) --no-print-directory ECO=1 ECO_DIR_NAME=errata_1.0 ECO_PATCHES="$(ECO_BENCH_PATCHES)" bench bench-probes \
+		> $(RELEASE_DIR)/errata_1.0.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(RELEASE_DIR)/errata_1.0.log; \
+	[ $$status -ne 0 ] || { echo "FAIL the 1.1 testbench passes on 1.0"; exit 1; }; \
+	failing=$$(sed -n 's/^FAIL +test=\([a-z0-9_]*\).*/\1/p' $(RELEASE_DIR)/errata_1.0.log | sort -u | tr '\n' ' '); \
+	wanted=$$(echo $(ERRATA_RUNS) | tr ' ' '\n' | sort -u | tr '\n' ' '); \
+	echo "failing on 1.0: $$failing"; \
+	[ "$$failing" = "$$wanted" ] || { echo "FAIL expected the runs $$wanted to fail"; exit 1; }; \
+	grep -h '^\[.*\] ERROR ' $(ERRATA_DIR)/bench/*.log | cut -c1-200
 
 # Reset check
 # The RTL starts from unknown registers and gets one rst_n pulse of the minimum length, after
@@ -532,7 +659,7 @@ bench: $(BUILD_DIR)/bench/files.f
 .PHONY: reset-check reset-check-bad
 RESET_CHECK_DIR := $(BUILD_DIR)/reset_check
 
-$(RESET_CHECK_DIR)/files.f: design.json
+$(RESET_CHECK_DIR)/files.f: $(DESIGN_JSON)
 	@mkdir -p $(@D)
 	@printf -- '-v %s\n' $(KIT_MODELS) > $@
 	@printf '%s\n' $(RTL_FILES) tests/reset_check/reset_check_tb.sv >> $@
@@ -592,12 +719,12 @@ ROUTED_DB = $(RESULTS_DIR)/10_route.odb
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= $(THREADS)
 ROUTED_SPEF = $(VIEWS_DIR)/$(TOP).spef
-OWN_CHECKS = check "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
+OWN_CHECKS = "check$(if $(filter 1,$(ECO)), CHECK_DB=$(ROUTED_DB))" "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
 	"clock-report CLOCK_DB=$(ROUTED_DB) CLOCK_SPEF=$(ROUTED_SPEF)" "hold-report HOLD_DB=$(ROUTED_DB) HOLD_SPEF=$(ROUTED_SPEF)" \
 	tm2-check views-check
 
-.PHONY: signoff
-signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def views
+.PHONY: signoff signoff-layout
+signoff-layout: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full || failed=1; \
 	for check in $(OWN_CHECKS); do \
@@ -609,6 +736,18 @@ signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def views
 		fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Both releases are signed off, one after the other, because one whole sign-off run of this
+# design takes up to 40 GB of the machine's 47. ECO=1 signs off release 1.1 alone.
+ifeq ($(ECO),1)
+signoff: signoff-layout
+else
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-layout || failed=1; \
+	$(MAKE) --no-print-directory ECO=1 signoff-layout || failed=1; \
+	[ $$failed -eq 0 ]
+endif
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv $(BUILD_DIR)/equiv_layout \
