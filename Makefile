@@ -637,13 +637,13 @@ bench-probes: $(BUILD_DIR)/bench/files.f
 # Errata of release 1.0
 # The testbench of release 1.1 runs on the RTL of 1.0, and exactly the runs that check the four
 # train-control faults of 1.0 must fail there, each with its error.
-ERRATA_RUNS := $(ERRATA_SIGNOFF_RUNS) abort_pairing core_reset_event
+ERRATA_RUNS := trigger resets reset_min abort_pairing core_reset_event
 ERRATA_DIR := $(RELEASE_DIR)/errata_1.0
 
 .PHONY: errata-1.0
 errata-1.0:
 	@status=0; \
-	$(MAKE) --no-print-directory ECO=1 ECO_DIR_NAME=errata_1.0 ECO_PATCHES="$(ECO_BENCH_PATCHES)" bench bench-probes \
+	$(MAKE) -k --no-print-directory ECO=1 ECO_DIR_NAME=errata_1.0 ECO_PATCHES="$(ECO_BENCH_PATCHES)" bench bench-probes \
 		> $(RELEASE_DIR)/errata_1.0.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL) ' $(RELEASE_DIR)/errata_1.0.log; \
 	[ $$status -ne 0 ] || { echo "FAIL the 1.1 testbench passes on 1.0"; exit 1; }; \
@@ -696,7 +696,7 @@ unit:
 	grep -E '^(ERROR|RESULT|train)' $(UNIT_DIR)/engine_$(LANES).log | tail -n 40
 	[ "$$(tail -n 1 $(UNIT_DIR)/engine_$(LANES).log)" = "ENGINE PASS" ]
 
-test:
+test: $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/test
 
 # Sign-off checks of the routed layout
@@ -719,7 +719,9 @@ ROUTED_DB = $(RESULTS_DIR)/10_route.odb
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= $(THREADS)
 ROUTED_SPEF = $(VIEWS_DIR)/$(TOP).spef
-OWN_CHECKS = "check$(if $(filter 1,$(ECO)), CHECK_DB=$(ROUTED_DB))" "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
+# The floorplan and scan check reads the placed database, before the clock trees, and so does not
+# apply to the ECO, which keeps placement, trees and chains of release 1.0 (sign-off's frozen check).
+OWN_CHECKS = $(if $(filter 1,$(ECO)),,check) "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
 	"clock-report CLOCK_DB=$(ROUTED_DB) CLOCK_SPEF=$(ROUTED_SPEF)" "hold-report HOLD_DB=$(ROUTED_DB) HOLD_SPEF=$(ROUTED_SPEF)" \
 	tm2-check views-check
 
