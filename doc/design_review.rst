@@ -11,6 +11,11 @@ kept. Every fault below was fixed in the architecture before the RTL. Each is
 covered by a testbench run (named by its ``+test`` argument) or by a flow
 run, and the last column says whether that run has been made and passed.
 
+Rows R29 to R33 are faults found in release 1.0 by reading its RTL
+against the Interface Specification. R29 to R32 are fixed by the
+functional ECO of release 1.1 (Design Specification, section Functional
+ECO), and R33 is open in both releases.
+
 Every testbench run listed passes, and the workload run prints
 ``FIGURE bunch_cycles 12.5``. The layout figures come from the first full
 pass to the GDS (run record First full pass to the GDS) unless a row says
@@ -358,3 +363,67 @@ design as it stands and the run that shows it.
        adds nothing, so no lane reads a half-written set.
      - Run train_writes: pilot bunches at slots 0 and 21, and at 0 and 5.
      - Passes.
+   * - R29
+     - high
+     - Release 1.0: a train that ends normally, and a trigger that pairs
+       33,792 samples later (1024 + 2^15, about 676 us) with the same
+       offset and slot phase. S_new = S_run + 1024 modulo 2^15, so the new
+       train was taken as contiguous: the readers skipped samples S to S+3
+       and the engines kept the line of 676 us before, and 129 of 768
+       words came out wrong, in bunches 0 to 50.
+     - A train is contiguous only if it is paired before the write index
+       of either side reaches S_new + 512 (Interface Specification,
+       section Contiguous trains). Patch 1 of release 1.1.
+     - Run trigger, last part: trains at offset 250 paired 1024 samples
+       after the last start and after it ended, then one a whole lap of
+       the index later, which must equal a fresh train.
+     - Fixed in 1.1. Fails on 1.0 (``make errata-1.0``), passes on 1.1.
+   * - R30
+     - medium
+     - Release 1.0: a trigger pairs, STATUS reads marks A = 3 and B = 1,
+       and SOFT_RESET = 0x4 clears STATUS[9:6] to 0 and 0, against the
+       specification's "STATUS keeps its values".
+     - The mark registers take the register file's reset. Patch 2.
+     - Runs resets and reset_min check STATUS[9:6] after every soft reset,
+       0xF and rst_n, no longer masked.
+     - Fixed in 1.1. Fails on 1.0, passes on 1.1.
+   * - R31
+     - low
+     - Release 1.0: with a train running and none held, a trigger pairs
+       in the cycle in which a watchdog abort rises. It was held and
+       started about two cycles after the abort, so one train too many was
+       sent and TRIGGER_DROPS was one short.
+     - A trigger paired in the cycle of an abort is dropped and counted,
+       and the conflicts table has the row. Patch 3.
+     - White-box run abort_pairing (``make ECO=1 bench-probes``): the
+       pairing swept from 4 cycles before to 2 after the abort, with
+       exactly one point in the abort cycle.
+     - Fixed in 1.1. Fails on 1.0, passes on 1.1.
+   * - R32
+     - low
+     - Release 1.0: SOFT_RESET = 0x4 while both ADCs run, and ADC A's
+       event toggle flips to be sampled at the first core edge after the
+       release. The event synchronizer and the toggle reference restarted
+       from 0, the event was never seen, B's event was dropped alone after
+       64 cycles, and no train started.
+     - The event and reset-state synchronizers, the toggle reference and
+       adc_live_q take the register file's reset, so they follow the ADCs
+       through a core reset. Every event from the last two cycles of the
+       reset on is taken. Patch 4.
+     - White-box run core_reset_event: A's event sampled at each edge from
+       4 before to 5 after the release.
+     - Fixed in 1.1. Fails on 1.0, passes on 1.1.
+   * - R33
+     - medium
+     - Both releases: a trigger at offset 250 whose start index S lies
+       before a wrap of the 15-bit write index W, with W below 256 after
+       the wrap (for example W = 184, S = 32,699). The test for a start
+       before the first sample since the ADC reset (W below 256 and
+       (W - S) mod 2^15 above W) also holds in the first 256 samples of
+       every lap, so the trigger is dropped and counted. About 0.8% of
+       triggers at offset 250 are lost this way.
+     - Open. The test needs a flag per side, set once W has passed 255
+       since that side's reset and kept through core resets, so the fix
+       adds two flops and is left to a later ECO.
+     - No run yet. A testbench check would fail on both releases.
+     - Open.

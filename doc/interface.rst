@@ -631,7 +631,9 @@ d. After a reset of either ADC domain or of the core, d is unset.
 * When both sides have an event and (cA - cB) mod 4 = d, the two are paired.
 * When both sides have events whose counts do not match, or one side has had
   an event alone for 64 core cycles, every pending event is dropped and
-  counted, and d becomes (last cA seen - last cB seen) mod 4.
+  counted, and d becomes (last cA seen - last cB seen) mod 4. A lone event
+  leaves an unset d unset, because the other side's last count may date
+  from before a core reset.
 * A new event on a side that already has one pending replaces it, and the old
   one is dropped and counted.
 
@@ -678,6 +680,12 @@ The decision is taken once, at pairing, for both planes.
        the train does not abort in that cycle, otherwise drop and count
    * - a train running and one held
      - drop and count (third trigger)
+
+The test for a start before the first sample since a reset also holds in
+the first 256 samples after every wrap of the write index, where it should
+not. In releases 1.0 and 1.1 a trigger whose S lies just before a wrap is
+therefore dropped and counted, about 0.8% of triggers at P = 250 (Design
+Review, row R33).
 
 A held train starts when the running train ends, that is when both readers
 have delivered sample S_run + 1027, if on both sides (write index - S_new)
@@ -844,7 +852,8 @@ so a frame, trigger or sample that comes at that edge is taken.
        period, leaves margin for the pad and the reset tree.
    * - SOFT_RESET[0], [1] (ADC A, B)
      - Clears that side's write index, event count and mark. The FIFO keeps
-       its contents. A running train aborts, d becomes unset, and the reader
+       its contents, and STATUS[9:6] keeps the marks of the last paired
+       event. A running train aborts, d becomes unset, and the reader
        starts again from the synchronized write pointer. The reset makes no
        trigger event and no read of an old word.
      - 32 core cycles (204.8 ns). train_control must see the reset through

@@ -364,6 +364,17 @@ words of SRAM 0, so a full recomputation takes 40 reads. A set that is
 written again while it is being recomputed is done once more. c_stale is
 high while any set is stale or being recomputed.
 
+The set number is three bits wide, but the table holds only sets 0 to 4, and
+no value from 5 to 7 can reach it. The register file limits the CONTROL field
+to 4 when it copies tap_set at a train start, and the engine limits it once
+more into start_set, which is the table's lookup_set and the only source of
+set_active and of a train job's set. A table job takes the lowest stale set,
+so its job_set is always in range too. Tap addresses with a set above 4 are
+answered by the register file and never reach an engine, and tap_access marks
+a set stale only for a write whose set is in range. Synthesis warns that
+value and stale can be read past their five entries, but those reads cannot
+occur, so we keep five entries and add no guard.
+
 In the engine, a train begins two cycles after train_start, once the previous
 train has finished there. At that point the engine takes the shadowed
 configuration, and the c of its set if the table holds it current and no
@@ -1229,3 +1240,67 @@ its input delayed by that count.
      - buffer tree from the north pad
    * - shift clock
      - core_clk pad, 40 ns, all five trees through their test muxes
+
+
+Functional ECO
+==============
+
+Release 1.1 changes the RTL of train_control and is built as a functional
+ECO on the routed database of release 1.0, so that the layout, the clock
+trees and the closed timing of 1.0 are kept. The committed RTL, testbench,
+constraints and flow scripts stay those of 1.0, and ``make`` still rebuilds
+the 1.0 database from them. The changes of 1.1 are patches in eco/, which
+``make ECO=1`` applies to a copy of the sources in build/eco1.
+
+The ECO stage takes the place of detailed routing in the 1.1 build:
+
+#. The patched RTL is synthesized on its own, with the script of 1.0.
+#. scripts/eco_cones.py compares the new netlist with the synthesized netlist
+   of 1.0, register pin by register pin. Where the structure of a pin's
+   fan-in cone differs, an SMT solver compares the two cones as functions of
+   the same registers, ports and macro pins. Inside train_control the pins
+   whose function differs are the changed ones. Outside it every cone must
+   keep its function, and the script fails if one does not.
+#. For each changed pin the new cone is copied into the database. A cone
+   input that 1.0 already computes, by the same structure from the same
+   registers and still on the same driver in the layout, is taken from the
+   layout, at the buffered copy of its net nearest to the new gate.
+   Everything else is created (named eco1_*).
+#. The pins are moved onto the new cones, and every gate of 1.0 that then
+   drives nothing is removed, with its antenna diodes.
+#. The new gates start at the mean place of the cells they connect to and
+   are legalized with every other cell locked. Electrical repair may buffer
+   only the changed nets and resize only the new gates. Only the changed
+   nets lose their wires, and global and detailed routing run incrementally.
+#. Antenna repair, filler cells and the GDS follow as in 1.0.
+
+No flop is added, so the clock trees and the scan chains of 1.0 stand
+unchanged. The moved reset pins join the nearest buffer of the register
+file's reset tree.
+
+.. list-table:: ECO of release 1.1 (``make ECO=1 route``)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - train_control register pins built differently by synthesis
+     - 233
+   * - of them with a changed function
+     - 49 (held, held_start, last_complete, drop_count[0], and the reset
+       pins of the marks, synchronizers, toggle reference and adc_live_q)
+   * - pins outside train_control built differently, same function
+     - 3,009
+   * - gates of the new cones
+     - 220
+   * - nets of 1.0 that the cones reuse
+     - 198
+   * - cells of 1.0 removed
+     - 76
+   * - repair buffers
+     - 21
+
+The goals of the 1.1 sign-off configuration follow from these sizes: at most
+260 cells added (the 220 cone gates and 40 for repair buffers), at most 90
+removed, none resized or moved, and at most 1,000 nets rerouted. The patch
+changes 429 nets, and the router also rewires some of their neighbours.
