@@ -69,25 +69,30 @@ core power divided by the supply voltage and the number of pairs, which
 assumes an even share. The IR analysis fed the grid from the eight
 bond-pad pin shapes of each rail as ideal supplies, and its worst points
 lie at clock buffers within 150 um of the die centre, as far from every
-pad as the core allows. The power behind these figures is the
-average of the workload run, which is idle most of the time (see Power).
+pad as the core allows. The power behind these figures is that of the six
+back-to-back trains of the workload run, the chip's full operating load
+(see Power).
 
-.. table:: Core supply current and static IR drop (typical corner, workload run)
+.. table:: Core supply current and static IR drop (typical corner, back-to-back trains, release 1.1)
 
-   ======================================================  =======  =======
-   Item                                                    VDD      VSS
-   ======================================================  =======  =======
-   power in the core, 67.0 mW less the pads' 10.0 mW       57.0 mW
-   current, 57.0 mW / 1.20 V                               47.5 mA  47.5 mA
-   per pad pair, 47.5 mA / 8                               5.9 mA   5.9 mA
-   per pad pair if all 67.0 mW came from VDD, 55.8 mA / 8  7.0 mA   7.0 mA
-   worst static IR drop (limit 3%)                         0.537%   0.489%
-                                                           6.45 mV  5.87 mV
-   ======================================================  =======  =======
+   ========================================================  ========  ========
+   Item                                                      VDD       VSS
+   ========================================================  ========  ========
+   power in the core, 258.2 mW less the pads' 22.3 mW        235.9 mW
+   current, 235.9 mW / 1.20 V                                196.6 mA  196.6 mA
+   per pad pair, 196.6 mA / 8                                24.6 mA   24.6 mA
+   per pad pair if all 258.2 mW came from VDD, 215.2 mA / 8  26.9 mA   26.9 mA
+   worst static IR drop (limit 3%)                           1.633%    1.435%
+                                                             19.6 mV   17.2 mV
+   ========================================================  ========  ========
+
+Averaged over the whole workload run, which loads taps for most of its
+1.24 ms, the chip draws 67.0 mW and the drop is 0.537% on VDD and 0.489%
+on VSS, in both releases.
 
 The IO supplies were not analysed, since they feed no logic cell. The pad
-cells drew 10.0 mW in the workload run, about 3.0 mA if all of it came
-from IOVDD at 3.3 V. The east bus sets the worst case: out_clk into 8 pF
+cells drew 22.3 mW over the back-to-back trains, about 6.8 mA if all of it
+came from IOVDD at 3.3 V. The east bus sets the worst case: out_clk into 8 pF
 at 78.125 MHz draws 8 pF x 3.3 V x 78.125 MHz = 2.1 mA, and each of the
 other 17 outputs, toggling on every word, 1.0 mA. That is 19.6 mA on the
 two east IO pairs, about 9.8 mA each. This is an estimate from the loads,
@@ -396,29 +401,30 @@ been generated (see Open items).
 Power
 =====
 
-.. table:: Power at the typical corner, workload run
+.. table:: Power at the typical corner, workload run, release 1.1
 
-   ====================  =====
-   Part                  mW
-   ====================  =====
-   clock trees           14.8
-   registers             35.1
-   combinational logic   3.5
-   SRAMs                 3.5
-   pads                  10.0
-   leakage               0.03
-   total                 67.0
-   ====================  =====
+   ====================  =======================  ==========
+   Part                  back-to-back trains, mW  whole run, mW
+   ====================  =======================  ==========
+   clock trees           47.2                     14.8
+   registers             123.7                    35.1
+   combinational logic   25.8                     3.5
+   SRAMs                 39.4                     3.5
+   pads                  22.3                     10.0
+   leakage               0.03                     0.03
+   total                 258.2                    67.0
+   ====================  =======================  ==========
 
 The workload is the testbench run ``test=workload`` with the ring at its
 10 MHz. It loads the 144 taps of one set through the ring, 144 frames of
 at least 64 ring cycles or about 0.9 ms of its 1.24 ms, and then runs one
 train and six back to back, each about 20.5 us, at the ADC rate. The
-figure is thus an average over a chip that is idle most of the time, and
-the power while trains run back to back is likely higher, by an amount
-that has not been computed. Switching activity comes from the routed netlist
-simulated without cell delays, so glitch power is left out. Power was
-computed at the typical corner (1.20 V, 25 C) only.
+operating figure is taken over the six back-to-back trains, from 1,093.5 us,
+after the last tap write, to 1,227.5 us, 0.5 us after the last output word.
+The whole run averages a chip that is idle most of the time. Switching
+activity comes from the routed netlist simulated without cell delays, so
+glitch power is left out. Power was computed at the typical corner (1.20 V,
+25 C) only.
 
 
 Hand-off views
@@ -502,9 +508,8 @@ Open items
   (9.04 mm2) rather than the 2826 um of the plan's estimate.
 - The timing models understate the ADC data hold by up to 9 ps at the
   slow corner against the sign-off timer (see Hand-off views).
-- Power is known only as an average over the workload run, which is
-  mostly tap loading, and only at the typical corner. The supply currents
-  and IR drop above scale with it.
+- Power is known at the typical corner only. The supply currents and IR
+  drop above scale with it.
 - The IO supplies and the simultaneous switching of the east bus were not
   analysed.
 - Scan capture is not timed and no test patterns exist, so the chains are

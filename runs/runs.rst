@@ -159,3 +159,13 @@ the placed or routed design without fill cells.
      - 0 router; 0 counted deck markers (591 rules and density)
      - 2,696,135
      - Release 1.0
+   * - 60773bf (ECO of release 1.1 on the layout of 607df96)
+     - ECO, GDS, views, sign-off groups but mutants, coverage and drc
+     - 149,245
+     - +0.343 (func), +1.234 (shift), extracted
+     - 0.00
+     - +0.030 fast shift, 0.61% buffers
+     - 0
+     - 0 router; drc 0 counted markers in its own run
+     - 2,697,777
+     - Release 1.1, section What was run
