@@ -13,3 +13,17 @@ bpm_top,setup_slack_ns,0.342886
 bpm_top,synth_cells,155770
 bpm_top,timed_endpoints,83218
 bpm_top,wire_length_um,8.60849e+06
+bpm_top_eco1,bench_bunch_cycles,12.5
+bpm_top_eco1,cell_area_um2,2.69778e+06
+bpm_top_eco1,core_area_um2,5.1969e+06
+bpm_top_eco1,die_area_um2,9.03604e+06
+bpm_top_eco1,excepted_endpoints,378
+bpm_top_eco1,exceptions,10
+bpm_top_eco1,hold_slack_ns,0.029816
+bpm_top_eco1,max_delays_ns,6.4
+bpm_top_eco1,period_ns,6.4
+bpm_top_eco1,power_mw,258.235
+bpm_top_eco1,setup_slack_ns,0.342886
+bpm_top_eco1,synth_cells,155860
+bpm_top_eco1,timed_endpoints,83218
+bpm_top_eco1,wire_length_um,8.62083e+06
