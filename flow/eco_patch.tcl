@@ -1,9 +1,4 @@
 # Functional ECO on the routed database of release 1.0
-# The patched RTL is synthesized on its own, and scripts/eco_cones.py lists the register pins
-# whose function changed with the gates of their new fan-in cones. Here those gates are
-# created beside their loads, the pins are moved onto the new cones, the gates that then
-# drive nothing are removed, and only the nets that changed are routed again. No clock
-# tree is rebuilt and no other cell moves.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] queries.tcl]

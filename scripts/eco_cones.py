@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Fan-in cones of the registers that a functional patch changes, for the ECO stage.
-
-Both netlists are flat synthesized netlists with register names kept. A register pin
-changes where the structure of its fan-in cone differs between the two, down to
-registers, macros, pads and ports, which match by name. The cone of each changed pin is
-written as the gates to create, with every cone input that the old netlist already
-computes (the same structure from the same registers) named by its old net and driver, so
-that the layout stage connects to that net and creates only what is new.
-"""
+"""Changed register pins of a patched netlist and their new fan-in cones, for the ECO stage."""
 
 import argparse
 import re
