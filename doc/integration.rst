@@ -7,14 +7,21 @@ inside its own pad ring, on a 3006 x 3006 um die in IHP SG13G2. The core
 runs at 1.2 V and the pads at 3.3 V. It takes two dual-channel ADCs on the
 west and south sides, sends X, Y and intensity of every bunch on a 16-bit
 bus on the east side, and is set up through a serial register ring on the
-north side, where the core clock, reset and trigger also enter. The design
-is signed off (SIGNOFF PASS, run record Release 1.0).
+north side, where the core clock, reset and trigger also enter. Release
+1.1 is signed off (SIGNOFF PASS, run record Release 1.1). It differs from
+release 1.0 only in train control, by a functional ECO on the same layout,
+so everything these notes say about pads, clocks, timing and views holds
+for both.
 
 These notes are for placing the chip in a package, on a board and on a
 tester. Registers, data formats and the exact arithmetic are in the
 Interface Specification, and the reasons behind sizes and margins in the
 Design Specification. Figures come from the run record Release 1.0, the
-release run on the routed layout of commit 607df96.
+release run on the routed layout of commit 607df96, except power and IR
+drop, which come from the release run of 1.1 (run record Release 1.1).
+Its timing, skew and hold figures are within 6 ps of 1.0's, and its
+hand-off views are built by ``make ECO=1 views`` into ``build/eco1/views``,
+with the abstract and models committed in ``views/1.1``.
 
 
 Pads

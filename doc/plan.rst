@@ -1300,6 +1300,11 @@ file's reset tree.
    * - repair buffers
      - 21
 
+The synthesized netlist of the patched RTL, which sign-off counts, has
+149,245 logic cells (56 more than that of 1.0) and the same 20,017
+registers, while the layout holds the cells of 1.0 with 241 added and 76
+removed.
+
 The goals of the 1.1 sign-off configuration follow from these sizes: at most
 260 cells added (the 220 cone gates and 40 for repair buffers), at most 90
 removed, none resized or moved, and at most 1,000 nets rerouted. The patch

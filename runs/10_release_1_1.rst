@@ -99,7 +99,10 @@ sign-off frozen check of step 3 then gave:
      - at most 1,000
 
 Ports, placement, clock trees, pins, pin order and outline passed, with the
-76 removed cells listed. A first try let electrical repair loose on the
+76 removed cells listed. The check does not count an added cell as a change
+of placement, and an except entry for the new cells (eco1_*) failed as
+matching no change, so only the removed cells are listed. No flop is added,
+so no clock tree gains a sink and every scan chain stays as in 1.0. A first try let electrical repair loose on the
 whole design. It resized 26 cells across the engines and moved one, and the
 worst setup slack at global routing fell from +0.297 to +0.265 ns. Repair
 now may buffer only the changed nets and resize only the new gates, with
@@ -175,15 +178,20 @@ Testbench checks on release 1.0
 -------------------------------
 
 ``make errata-1.0`` runs the testbench of 1.1 on the RTL of 1.0. Exactly
-the five runs that hold the new checks fail:
+the five runs that hold the new checks fail, each with its last line:
 
 .. code-block:: text
 
-   FAIL +test=resets
-   FAIL +test=reset_min +verilator+rand+reset+2 +verilator+seed+7
-   FAIL +test=trigger
-   FAIL +test=abort_pairing
-   FAIL +test=core_reset_event
+   +test=trigger (R29)              BENCH FAIL 2 errors
+   +test=resets (R30)               BENCH FAIL 3 errors
+   +test=reset_min (R30)            BENCH FAIL 1 errors
+   +test=abort_pairing (R31)        BENCH FAIL 2 errors
+   +test=core_reset_event (R32)     BENCH FAIL 6 errors
+
+and among their errors:
+
+.. code-block:: text
+
    [672138700] ERROR trigger paired in the cycle of the watchdog abort, dropped without a start:
      TRIGGER_DROPS 0x00070004 (7 starts, 4 drops), expected 0x00060005 (6 starts, 5 drops)
    [598838700] ERROR ADC A event at the core reset release edge, which must be taken:
@@ -204,3 +212,134 @@ tested.
 Writing the checks brought up a fifth fault, R33 in the Design Review,
 present in both releases: a trigger whose start lies just before a wrap of
 the write index is dropped. It is open, and no run checks it.
+
+Release run
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 46 14 34
+
+   * - Step
+     - Command
+     - Commit
+     - Result
+   * - 7
+     - ``.ci/run`` in a fresh clone with an empty ``build/`` and an empty
+       HOME
+     - 2915f11
+     - 43 of 43 steps passed in 26 min; both releases built to the routed
+       layout, 1.0 to the GDS and its views
+   * - 8
+     - ``make ECO=1 views THREADS=6``, same clone
+     - 2915f11
+     - GDS and views of 1.1 in 13 min; its DEF has the MD5 of the working
+       copy's, and its abstract and models equal ``views/1.1``
+   * - 9
+     - ``signoff run signoff/bpm_top.toml --only bench,size,placement,
+       routing,power,slack,constrained,exceptions --record -j 6``, then the
+       same on ``signoff/bpm_top_eco1.toml`` with frozen, ``-j 8``, same
+       build
+     - 2915f11
+     - 8 and 9 groups passed; 1.0's 14 figures equal its record, 1.1's
+       committed as c60d951
+   * - 10
+     - ``make signoff THREADS=8 SIGNOFF_CORES=10 SIGNOFF_FLAGS=--release``,
+       same clone
+     - c60d951
+     - SIGNOFF PASS at the release bars for both configurations, nothing
+       pending: 1.0 with 31 groups passed, 1.1 with 32 (frozen and goals
+       of the ECO included); every own check passed on each layout
+       (112 min)
+
+The commits between 2915f11 and c60d951 change documents and the record
+only, so step 10 found every stage of the clone current. A first start of
+step 10 was stopped after 12 minutes: the kit's extra DRC decks, started
+beside it on the GDS of 1.1, took the machine's memory, and the sign-off
+command of 1.0 was killed. The extra decks have therefore not run on 1.1.
+Step 10 was then started again with nothing beside it.
+
+.. code-block:: text
+
+   signoff 1.6d: bpm_top (block, ihp-sg13g2); logs in build/signoff/full
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  placement    3 of 3 items passed, 105 s
+   PASS  bench        18 of 18 items passed, 129 s
+   PASS  antenna      1 of 1 items passed, 173 s
+   PASS  grid         11 of 11 items passed, 178 s
+   PASS  crossings    10 of 10 items passed, 187 s
+   PASS  equiv        6 of 6 items passed, 214 s
+   PASS  coverage     3 of 3 items passed, 219 s
+   PASS  parasitics   3 of 3 items passed, 300 s
+   PASS  electrical   19 of 19 items passed, 300 s
+   PASS  slack        36 of 36 items passed, 325 s
+   PASS  corners      12 of 12 items passed, 326 s
+   PASS  macros       15 of 15 items passed, 326 s
+   PASS  exceptions   3 of 3 items passed, 513 s
+   PASS  constrained  19 of 19 items passed, 516 s
+   PASS  clocks       19 of 19 items passed, 533 s
+   PASS  sdc          25 of 25 items passed, 555 s
+   PASS  power        6 of 6 items passed, 846 s
+   PASS  gatesim      24 of 24 items passed, 880 s
+   PASS  routing      5 of 5 items passed, 951 s
+   PASS  mutants      3 of 3 items passed, 980 s
+   PASS  ir           2 of 2 items passed, 1130 s
+   PASS  rtl          7 of 7 items passed, 1613 s
+   PASS  drc          3 of 3 items passed, 1875 s
+   PASS  lvs          25 of 25 items passed, 2931 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bpm_top: 31 passed; not applicable: frozen, levels, faults
+
+.. code-block:: text
+
+   signoff 1.6d: bpm_top_eco1 (block, ihp-sg13g2); logs in build/eco1/signoff/full
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 80 s
+   PASS  bench        18 of 18 items passed, 134 s
+   PASS  crossings    10 of 10 items passed, 242 s
+   PASS  placement    3 of 3 items passed, 270 s
+   PASS  equiv        6 of 6 items passed, 282 s
+   PASS  antenna      1 of 1 items passed, 328 s
+   PASS  grid         11 of 11 items passed, 352 s
+   PASS  coverage     3 of 3 items passed, 354 s
+   PASS  parasitics   3 of 3 items passed, 397 s
+   PASS  electrical   19 of 19 items passed, 399 s
+   PASS  slack        36 of 36 items passed, 409 s
+   PASS  corners      12 of 12 items passed, 412 s
+   PASS  mutants      3 of 3 items passed, 434 s
+   PASS  macros       15 of 15 items passed, 558 s
+   PASS  exceptions   3 of 3 items passed, 604 s
+   PASS  constrained  19 of 19 items passed, 608 s
+   PASS  clocks       19 of 19 items passed, 608 s
+   PASS  sdc          25 of 25 items passed, 609 s
+   PASS  frozen       7 of 7 items passed, 615 s
+   PASS  gatesim      24 of 24 items passed, 852 s
+   PASS  power        6 of 6 items passed, 975 s
+   PASS  routing      5 of 5 items passed, 1133 s
+   PASS  ir           2 of 2 items passed, 1219 s
+   PASS  rtl          7 of 7 items passed, 1719 s
+   PASS  drc          3 of 3 items passed, 2190 s
+   PASS  lvs          25 of 25 items passed, 3449 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bpm_top_eco1: 32 passed; not applicable: levels, faults
+
+Every own check passed on each layout: for 1.0 the floorplan and scan
+check, the scan flush, the equivalence of the routed netlist, the reset
+check, the clock and hold reports with the extracted parasitics, the
+TopMetal2 check and the read-back of every view; for 1.1 the same but the
+floorplan check, which reads the placed database that the ECO keeps from
+1.0.

@@ -169,3 +169,13 @@ the placed or routed design without fill cells.
      - 0 router; drc 0 counted markers in its own run
      - 2,697,777
      - Release 1.1, section What was run
+   * - 2915f11 (record at c60d951), ECO of release 1.1
+     - ECO, GDS, views, release run of both releases (SIGNOFF PASS)
+     - 149,245
+     - +0.343 (func), +1.234 (shift), extracted
+     - 0.00
+     - +0.030 fast shift, 0.61% buffers
+     - 0
+     - 0 router; 0 counted deck markers (main rules and density)
+     - 2,697,777
+     - Release 1.1, section Release run
