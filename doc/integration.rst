@@ -506,11 +506,17 @@ inputs.
 Open items
 ==========
 
+- A trigger whose start index lies just before a wrap of the 15-bit write
+  index, with the index below 256 after the wrap, is dropped and counted in
+  TRIGGER_DROPS, in releases 1.0 and 1.1 (Design Review, row R33). About
+  0.8% of triggers at an offset of 250 are lost this way, fewer at smaller
+  offsets.
 - The two FIFO read clocks lead their read registers by 0.17 to 0.18 ns in
   the extracted timing, below the 0.2 ns that the clock stage aims at (run
   record Early SRAM clocks and placement density). Their reads keep +0.43
   and +0.47 ns of slack at the slow corner.
-- The design has 149,189 logic cells, about 54% above the planned 97,000
+- The design has 149,189 logic cells in release 1.0 and 149,245 in 1.1,
+  about 54% above the planned 97,000
   even at the lowest legal LANES, which is why the die is 3006 um
   (9.04 mm2) rather than the 2826 um of the plan's estimate.
 - The timing models understate the ADC data hold by up to 9 ps at the
