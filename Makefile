@@ -168,6 +168,9 @@ $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON) &: design.json $(committed_sources) $
 $(RELEASE_INPUTS) &: FORCE
 	$(MAKE) --no-print-directory ECO= $(RELEASE_INPUTS) NETLIST_DB=$(RELEASE_RESULTS)/10_route.odb
 
+# The patches change train_control alone. The cone comparison fails if a pin outside it changes
+# function, so the scope is checked and not assumed.
+ECO_SCOPE := u_train_control.
 ECO_LIBERTY := $(SLOW_LIBS)
 eco_inputs = $(RELEASE_INPUTS) $(DESIGN_NETLIST) scripts/eco_cones.py flow/eco_patch.tcl flow/eco_route.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT) $(flow_common)
@@ -176,7 +179,7 @@ eco_settings = $(ECO_LIBERTY)
 $(RESULTS_DIR)/10_route.odb: $(SUMS_DIR)/eco.sum
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR)
 	python3 scripts/eco_cones.py --old $(RELEASE_NETLIST) --new $(DESIGN_NETLIST) \
-		--layout $(RELEASE_RESULTS)/10_route.v $(addprefix --liberty ,$(ECO_LIBERTY)) --scope u_train_control. \
+		--layout $(RELEASE_RESULTS)/10_route.v $(addprefix --liberty ,$(ECO_LIBERTY)) --scope $(ECO_SCOPE) \
 		--prefix eco1 --out $(BUILD_DIR)/cones.tcl | tee $(REPORTS_DIR)/eco_cones.log
 	ECO_START_DB=$(RELEASE_RESULTS)/10_route.odb ECO_CONES=$(BUILD_DIR)/cones.tcl ECO_PREFIX=eco1 \
 		$(call LAYOUT_STAGE,flow/eco_patch.tcl,eco_patch)
