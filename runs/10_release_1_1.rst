@@ -254,9 +254,9 @@ Release run
 
 The commits between 2915f11 and c60d951 change documents and the record
 only, so step 10 found every stage of the clone current. Step 10 was
-started three times. The first start, in a clone outside the folder that
-holds the locked limits, gave lock N/A and was stopped at once, and the
-clone was moved beside the project, where lock passed. The second start
+started three times. The first start gave lock N/A, because the clone lay
+where the sign-off command finds no lock to compare, and was stopped at
+once. The clone was moved to where lock passed. The second start
 was stopped after 12 minutes: the kit's extra DRC decks, started
 beside it on the GDS of 1.1, took the machine's memory, and the sign-off
 command of 1.0 was killed. The extra decks have therefore not run on 1.1.
