@@ -9,17 +9,33 @@ LANES ?= 3
 THREADS ?= 8
 
 # Releases
-# Release 1.0 is built from the committed RTL through the whole flow. ECO=1 builds release
-# 1.1 in build/eco1 instead: eco/ holds its RTL and testbench changes as patches, which are
-# applied to a copy of the sources, and its layout is a functional ECO on the routed
-# database of release 1.0 (Design Specification, section Functional ECO).
-ECO ?=
-ECO_DIR_NAME ?= eco1
-RELEASE_DIR := build
+# Release 1.0 is built from the committed RTL through the whole flow. Releases 1.1 and 1.2 are
+# functional ECOs, each on the routed database of the release before it (Design Specification,
+# section Functional ECO). eco/1.1 and eco/1.2 hold their RTL and testbench changes as patches,
+# which are applied to a copy of the sources. ECO=1 builds release 1.1 in build/eco1 and ECO=2
+# release 1.2 in build/eco2. RELEASE=1.1 or RELEASE=1.2 says the same.
+RELEASE ?=
+release_eco = $(if $(filter 1.1,$(1)),1,$(if $(filter 1.2,$(1)),2))
+ifeq ($(origin ECO),undefined)
+ECO := $(if $(filter 1,$(words $(RELEASE))),$(call release_eco,$(RELEASE)))
+endif
 ifeq ($(ECO),1)
+ECO_DIR_NAME ?= eco1
+THIS_RELEASE := 1.1
+else ifeq ($(ECO),2)
+ECO_DIR_NAME ?= eco2
+THIS_RELEASE := 1.2
+else
+THIS_RELEASE := 1.0
+endif
+RELEASE_DIR := build
+ifneq ($(ECO),)
 BUILD_DIR := $(RELEASE_DIR)/$(ECO_DIR_NAME)
 else
 BUILD_DIR := $(RELEASE_DIR)
+endif
+ifeq ($(MAKELEVEL),0)
+$(info release $(THIS_RELEASE) in $(BUILD_DIR))
 endif
 PYTHON_EXE ?= python3
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -40,15 +56,16 @@ BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"
 BENCH_FILES := $(call design_field,["bench"]["files"])
 DESIGN_JSON := design.json
 BENCH_LIBRARY := tb
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_BENCH_PATCHES := $(sort $(wildcard eco/*_bench_*.patch))
-ifeq ($(ECO),1)
+PATCHES_1.1 := $(sort $(wildcard eco/1.1/*.patch))
+PATCHES_1.2 := $(PATCHES_1.1) $(sort $(wildcard eco/1.2/*.patch))
+ECO_PATCHES ?= $(PATCHES_$(THIS_RELEASE))
+ifneq ($(ECO),)
 SOURCE_DIR := $(BUILD_DIR)/src
 RTL_FILES := $(addprefix $(SOURCE_DIR)/,$(RTL_FILES))
 BENCH_FILES := $(addprefix $(SOURCE_DIR)/,$(BENCH_FILES))
 DESIGN_JSON := $(BUILD_DIR)/design.json
 BENCH_LIBRARY := $(SOURCE_DIR)/tb
-SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
+SIGNOFF_CONFIG := signoff/$(TOP)_eco$(ECO).toml
 endif
 
 export TOP LANES THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT DESIGN_NETLIST RESULTS_DIR REPORTS_DIR SYNTH_DIR RTL_FILES
@@ -134,22 +151,24 @@ route_inputs = $(RESULTS_DIR)/9_groute.odb $(SDC_FUNC) $(SDC_SHIFT) flow/detail_
 route: $(RESULTS_DIR)/10_route.odb
 	@awk '{ print } $$2 != "0" { failed = 1 } END { exit failed || NR != 3 }' $(REPORTS_DIR)/10_route_summary.txt
 
-ifneq ($(ECO),1)
+ifeq ($(ECO),)
 $(RESULTS_DIR)/10_route.odb: $(SUMS_DIR)/route.sum
 	$(call LAYOUT_STAGE,flow/detail_route.tcl,10_route)
 endif
 
 # Functional ECO
-# The patched sources are a copy of the committed ones with every patch of eco/ applied in
-# name order, and the patched design description names the copies. The ECO stage takes
-# release 1.0's routed database, its netlist and its synthesized netlist, which a make of
-# release 1.0 brings up to date first, and writes the routed database of release 1.1 in
-# place of detailed routing, so that every later stage and check runs on it unchanged.
-ifeq ($(ECO),1)
-RELEASE_RESULTS := $(RELEASE_DIR)/pnr
-RELEASE_NETLIST := $(RELEASE_DIR)/synth/$(TOP).v
-SCAN_CHAINS := $(RELEASE_DIR)/reports/scan_chains.txt
-RELEASE_INPUTS := $(RELEASE_RESULTS)/10_route.odb $(RELEASE_RESULTS)/10_route.v $(RELEASE_NETLIST) $(SCAN_CHAINS)
+# The patched sources are a copy of the committed ones with the release's patches applied in
+# order, and the patched design description names the copies. The ECO stage takes the routed
+# database of the release before, its netlist, its synthesized netlist and its scan chain
+# report, which a make of that release brings up to date first, and writes the routed database
+# in place of detailed routing, so that every later stage and check runs on it unchanged.
+ifneq ($(ECO),)
+START_ECO := $(if $(filter 2,$(ECO)),1,)
+START_DIR := $(if $(START_ECO),$(RELEASE_DIR)/eco$(START_ECO),$(RELEASE_DIR))
+START_RESULTS := $(START_DIR)/pnr
+START_NETLIST := $(START_DIR)/synth/$(TOP).v
+START_SCAN_CHAINS := $(START_DIR)/reports/scan_chains.txt
+START_INPUTS := $(START_RESULTS)/10_route.odb $(START_RESULTS)/10_route.v $(START_NETLIST) $(START_SCAN_CHAINS)
 committed_sources = $(shell git ls-files rtl tb 2>/dev/null || find rtl tb -type f)
 
 $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON) &: design.json $(committed_sources) $(ECO_PATCHES)
@@ -165,36 +184,38 @@ $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON) &: design.json $(committed_sources) $
 		d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
 		json.dump(d, open(sys.argv[3], "w"), indent=2)' $(SOURCE_DIR)/design.json $(SOURCE_DIR) $(DESIGN_JSON)
 
-$(RELEASE_INPUTS) &: FORCE
-	$(MAKE) --no-print-directory ECO= $(RELEASE_INPUTS) NETLIST_DB=$(RELEASE_RESULTS)/10_route.odb
+$(START_INPUTS) &: FORCE
+	$(MAKE) --no-print-directory ECO=$(START_ECO) $(START_INPUTS) NETLIST_DB=$(START_RESULTS)/10_route.odb
 
 # The patches change train_control alone. The cone comparison fails if a pin outside it changes
 # function, so the scope is checked and not assumed.
 ECO_SCOPE := u_train_control.
+ECO_PREFIX := eco$(ECO)
 ECO_LIBERTY := $(SLOW_LIBS)
-eco_inputs = $(RELEASE_INPUTS) $(DESIGN_NETLIST) scripts/eco_cones.py flow/eco_patch.tcl flow/eco_route.tcl \
+eco_inputs = $(START_INPUTS) $(DESIGN_NETLIST) scripts/eco_cones.py flow/eco_patch.tcl flow/eco_route.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT) $(flow_common)
 eco_settings = $(ECO_LIBERTY)
+eco_cones = python3 scripts/eco_cones.py --old $(START_NETLIST) --new $(DESIGN_NETLIST) \
+	--layout $(START_RESULTS)/10_route.v $(addprefix --liberty ,$(ECO_LIBERTY)) --scope $(1) \
+	--prefix $(ECO_PREFIX) --out $(2)
 
 $(RESULTS_DIR)/10_route.odb: $(SUMS_DIR)/eco.sum
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR)
-	python3 scripts/eco_cones.py --old $(RELEASE_NETLIST) --new $(DESIGN_NETLIST) \
-		--layout $(RELEASE_RESULTS)/10_route.v $(addprefix --liberty ,$(ECO_LIBERTY)) --scope $(ECO_SCOPE) \
-		--prefix eco1 --out $(BUILD_DIR)/cones.tcl | tee $(REPORTS_DIR)/eco_cones.log
-	ECO_START_DB=$(RELEASE_RESULTS)/10_route.odb ECO_CONES=$(BUILD_DIR)/cones.tcl ECO_PREFIX=eco1 \
-		$(call LAYOUT_STAGE,flow/eco_patch.tcl,eco_patch)
-	ECO_PREFIX=eco1 $(call LAYOUT_STAGE,flow/eco_route.tcl,10_route)
+	$(call eco_cones,$(ECO_SCOPE),$(BUILD_DIR)/cones.tcl) | tee $(REPORTS_DIR)/eco_cones.log
+	ECO_START_DB=$(START_RESULTS)/10_route.odb ECO_CONES=$(BUILD_DIR)/cones.tcl ECO_PREFIX=$(ECO_PREFIX) \
+		ECO_START_CHAINS=$(START_SCAN_CHAINS) $(call LAYOUT_STAGE,flow/eco_patch.tcl,eco_patch)
+	ECO_PREFIX=$(ECO_PREFIX) $(call LAYOUT_STAGE,flow/eco_route.tcl,10_route)
+
+$(REPORTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/10_route.odb
 
 # The cone comparison must also be seen to fail, when it is told that the patches change the
 # register file instead, since train_control's changed pins then lie outside that unit.
 .PHONY: eco-cones-bad
-eco-cones-bad: $(RELEASE_INPUTS) $(DESIGN_NETLIST)
+eco-cones-bad: $(START_INPUTS) $(DESIGN_NETLIST)
 	@mkdir -p $(REPORTS_DIR)
-	! python3 scripts/eco_cones.py --old $(RELEASE_NETLIST) --new $(DESIGN_NETLIST) \
-		--layout $(RELEASE_RESULTS)/10_route.v $(addprefix --liberty ,$(ECO_LIBERTY)) --scope u_regs. \
-		--prefix eco1 --out $(BUILD_DIR)/cones_bad.tcl > $(REPORTS_DIR)/eco_cones_bad.log 2>&1
+	! $(call eco_cones,u_regs.,$(BUILD_DIR)/cones_bad.tcl) > $(REPORTS_DIR)/eco_cones_bad.log 2>&1
 	cat $(REPORTS_DIR)/eco_cones_bad.log
-	grep -q '^FAIL [0-9]* pins outside u_regs. change function' $(REPORTS_DIR)/eco_cones_bad.log
+	grep -Eq '^FAIL ([0-9]* pins outside u_regs\. change function|.* is new outside u_regs\.)' $(REPORTS_DIR)/eco_cones_bad.log
 endif
 
 # Filler cells
@@ -256,13 +277,15 @@ tm2-check-bad:
 CORNERS := slow typ fast
 
 CLOCK_DB ?= $(RESULTS_DIR)/8_repair.odb
+# The clock report also gives the insertion delay of registers that an ECO added.
+ECO_CHANGES := $(if $(ECO),$(REPORTS_DIR)/eco_changes.txt)
 HOLD_DB ?= $(RESULTS_DIR)/8_repair.odb
 
 clock-report: $(CLOCK_DB)
 	@failed=0; \
 	for mode in func shift; do \
 		for corner in $(CORNERS); do \
-			if CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(call LAYOUT_STAGE,scripts/clock_report.tcl,clock_$${mode}_$${corner}) > /dev/null; then \
+			if CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_ECO_CHANGES=$(ECO_CHANGES) $(call LAYOUT_STAGE,scripts/clock_report.tcl,clock_$${mode}_$${corner}) > /dev/null; then \
 				echo "PASS clock report $$mode $$corner"; \
 			else \
 				echo "FAIL clock report $$mode $$corner, see $(REPORTS_DIR)/clock_$${mode}_$${corner}.log"; \
@@ -363,7 +386,9 @@ GATE_NETLIST = $(basename $(NETLIST_DB)).v
 
 netlist: $(GATE_NETLIST)
 
+ifeq ($(ECO),)
 $(RESULTS_DIR)/6_placed.odb $(REPORTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/6_placed.def
+endif
 
 $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb flow/write_netlist.tcl $(flow_common)
 	NETLIST_DB=$< $(call LAYOUT_STAGE,flow/write_netlist.tcl,write_netlist_$*)
@@ -615,12 +640,15 @@ bench: $(BUILD_DIR)/bench/files.f
 	done < <(python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'); \
 	[ $$failed -eq 0 ]
 
-# White-box runs
-# Two runs put their stimulus on exact cycles of train_control (a pairing in the cycle of an
-# abort, an event at each edge around a core reset) and find those cycles through signals inside
-# the design. The sign-off testbench may hold no such reference, so these runs are compiled with
-# BENCH_PROBES and run here. Without the define they fail.
-PROBE_RUNS := +test=abort_pairing +test=core_reset_event
+# Runs outside the sign-off list
+# The sign-off testbench holds twelve runs at most, each well under a second of simulated
+# time. These runs are longer or put their stimulus on exact cycles of train_control, which
+# they find through signals inside the design. The sign-off testbench may hold no such
+# reference, so they are compiled with BENCH_PROBES and run here. Without the define the
+# white-box runs fail.
+PROBE_RUNS_1.1 := +test=abort_pairing +test=core_reset_event
+PROBE_RUNS_1.2 := $(PROBE_RUNS_1.1) +test=abort_overrun +test=abort_adc_reset +test=start_after_wrap
+PROBE_RUNS := $(PROBE_RUNS_$(THIS_RELEASE))
 
 .PHONY: bench-probes
 bench-probes: $(BUILD_DIR)/bench/files.f
@@ -637,24 +665,40 @@ bench-probes: $(BUILD_DIR)/bench/files.f
 	done; \
 	[ $$failed -eq 0 ]
 
-# Errata of release 1.0
-# The testbench of release 1.1 runs on the RTL of 1.0, and exactly the runs that check the four
-# train-control faults of 1.0 must fail there, each with its error.
-ERRATA_RUNS := trigger resets reset_min abort_pairing core_reset_event
-ERRATA_DIR := $(RELEASE_DIR)/errata_1.0
+# Errata
+# The testbench of a later release runs on the RTL of an earlier one, and exactly the runs that
+# check the faults which the later releases fix must fail there, each with its error.
+# $(call errata,RTL release,testbench release,runs that must fail)
+BENCH_PATCHES_1.1 := $(filter %_bench_train_control.patch,$(PATCHES_1.1))
+BENCH_PATCHES_1.2 := $(BENCH_PATCHES_1.1) $(sort $(wildcard eco/1.2/*_bench_*.patch))
+ERRATA_RUNS_1.1 := trigger resets reset_min abort_pairing core_reset_event
+ERRATA_RUNS_1.2 := start_after_wrap
 
-.PHONY: errata-1.0
+define errata
+@status=0; \
+name=errata_$(1)_$(2); \
+$(MAKE) -k --no-print-directory ECO=$(call release_eco,$(2)) ECO_DIR_NAME=$$name \
+	ECO_PATCHES="$(filter-out $(BENCH_PATCHES_$(1)),$(PATCHES_$(1))) $(BENCH_PATCHES_$(2))" bench bench-probes \
+	> $(RELEASE_DIR)/$$name.log 2>&1 || status=$$?; \
+grep -E '^(applying|PASS|FAIL) ' $(RELEASE_DIR)/$$name.log | cut -c1-120; \
+[ $$status -ne 0 ] || { echo "FAIL the $(2) testbench passes on $(1)"; exit 1; }; \
+failing=$$(sed -n 's/^FAIL +test=\([a-z0-9_]*\).*/\1/p' $(RELEASE_DIR)/$$name.log | sort -u | tr '\n' ' '); \
+wanted=$$(echo $(3) | tr ' ' '\n' | sort -u | tr '\n' ' '); \
+echo "failing on $(1): $$failing"; \
+[ "$$failing" = "$$wanted" ] || { echo "FAIL expected the runs $$wanted to fail"; exit 1; }; \
+grep -h '^\[.*\] ERROR ' $(RELEASE_DIR)/$$name/bench/*.log | cut -c1-200
+endef
+
+# Release 1.0 against the testbenches of 1.1 and 1.2, and release 1.1 against that of 1.2
+.PHONY: errata-1.0 errata-1.0-1.2 errata-1.1
 errata-1.0:
-	@status=0; \
-	$(MAKE) -k --no-print-directory ECO=1 ECO_DIR_NAME=errata_1.0 ECO_PATCHES="$(ECO_BENCH_PATCHES)" bench bench-probes \
-		> $(RELEASE_DIR)/errata_1.0.log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL) ' $(RELEASE_DIR)/errata_1.0.log; \
-	[ $$status -ne 0 ] || { echo "FAIL the 1.1 testbench passes on 1.0"; exit 1; }; \
-	failing=$$(sed -n 's/^FAIL +test=\([a-z0-9_]*\).*/\1/p' $(RELEASE_DIR)/errata_1.0.log | sort -u | tr '\n' ' '); \
-	wanted=$$(echo $(ERRATA_RUNS) | tr ' ' '\n' | sort -u | tr '\n' ' '); \
-	echo "failing on 1.0: $$failing"; \
-	[ "$$failing" = "$$wanted" ] || { echo "FAIL expected the runs $$wanted to fail"; exit 1; }; \
-	grep -h '^\[.*\] ERROR ' $(ERRATA_DIR)/bench/*.log | cut -c1-200
+	$(call errata,1.0,1.1,$(ERRATA_RUNS_1.1))
+
+errata-1.0-1.2:
+	$(call errata,1.0,1.2,$(ERRATA_RUNS_1.1) abort_overrun $(ERRATA_RUNS_1.2))
+
+errata-1.1:
+	$(call errata,1.1,1.2,$(ERRATA_RUNS_1.2))
 
 # Reset check
 # The RTL starts from unknown registers and gets one rst_n pulse of the minimum length, after
@@ -723,13 +767,22 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= $(THREADS)
 ROUTED_SPEF = $(VIEWS_DIR)/$(TOP).spef
 # The floorplan and scan check reads the placed database, before the clock trees, and so does not
-# apply to the ECO, which keeps placement, trees and chains of release 1.0 (sign-off's frozen check).
-OWN_CHECKS = $(if $(filter 1,$(ECO)),,check) "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
+# apply to an ECO release, which keeps the placement and trees of the release before it (sign-off's
+# frozen check). An ECO release runs its runs outside the sign-off list instead.
+OWN_CHECKS = $(if $(ECO),bench-probes,check) "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
 	"clock-report CLOCK_DB=$(ROUTED_DB) CLOCK_SPEF=$(ROUTED_SPEF)" "hold-report HOLD_DB=$(ROUTED_DB) HOLD_SPEF=$(ROUTED_SPEF)" \
 	tm2-check views-check
 
-.PHONY: signoff signoff-layout
-signoff-layout: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def views
+# The frozen check of an ECO release compares its layout with the filled one of the release before.
+FROZEN_START := $(if $(ECO),$(START_RESULTS)/11_fill.def)
+
+ifneq ($(ECO),)
+$(FROZEN_START): FORCE
+	$(MAKE) --no-print-directory ECO=$(START_ECO) $@
+endif
+
+.PHONY: signoff-layout
+signoff-layout: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def views $(FROZEN_START)
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full || failed=1; \
 	for check in $(OWN_CHECKS); do \
@@ -742,15 +795,22 @@ signoff-layout: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def views
 	done; \
 	[ $$failed -eq 0 ]
 
-# Both releases are signed off, one after the other, because one whole sign-off run of this
-# design takes up to 40 GB of the machine's 47. ECO=1 signs off release 1.1 alone.
-ifeq ($(ECO),1)
+# make signoff signs off the newest release, and RELEASE names others (RELEASE="1.1 1.2"). They
+# run one after the other, because one whole sign-off run of this design takes up to 40 GB of
+# the machine's 47. Building a release builds the ones before it up to their routed databases.
+SIGNOFF_RELEASES := $(or $(RELEASE),1.2)
+
+.PHONY: signoff
+ifeq ($(origin ECO),command line)
 signoff: signoff-layout
 else
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-layout || failed=1; \
-	$(MAKE) --no-print-directory ECO=1 signoff-layout || failed=1; \
+	for release in $(SIGNOFF_RELEASES); do \
+		case $$release in 1.0) eco= ;; 1.1) eco=1 ;; 1.2) eco=2 ;; *) echo "FAIL no release $$release"; exit 1 ;; esac; \
+		echo "signing off release $$release"; \
+		$(MAKE) --no-print-directory ECO=$$eco signoff-layout || failed=1; \
+	done; \
 	[ $$failed -eq 0 ]
 endif
 

@@ -8,10 +8,23 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set prefix $::env(ECO_PREFIX)
 source $::env(ECO_CONES)
-puts "eco: [llength $eco_endpoints] register pins change, [llength $eco_gates] gates to create,\
-  [llength $eco_existing] nets of release 1.0 to reuse"
+puts "eco: [llength $eco_endpoints] register pins change, [llength $eco_gates] gates and\
+  [llength $eco_registers] registers to create, [llength $eco_existing] nets of the start database to reuse"
 
-# Nets of release 1.0
+# New registers
+# Each becomes the scan twin of the flop that synthesis gave it and is placed
+# like a gate. Its clock, scan and test pins are joined once it has a legal place.
+set register_names [list]
+set register_peers [dict create]
+foreach register $eco_registers {
+  lassign $register name master pins clock_pin peers
+  set name [string map {[ \\[ ] \\]} $name]
+  lappend eco_gates [list $name [dict get $scan_flop_map $master] $pins]
+  lappend register_names $name
+  dict set register_peers $name [list $clock_pin $peers]
+}
+
+# Nets of the start database
 # Each cone input must still be on the net that synthesis gave it, with the same driver.
 # Repair may have buffered the net since, so a load connects to the nearest copy behind
 # plain buffers, never behind a hold buffer.
@@ -92,11 +105,15 @@ foreach endpoint $eco_endpoints {
   dict lappend endpoint_places $net [location $inst]
 }
 
+# A new register is not drawn towards the root of its reset net.
 set anchors [dict create]
 foreach gate $eco_gates {
   lassign $gate name master pins
   set points [list]
   dict for {pin net} $pins {
+    if {[lsearch -exact $register_names $name] >= 0 && $pin eq "RESET_B"} {
+      continue
+    }
     if {[dict exists $reused $net]} {
       set driver [[dict get $reused $net] getFirstOutput]
       if {$driver ne "NULL"} {
@@ -274,6 +291,128 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
+# Clock pins of the new registers
+# A new register joins the nearest leaf net of its peers that still has room
+# under the fanout limit, so that no tree is rebuilt.
+foreach name $register_names {
+  set inst [$block findInst $name]
+  lassign [location $inst] x y
+  lassign [dict get $register_peers $name] clock_pin peers
+  set leaf NULL
+  set best_distance Inf
+  foreach peer $peers {
+    set peer_inst [$block findInst $peer]
+    if {$peer_inst eq "NULL"} {
+      continue
+    }
+    set net [[$peer_inst findITerm $clock_pin] getNet]
+    set sinks [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+    if {$sinks >= $clock_fanout_limit} {
+      continue
+    }
+    lassign [location $peer_inst] u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$distance < $best_distance} {
+      set leaf $net
+      set best_distance $distance
+    }
+  }
+  if {$leaf eq "NULL"} {
+    error "eco: no leaf net of the peers of $name has room for another sink"
+  }
+  [$inst findITerm $clock_pin] connect $leaf
+  dict set touched [$leaf getName] $leaf
+  puts "eco: $name clocked from [$leaf getName], [format %.1f [microns $best_distance]] um from its nearest peer on it"
+}
+
+# Scan chains
+# A new register goes between the two neighbours on its own clock tree whose
+# chain it lengthens least, so that no lockup latch is needed. A first
+# synchronizer stage keeps the flop that it feeds behind it.
+set chains [list]
+set chain_cells [dict create]
+set chain_file [open $::env(ECO_START_CHAINS)]
+foreach line [split [read $chain_file] \n] {
+  if {[regexp {^chain (\d+) in (\S+) out (\S+) flops (\d+) lockups (\d+)$} $line -> index in out flops lockups]} {
+    lappend chains [list $index $in $out $flops $lockups]
+    dict set chain_cells [llength $chains] [list]
+  } elseif {[string trim $line] ne ""} {
+    dict lappend chain_cells [llength $chains] [string trim $line]
+  }
+}
+close $chain_file
+set position 0
+set chains_read [list]
+foreach chain $chains {
+  lappend chains_read [concat $chain [list [dict get $chain_cells [incr position]]]]
+}
+set chains $chains_read
+if {[llength $chains] != $scan_chain_count} {
+  error "eco: $::env(ECO_START_CHAINS) holds [llength $chains] chains, not $scan_chain_count"
+}
+
+proc spacing {a b} {
+  lassign [location $a] x1 y1
+  lassign [location $b] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+foreach name $register_names {
+  set inst [$block findInst $name]
+  set tree [clock_tree $inst]
+  set best ""
+  set best_cost Inf
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set cells [lindex $chains $chain 5]
+    for {set index 0} {$index < [llength $cells] - 1} {incr index} {
+      set before [$block findInst [lindex $cells $index]]
+      set after [$block findInst [lindex $cells $index+1]]
+      if {$before eq "NULL" || $after eq "NULL"} {
+        error "eco: chain cell [lindex $cells $index] or the next is not in the database"
+      }
+      if {[[$before getMaster] getName] eq $scan_lockup_master || [[$after getMaster] getName] eq $scan_lockup_master
+          || [is_first_stage $before] || [clock_tree $before] ne $tree || [clock_tree $after] ne $tree} {
+        continue
+      }
+      set cost [expr {[spacing $before $inst] + [spacing $inst $after] - [spacing $before $after]}]
+      if {$cost < $best_cost} {
+        set best [list $chain $index $before $after]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no two neighbours on the tree $tree in any chain for $name"
+  }
+  lassign $best chain index before after
+  set scan_in [$after findITerm SCD]
+  set in_net [$scan_in getNet]
+  $scan_in disconnect
+  [$inst findITerm SCD] connect $in_net
+  set out_net [[$inst findITerm Q] getNet]
+  $scan_in connect $out_net
+  set enable [[$after findITerm SCE] getNet]
+  [$inst findITerm SCE] connect $enable
+  foreach net [list $in_net $out_net $enable] {
+    dict set touched [$net getName] $net
+  }
+  set cells [lindex $chains $chain 5]
+  lset chains $chain 5 [linsert $cells $index+1 [$inst getName]]
+  lset chains $chain 3 [expr {[lindex $chains $chain 3] + 1}]
+  puts "eco: $name in chain [lindex $chains $chain 0] between [$before getName] and [$after getName],\
+    [format %.1f [microns $best_cost]] um longer"
+}
+
+set chain_report [open $reports_dir/scan_chains.txt w]
+foreach chain $chains {
+  lassign $chain index in out flops lockups cells
+  puts $chain_report "chain $index in $in out $out flops $flops lockups $lockups"
+  foreach cell $cells {
+    puts $chain_report "  $cell"
+  }
+}
+close $chain_report
+
 # Routes of the changed nets
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -287,6 +426,10 @@ set report [open $reports_dir/eco_changes.txt w]
 puts $report "created [llength $created]"
 foreach inst $created {
   puts $report "  [$inst getName] [[$inst getMaster] getName]"
+}
+puts $report "registers [llength $register_names]"
+foreach name $register_names {
+  puts $report "  $name"
 }
 puts $report "removed [llength $removed_names]"
 foreach name $removed_names {

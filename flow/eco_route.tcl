@@ -2,17 +2,44 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] queries.tcl]
-read_scenes $results_dir/eco_patched.odb {func shift} slow
+
+# Changes of the patch
+# New registers bring new hold paths, so they need every corner.
+set free_nets [dict create]
+set registers 0
+set register_names [list]
+set changes [open $reports_dir/eco_changes.txt]
+set section ""
+foreach line [split [read $changes] \n] {
+  if {[regexp {^(\w+) (\d+)$} $line -> section count]} {
+    if {$section eq "registers"} {
+      set registers $count
+    }
+    continue
+  }
+  if {$section eq "rerouted" && [string trim $line] ne ""} {
+    dict set free_nets [string trim $line] 1
+  }
+  if {$section eq "registers" && [string trim $line] ne ""} {
+    lappend register_names [string trim $line]
+  }
+}
+close $changes
+set corners [expr {$registers > 0 ? $corner_names : "slow"}]
+
+read_scenes $results_dir/eco_patched.odb {func shift} $corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 proc report_worst {stage} {
   estimate_parasitics -global_routing
   foreach mode {func shift} {
-    foreach {delay kind} {max setup min hold} {
-      set ends [find_timing_paths -path_delay $delay -scenes ${mode}_slow -group_path_count 1 -sort_by_slack]
-      puts [format "eco: %-8s %-5s %-5s worst %s" $stage $mode $kind \
-        [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]]
+    foreach corner $::corners {
+      foreach {delay kind} {max setup min hold} {
+        set ends [find_timing_paths -path_delay $delay -scenes ${mode}_$corner -group_path_count 1 -sort_by_slack]
+        puts [format "eco: %-8s %-5s %-5s %-5s worst %s" $stage $mode $kind $corner \
+          [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]]
+      }
     }
   }
 }
@@ -28,18 +55,6 @@ global_route -start_incremental
 
 # Only the nets that the patch changed may be buffered, and only its own gates resized.
 set prefix $::env(ECO_PREFIX)
-set free_nets [dict create]
-set changes [open $reports_dir/eco_changes.txt]
-set section ""
-foreach line [split [read $changes] \n] {
-  if {[regexp {^(\w+) \d+$} $line -> section]} {
-    continue
-  }
-  if {$section eq "rerouted" && [string trim $line] ne ""} {
-    dict set free_nets [string trim $line] 1
-  }
-}
-close $changes
 set held [list]
 foreach inst [$block getInsts] {
   if {![string match ${prefix}_* [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -59,12 +74,27 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -cap_margin $cap_margin
+
+# Hold repair of the new registers' paths
+# Their data and scan paths are short, and the hold margin of the flow holds
+# here too. Only the patch's nets may take the buffers, which keep the names
+# that the hold report counts.
+if {$registers > 0} {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin
+}
 foreach object $held {
   $object setDoNotTouch 0
 }
 set added [list]
+set hold_added [list]
 foreach inst [$block getInsts] {
-  if {![dict exists $statuses [$inst getName]]} {
+  if {[dict exists $statuses [$inst getName]]} {
+    continue
+  }
+  if {[regexp $hold_buffer_pattern [$inst getName]]} {
+    lappend hold_added $inst
+  } else {
     lappend added $inst
     $inst rename ${prefix}_buffer_[llength $added]
   }
@@ -78,13 +108,38 @@ foreach inst [$block getInsts] {
 }
 check_placement
 global_route -end_incremental -congestion_report_file $reports_dir/eco_groute_congestion.rpt
-puts "eco: electrical repair added [llength $added] cells"
+puts "eco: electrical repair added [llength $added] cells, hold repair [llength $hold_added]"
 set report [open $reports_dir/eco_repair.txt w]
-foreach inst $added {
+foreach inst [concat $added $hold_added] {
   puts $report "[$inst getName] [[$inst getMaster] getName]"
 }
 close $report
 report_worst repaired
+
+# Paths of the new registers
+# Worst slack into their data and scan inputs and out of them, for each mode
+# and corner, with the global-route estimates.
+if {$registers > 0} {
+  set report [open $reports_dir/eco_registers.txt w]
+  puts $report [format "%-48s %-5s %-5s %-5s %9s %9s %9s" register mode corner check "D (ns)" "SCD (ns)" "Q (ns)"]
+  foreach name $register_names {
+    foreach mode {func shift} {
+      foreach corner $corners {
+        foreach {delay kind} {max setup min hold} {
+          set slacks [list]
+          foreach selection [list [list -to [get_pins $name/D]] [list -to [get_pins $name/SCD]] \
+                               [list -from [get_pins $name/CLK]]] {
+            set paths [find_timing_paths {*}$selection -path_delay $delay -scenes ${mode}_$corner \
+                         -group_path_count 1 -sort_by_slack]
+            lappend slacks [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+          }
+          puts $report [format "%-48s %-5s %-5s %-5s %9s %9s %9s" $name $mode $corner $kind {*}$slacks]
+        }
+      }
+    }
+  }
+  close $report
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/eco_electrical.rpt
 
 # Antenna repair on the global routes, and detailed routing

@@ -31,6 +31,7 @@ puts "clock_report: $database, $mode at $corner, with $settings_file and $parasi
 # because the pad's own rise and fall delays differ by up to 0.9 ns, which
 # is a duty-cycle error and not skew of the tree.
 set latencies [dict create]
+set sink_latency [dict create]
 set unclocked 0
 foreach pin [get_pins -hierarchical -filter "is_register_clock==1" *] {
   set clocks [get_property $pin clocks]
@@ -53,6 +54,7 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock==1" *] {
     set domain "(no root)"
   }
   dict lappend latencies [list $domain [expr {$inverted ? "fall" : "rise"}]] [list $latency $name]
+  dict set sink_latency $name [list $domain $latency]
 }
 
 # Skew and insertion delay
@@ -77,6 +79,36 @@ foreach key [lsort [dict keys $latencies]] {
   check [expr {$latest <= $clock_insertion_limit}] [format "%s %s: insertion delay %.3f ns, limit %.3f ns" $domain $edge $latest $clock_insertion_limit]
 }
 check [expr {$unclocked == 0}] "$unclocked clock pins see no clock"
+
+# Registers that an ECO added
+# Their insertion delay is printed against the range of their domain, which
+# the skew check above already covers.
+if {[info exists ::env(CLOCK_ECO_CHANGES)] && $::env(CLOCK_ECO_CHANGES) ne ""} {
+  set changes [open $::env(CLOCK_ECO_CHANGES)]
+  set section ""
+  set added [list]
+  foreach line [split [read $changes] \n] {
+    if {[regexp {^(\w+) \d+$} $line -> section]} {
+      continue
+    }
+    if {$section eq "registers" && [string trim $line] ne ""} {
+      lappend added [string trim $line]
+    }
+  }
+  close $changes
+  puts "registers added by the ECO: [llength $added]"
+  foreach register $added {
+    set pins [get_pins -of_objects [get_cells $register] -filter "is_register_clock==1"]
+    check [expr {[llength $pins] == 1 && [dict exists $sink_latency [get_full_name [lindex $pins 0]]]}] \
+      "$register has a timed clock pin"
+    if {[llength $pins] == 1 && [dict exists $sink_latency [get_full_name [lindex $pins 0]]]} {
+      lassign [dict get $sink_latency [get_full_name [lindex $pins 0]]] domain latency
+      set range [lsort -real [lmap sink [dict get $latencies [list $domain rise]] {lindex $sink 0}]]
+      puts [format "  %-48s %-10s insertion %.3f ns, domain %.3f to %.3f ns" $register $domain $latency \
+        [lindex $range 0] [lindex $range end]]
+    }
+  }
+}
 
 # Clock slew
 # A clock-path slew limit in the constraints is held at every pin of the

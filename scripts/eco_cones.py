@@ -282,6 +282,94 @@ def differing(old, new, pairs, solver):
     return [pair for pair, answer in zip(pairs, answers) if answer == 'sat']
 
 
+def cone_leaf_nets(netlist, net):
+    """Nets at the inputs of a net's cone: driven by leaves or ports."""
+    found = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = netlist.driver.get(current)
+        if driver is None or netlist.is_leaf(driver[0]):
+            found.add(current)
+            continue
+        cell, pins = netlist.instances[driver[0]]
+        stack.extend(bits[0] for pin, bits in pins.items() if netlist.cells[cell]['pins'].get(pin) != 'output')
+    return found
+
+
+def leaf_symbol(netlist, net):
+    """The SMT-LIB symbol that cone_terms gives a net driven by a leaf."""
+    driver = netlist.driver.get(net)
+    key = ('port', net) if driver is None else (netlist.leaf_name(driver[0]), driver[1])
+    return '|leaf ' + ' '.join(str(part) for part in key).replace('|', '/') + '|'
+
+
+def cofactors(old, new, old_net, new_net, new_leaves, solver):
+    """For each value of the new leaves, new_net as 'old', 'not old', '0' or '1', else None."""
+    definitions = []
+    leaves = set()
+    old_names = cone_terms(old, [old_net], 'old', definitions, leaves)
+    new_names = cone_terms(new, [new_net], 'new', definitions, leaves)
+    lines = [f'(declare-const {leaf} Bool)' for leaf in sorted(leaves)] + definitions
+    old_term, new_term = old_names[old_net], new_names[new_net]
+    checks = (('old', f'(xor {new_term} {old_term})'), ('not old', f'(= {new_term} {old_term})'),
+              ('0', new_term), ('1', f'(not {new_term})'))
+    count = 0
+    for values in range(1 << len(new_leaves)):
+        fixed = ' '.join(f'(= {symbol} {"true" if values >> index & 1 else "false"})'
+                         for index, symbol in enumerate(new_leaves))
+        for _, term in checks:
+            lines += ['(push 1)', f'(assert (and {fixed} {term}))', '(check-sat)', '(pop 1)']
+            count += 1
+    result = subprocess.run(solver, input='\n'.join(lines) + '\n', capture_output=True, text=True)
+    answers = result.stdout.split()
+    if len(answers) != count or any(answer not in ('sat', 'unsat') for answer in answers):
+        sys.exit(f'FAIL the solver gave {len(answers)} answers for {count} checks: {result.stderr[:200]}')
+    table = []
+    for values in range(1 << len(new_leaves)):
+        found = [name for (name, _), answer in zip(checks, answers[values * 4:values * 4 + 4]) if answer == 'unsat']
+        if not found:
+            return None
+        table.append(found[0])
+    return table
+
+
+def evaluate(function, values):
+    """A Liberty function at the given pin values."""
+    expression = function
+    for token, replacement in (('!', ' not '), ('*', ' and '), ('&', ' and '), ('+', ' or '), ('|', ' or '),
+                               ('^', ' != ')):
+        expression = expression.replace(token, replacement)
+    expression = re.sub(r"([A-Za-z_]\w*)'", r'(not \1)', expression)
+    return bool(eval(expression, {}, {pin: bool(value) for pin, value in values.items()}))
+
+
+def patch_cell(cells, table):
+    """A two-input cell and its pin order that gives the table over (old net, new register)."""
+    wanted = []
+    for new_value in (0, 1):
+        for old_value in (0, 1):
+            entry = table[new_value]
+            wanted.append({'old': old_value, 'not old': 1 - old_value, '0': 0, '1': 1}[entry])
+    for name in sorted(cells, key=lambda cell: (not cell.endswith('_1'), cell)):
+        info = cells[name]
+        inputs = [pin for pin, direction in info['pins'].items() if direction == 'input']
+        outputs = [pin for pin, direction in info['pins'].items() if direction == 'output']
+        if not name.startswith('sg13g2_') or info['sequential'] or len(inputs) != 2 or len(outputs) != 1 \
+                or outputs[0] not in info['functions'] or not name.endswith('_1'):
+            continue
+        for old_pin, new_pin in (inputs, inputs[::-1]):
+            got = [evaluate(info['functions'][outputs[0]], {old_pin: old_value, new_pin: new_value})
+                   for new_value in (0, 1) for old_value in (0, 1)]
+            if got == [bool(value) for value in wanted]:
+                return name, old_pin, new_pin, outputs[0]
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--old', required=True, help='synthesized netlist of the frozen layout')
@@ -316,10 +404,11 @@ def main():
         old_name = old.by_base.get(base)
         in_scope = base.startswith(arguments.scope)
         if old_name is None:
-            if in_scope:
-                added_registers.append(name)
-            else:
+            if not in_scope:
                 sys.exit(f'FAIL {base} is new outside {arguments.scope}')
+            if not cells.get(cell) or not cells[cell]['sequential'] or not cell.startswith('sg13g2_'):
+                sys.exit(f'FAIL {name} is a new {cell}, and only new flops are placed')
+            added_registers.append(name)
             continue
         old_pins = old.instances[old_name][1]
         for pin, bits in sorted(pins.items()):
@@ -341,8 +430,6 @@ def main():
                 if len(bits) > 1:
                     sys.exit(f'FAIL bus pin {old_name}/{pin} changes')
                 candidates.append((old_name, pin, old_net, net))
-    if added_registers:
-        sys.exit('FAIL registers added: ' + ' '.join(added_registers))
 
     # Outside the patched unit only the structure may differ, never the function.
     broken = differing(old, new, outside, arguments.solver.split())
@@ -355,6 +442,7 @@ def main():
 
     # Gates to create
     created = {}
+    registers = {}
     gates = []
     existing = {}
     nets = {}
@@ -366,11 +454,31 @@ def main():
             return old_net in layout.ports
         return layout.driver.get(old_net) == driver
 
+    layout_by_hash = {}
+
+    def layout_nets(net_hash):
+        """Nets of the layout built like the given hash, those behind no buffer first."""
+        if not layout_by_hash:
+            for layout_net in list(layout.driver) + [port for port, kind in layout.ports.items() if kind == 'input']:
+                layout_by_hash.setdefault(layout.net_hash(layout_net), []).append(layout_net)
+
+        def buffered(layout_net):
+            driver = layout.driver.get(layout_net)
+            if driver is None or layout.is_leaf(driver[0]):
+                return False
+            cell, pins = layout.instances[driver[0]]
+            inputs = [pin for pin in pins if cells[cell]['pins'].get(pin) != 'output']
+            return len(inputs) == 1 and cells[cell]['functions'].get(driver[1][0]) == inputs[0]
+        return sorted(layout_by_hash.get(net_hash, []), key=lambda name: (buffered(name), name))
+
     def realize(net):
         if net in nets:
             return nets[net]
         old_nets = sorted(old_by_hash.get(new.net_hash(net), []), key=lambda name: name != net)
         kept = [old_net for old_net in old_nets if in_layout(old_net)]
+        if not kept and new.driver.get(net) is not None and not new.is_leaf(new.driver[net][0]):
+            # A cone that an earlier ECO built in the layout under names of its own
+            kept = layout_nets(new.net_hash(net))
         driver = new.driver.get(net)
         if not kept and driver is not None and new.is_leaf(driver[0]):
             # A register, macro or pad output that repair renamed
@@ -384,6 +492,11 @@ def main():
             existing[choice] = layout.driver.get(choice)
             nets[net] = choice
             return choice
+        if driver is not None and driver[0] in added_registers:
+            # The output of a new register
+            registers.setdefault(driver[0], None)
+            nets[net] = f'{arguments.prefix}_net_{len(registers)}_{driver[1][0]}'
+            return nets[net]
         if driver is None or new.is_leaf(driver[0]):
             sys.exit(f'FAIL cone input {net} has no counterpart in the layout')
         name, key = driver
@@ -399,16 +512,69 @@ def main():
         nets[net] = f'{arguments.prefix}_net_{created[name]}_{key[0]}'
         return nets[net]
 
+    # An endpoint whose new function is its old one, switched by a new register alone, keeps
+    # its cone and gets one gate between it and its pin.
+    patches = []
     endpoints = []
     for old_name, pin, net in changed:
+        cone_registers = sorted(register for register in added_registers if any(
+            new.driver.get(leaf_net, (None,))[0] == register for leaf_net in cone_leaf_nets(new, net)))
+        old_net = old.instances[old_name][1][pin][0]
+        layout_bits = layout.instances.get(old_name, (None, {}))[1].get(pin)
+        if len(cone_registers) == 1 and layout_bits:
+            register = cone_registers[0]
+            output = [bits[0] for output_pin, bits in new.instances[register][1].items()
+                      if cells[new.instances[register][0]]['pins'].get(output_pin) == 'output'][0]
+            table = cofactors(old, new, old_net, net, [leaf_symbol(new, output)], arguments.solver.split())
+            cell = patch_cell(cells, table) if table else None
+            if cell:
+                name = f'{arguments.prefix}_patch_{len(patches) + 1}'
+                master, old_pin, new_pin, output_pin = cell
+                patches.append((name, master, {old_pin: layout_bits[0], new_pin: realize(output),
+                                               output_pin: f'{arguments.prefix}_net_{name}_{output_pin}'}))
+                existing[layout_bits[0]] = layout.driver.get(layout_bits[0])
+                endpoints.append((old_name, pin, f'{arguments.prefix}_net_{name}_{output_pin}'))
+                print(f'eco_cones: {old_name}/{pin} keeps its cone behind {master} with {register} '
+                      f'({" ".join(table)})')
+                continue
         endpoints.append((old_name, pin, realize(net)))
-    # Inputs of created gates, realized until only old nets remain
+    # Inputs of created gates and registers, realized until only old nets remain. A new
+    # register's clock is left to the ECO stage, which joins it to a leaf of the clock tree of
+    # the old registers in scope whose clock net is built the same way.
     index = 0
-    while index < len(gates):
-        name, cell, pins, connections = gates[index]
-        for pin, bit in connections:
-            realize(bit)
-        index += 1
+    done = set()
+    while index < len(gates) or len(done) < len(registers):
+        if index < len(gates):
+            name, cell, pins, connections = gates[index]
+            for pin, bit in connections:
+                realize(bit)
+            index += 1
+            continue
+        for register in [register for register in registers if register not in done]:
+            done.add(register)
+            cell, pins = new.instances[register]
+            clock = None
+            for pin, bits in sorted(pins.items()):
+                direction = cells[cell]['pins'].get(pin)
+                if direction == 'output':
+                    continue
+                if pin in ('CLK', 'GATE', 'GATE_N'):
+                    clock = (pin, bits[0])
+                    continue
+                realize(bits[0])
+            if clock is None:
+                sys.exit(f'FAIL new register {register} has no clock pin')
+            clock_hash = new.net_hash(clock[1])
+            peers = []
+            for old_name, (old_cell, old_pins) in sorted(old.instances.items()):
+                if not old.is_leaf(old_name) or not old.leaf_name(old_name).startswith(arguments.scope):
+                    continue
+                old_clock = old_pins.get(clock[0])
+                if old_clock and old.net_hash(old_clock[0]) == clock_hash and old_name in layout.instances:
+                    peers.append(old_name)
+            if not peers:
+                sys.exit(f'FAIL no register in {arguments.scope} shares the clock of new register {register}')
+            registers[register] = (clock[0], peers)
 
     with open(arguments.out, 'w') as out:
         out.write('# Generated by scripts/eco_cones.py from\n')
@@ -430,13 +596,36 @@ def main():
                 else:
                     pairs.append(f'{pin} {{{nets[bits[0]]}}}')
             out.write(f'  {{{created[name]} {cell} {{{" ".join(pairs)}}}}}\n')
+        for name, cell, connections in patches:
+            pairs = [f'{pin} {{{net}}}' for pin, net in sorted(connections.items())]
+            out.write(f'  {{{name} {cell} {{{" ".join(pairs)}}}}}\n')
+        out.write('}\n')
+        out.write('set eco_registers {\n')
+        for register, (clock_pin, peers) in registers.items():
+            cell, pins = new.instances[register]
+            pairs = []
+            for pin, bits in sorted(pins.items()):
+                if pin == clock_pin:
+                    continue
+                if cells[cell]['pins'].get(pin) == 'output':
+                    pairs.append(f'{pin} {{{nets.get(bits[0], "")}}}')
+                else:
+                    pairs.append(f'{pin} {{{nets[bits[0]]}}}')
+            out.write(f'  {{{{{register}}} {cell} {{{" ".join(pairs)}}} {clock_pin}\n')
+            out.write('    {' + ' '.join(f'{{{peer}}}' for peer in peers) + '}}\n')
         out.write('}\n')
         out.write('set eco_endpoints {\n')
         for old_name, pin, net in endpoints:
             out.write(f'  {{{{{old_name}}} {pin} {{{net}}}}}\n')
         out.write('}\n')
+    unused = sorted(set(added_registers) - set(registers))
+    if unused:
+        sys.exit('FAIL new registers that no changed pin reads: ' + ' '.join(unused))
+    for register, (clock_pin, peers) in registers.items():
+        print(f'eco_cones: new register {register} ({new.instances[register][0]}), clocked like {len(peers)} '
+              f'registers in {arguments.scope}')
     print(f'eco_cones: {len(candidates)} pins in {arguments.scope} built differently, {len(changed)} of them changed, '
-          f'{len(gates)} gates to create, '
+          f'{len(gates) + len(patches)} gates to create, {len(registers)} registers to add, '
           f'{len(existing)} old nets reused, {len(outside)} pins outside it built differently with the same function')
 
 
