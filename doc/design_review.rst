@@ -13,8 +13,8 @@ run, and the last column says whether that run has been made and passed.
 
 Rows R29 to R33 are faults found in release 1.0 by reading its RTL
 against the Interface Specification. R29 to R32 are fixed by the
-functional ECO of release 1.1 (Design Specification, section Functional
-ECO), and R33 is open in both releases.
+functional ECO of release 1.1, and R33 by that of release 1.2 (Design
+Specification, section Functional ECO).
 
 Every testbench run listed passes, and the workload run prints
 ``FIGURE bunch_cycles 12.5``. The layout figures come from the first full
@@ -396,9 +396,16 @@ design as it stands and the run that shows it.
      - A trigger paired in the cycle of an abort is dropped and counted,
        and the conflicts table has the row. Patch 3.
      - White-box run abort_pairing (``make ECO=1 bench-probes``): the
-       pairing swept from 4 cycles before to 2 after the abort, with
-       exactly one point in the abort cycle.
-     - Fixed in 1.1. Fails on 1.0, passes on 1.1.
+       pairing swept from 4 cycles before to 2 after a watchdog abort,
+       with exactly one point in the abort cycle. From release 1.2 on,
+       abort_overrun sweeps it from 4 cycles before to 4 after an overrun
+       abort (ADCs at 10 ns, so that a reader falls 256 samples behind),
+       and abort_adc_reset from 4 before to 4 after an abort by
+       SOFT_RESET[1], where no pairing can occur from the abort cycle on
+       and the lone event must be counted.
+     - Fixed in 1.1. abort_pairing and abort_overrun fail on 1.0 and pass
+       on 1.1 and 1.2. abort_adc_reset passes on all three, since 1.0
+       already meets its outcome.
    * - R32
      - low
      - Release 1.0: SOFT_RESET = 0x4 while both ADCs run, and ADC A's
@@ -422,8 +429,16 @@ design as it stands and the run that shows it.
        (W - S) mod 2^15 above W) also holds in the first 256 samples of
        every lap, so the trigger is dropped and counted. About 0.8% of
        triggers at offset 250 are lost this way.
-     - Open. The test needs a flag per side, set once W has passed 255
-       since that side's reset and kept through core resets, so the fix
-       adds two flops and is left to a later ECO.
-     - No run yet. A testbench check would fail on both releases.
-     - Open.
+     - A flag per side records that W has passed 255 since that side's
+       ADC reset. It falls while the ADC is in reset and takes the register
+       file's reset, so core resets keep it, and the start test applies
+       only until it is set. Patch 1 of release 1.2, two new registers.
+     - Run start_after_wrap (``make ECO=2 bench-probes``, 2.65 ms of
+       simulated time): triggers over four laps with both sides wrapping
+       together (P = 250, S = 32,699 and 32,702), A alone (S = 32,767), B
+       alone (P = 100, S = 32,706), a held train continuing across A's
+       wrap, and B after a core reset, each of which must start a train
+       equal to the model without a count. Starts before index 0 after
+       rst_n and after ADC soft resets must still be dropped and counted.
+     - Fixed in 1.2. Fails on 1.0 and 1.1 (``make errata-1.1``), passes on
+       1.2.

@@ -668,9 +668,9 @@ The decision is taken once, at pairing, for both planes.
 
    * - State at pairing
      - Outcome
-   * - on either side, S lies before the first sample written since that
-       side's reset (write index below 256 and (write index - S) mod 2^15
-       above the write index)
+   * - on either side, fewer than 256 samples have been written since that
+       side's ADC reset and S lies before the first of them (write index
+       below 256 and (write index - S) mod 2^15 above the write index)
      - drop and count, because those FIFO words hold samples from before
        the reset or were never written
    * - no train running or held
@@ -681,11 +681,17 @@ The decision is taken once, at pairing, for both planes.
    * - a train running and one held
      - drop and count (third trigger)
 
-The test for a start before the first sample since a reset also holds in
-the first 256 samples after every wrap of the write index, where it should
-not. In releases 1.0 and 1.1 a trigger whose S lies just before a wrap is
-therefore dropped and counted, about 0.8% of triggers at P = 250 (Design
-Review, row R33).
+Once a side has written 256 samples since its ADC reset, every start that
+the offset allows lies in written samples, so the first row no longer
+applies to that side, also in the first 256 samples after a wrap of the write
+index. For example, with P = 250 and a slot phase of 3, a trigger marked at index
+184, just after a wrap, gives S = 32,699 and starts a train. Each side keeps this state until
+its next ADC reset (rst_n or its bit of SOFT_RESET). A core reset
+(SOFT_RESET[2]) keeps it, as it keeps STATUS.
+
+In releases 1.0 and 1.1 the first row also held in the first 256 samples
+after every wrap, so such a trigger was dropped and counted, about 0.8% of
+triggers at P = 250 (Design Review, row R33). Release 1.2 fixes this.
 
 A held train starts when the running train ends, that is when both readers
 have delivered sample S_run + 1027, if on both sides (write index - S_new)
@@ -737,7 +743,11 @@ train_control aborts the running train in both planes when:
 On abort the engines and readers stop at once, STATUS records the cause, and
 a held train is dropped and counted. A trigger that pairs in the cycle in
 which the abort is decided is dropped and counted in the same way, and one
-that pairs a cycle later starts a new train. The bunches that the position unit has
+that pairs a cycle later starts a new train. An abort by an ADC reset meets
+no pairing, because events pair only while both ADCs are out of reset. An
+event pending on the side in reset is discarded without a count, and one
+pending on the other side is dropped and counted once it has been alone for
+64 cycles. The bunches that the position unit has
 already taken finish with their real values. Marker triplets then fill the
 rest of the train's buffer, and the buffer is sent as usual. If the previous
 train's last bunches were still in the engines when the aborted train
@@ -800,7 +810,8 @@ address or resource, and what happens.
      - Dropped and counted.
    * - trigger paired in the cycle in which the running train aborts
      - Dropped and counted, like the held train that the abort drops. A
-       trigger paired one cycle later starts a train.
+       trigger paired one cycle later starts a train. An abort by an ADC
+       reset meets no pairing (see Reading and abort).
    * - trigger event and a core reset (SOFT_RESET[2])
      - An event that arrives while the core is in reset is discarded without
        a count, except in the last two cycles of the reset, whose events leave
@@ -853,7 +864,9 @@ so a frame, trigger or sample that comes at that edge is taken.
    * - SOFT_RESET[0], [1] (ADC A, B)
      - Clears that side's write index, event count and mark. The FIFO keeps
        its contents, and STATUS[9:6] keeps the marks of the last paired
-       event. A running train aborts, d becomes unset, and the reader
+       event. Until the side has written 256 samples again, a trigger whose
+       start lies before the first of them is dropped (see Trains, section
+       Decision). A running train aborts, d becomes unset, and the reader
        starts again from the synchronized write pointer. The reset makes no
        trigger event and no read of an old word.
      - 32 core cycles (204.8 ns). train_control must see the reset through
@@ -871,7 +884,8 @@ so a frame, trigger or sample that comes at that edge is taken.
        in STATUS[9:6] included. train_control keeps following both ADCs'
        event toggles and reset states through the reset, so an event at the
        first core edge after the release is taken (see Conflicts and
-       ordering). A tap read waits and completes after the reset, and the
+       ordering), and it keeps the record of which sides have written 256
+       samples since their ADC reset. A tap read waits and completes after the reset, and the
        c tables are recomputed.
      - 32 core cycles. The logic needs less than one cycle, since assertion
        is asynchronous and the release takes two to three cycles. The event
