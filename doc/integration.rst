@@ -8,20 +8,22 @@ runs at 1.2 V and the pads at 3.3 V. It takes two dual-channel ADCs on the
 west and south sides, sends X, Y and intensity of every bunch on a 16-bit
 bus on the east side, and is set up through a serial register ring on the
 north side, where the core clock, reset and trigger also enter. Release
-1.1 is signed off (SIGNOFF PASS, run record Release 1.1). It differs from
-release 1.0 only in train control, by a functional ECO on the same layout,
-so everything these notes say about pads, clocks, timing and views holds
-for both.
+1.2 is signed off (SIGNOFF PASS, run record Release 1.2). It differs from
+release 1.0 only in train control, by two functional ECOs on the same
+layout (releases 1.1 and 1.2), so everything these notes say about pads,
+clocks, timing and views holds for all three, apart from the scan chain
+that release 1.2 lengthens by two flops.
 
 These notes are for placing the chip in a package, on a board and on a
 tester. Registers, data formats and the exact arithmetic are in the
 Interface Specification, and the reasons behind sizes and margins in the
 Design Specification. Figures come from the run record Release 1.0, the
-release run on the routed layout of commit 607df96, except power and IR
-drop, which come from the release run of 1.1 (run record Release 1.1).
-Its timing, skew and hold figures are within 6 ps of 1.0's, and its
-hand-off views are built by ``make ECO=1 views`` into ``build/eco1/views``,
-with the abstract and models committed in ``views/1.1``.
+release run on the routed layout of commit 607df96, except power, IR drop
+and the scan chains, which come from the release run of 1.2 (run record
+Release 1.2). Its timing, skew and hold figures are within 6 ps of 1.0's,
+and its hand-off views are built by ``make ECO=2 views`` into
+``build/eco2/views``, with the abstract and models committed in
+``views/1.2``.
 
 
 Pads
@@ -368,14 +370,16 @@ inputs (adcb_data[11:4], trig, ring_in and ring_frame).
      - carries the divider's scan bit half a period later, strobed 16 ns
        before the next falling edge if at all
 
-The 16 chains hold 20,016 scan flops, 1,251 each, with 27 lockup latches
+The 16 chains hold 20,018 scan flops, 1,251 each but chain 4, which
+holds the two registers that release 1.2 added, with 27 lockup latches
 between clock trees. A chain shifts one cycle per flop, plus one for each
 run of falling-edge flops between two lockup latches, so chains 12 and 14
-take 1,252 cycles. A full load takes 1,252 cycles, 50.1 us at 25 MHz. The
-ports come from the chain report of the placement stage, and the shift
-lengths from the scan flush, which shifts all chains of the routed netlist
-at once and finds each scan output repeating its input after that many
-cycles (1,660 or 1,661 bits checked per chain, no mismatch).
+take 1,252 cycles and chain 4 1,253. A full load takes 1,253 cycles,
+50.1 us at 25 MHz. The ports come from the chain report of the placement
+stage, brought up to date by the ECO stage, and the shift lengths from the
+scan flush, which shifts all chains of the routed netlist at once and finds
+each scan output repeating its input after that many cycles (1,661 to
+1,663 bits checked per chain, no mismatch).
 
 .. table:: Scan chains
 
@@ -386,7 +390,7 @@ cycles (1,660 or 1,661 bits checked per chain, no mismatch).
    1      adca_data[1]   out_data[1]   1,251  1               1,251
    2      adca_data[2]   out_data[2]   1,251  3               1,251
    3      adca_data[3]   out_data[3]   1,251  1               1,251
-   4      adca_data[4]   out_data[4]   1,251  1               1,251
+   4      adca_data[4]   out_data[4]   1,253  1               1,253
    5      adca_data[5]   out_data[5]   1,251  2               1,251
    6      adca_data[6]   out_data[6]   1,251  2               1,251
    7      adca_data[7]   out_data[7]   1,251  1               1,251
@@ -442,7 +446,13 @@ routed database that sign-off reads, and ``make views-check`` reads each
 one back with another tool and fails on any miss. The LEF abstract and the
 three Liberty models are small and committed in ``views/``, and the
 sign-off command compares them with freshly built ones (rebuilt group,
-4 of 4 items passed in the release run).
+4 of 4 items passed in the release run). ``make ECO=2 views`` and ``make
+ECO=2 views-check`` do the same for release 1.2 in ``build/eco2/views``,
+with its abstract and models committed in ``views/1.2``. Its abstract is
+that of 1.1 (the routing blockages of a few Metal wires differ from 1.0),
+its netlists link 338,736 instances, and its models differ
+from those of 1.1 by less than a picosecond. The table gives the figures
+of release 1.0.
 
 .. list-table:: Views of the release layout
    :header-rows: 1
@@ -506,17 +516,16 @@ inputs.
 Open items
 ==========
 
-- A trigger whose start index lies just before a wrap of the 15-bit write
-  index, with the index below 256 after the wrap, is dropped and counted in
-  TRIGGER_DROPS, in releases 1.0 and 1.1 (Design Review, row R33). About
-  0.8% of triggers at an offset of 250 are lost this way, fewer at smaller
-  offsets.
+- Releases 1.0 and 1.1 drop and count a trigger whose start index lies
+  just before a wrap of the 15-bit write index, with the index below 256
+  after the wrap (Design Review, row R33), about 0.8% of triggers at an
+  offset of 250. Release 1.2 starts them.
 - The two FIFO read clocks lead their read registers by 0.17 to 0.18 ns in
   the extracted timing, below the 0.2 ns that the clock stage aims at (run
   record Early SRAM clocks and placement density). Their reads keep +0.43
   and +0.47 ns of slack at the slow corner.
-- The design has 149,189 logic cells in release 1.0 and 149,245 in 1.1,
-  about 54% above the planned 97,000
+- The design has 149,189 logic cells in release 1.0, 149,245 in 1.1 and
+  149,312 in 1.2, about 54% above the planned 97,000
   even at the lowest legal LANES, which is why the die is 3006 um
   (9.04 mm2) rather than the 2826 um of the plan's estimate.
 - The timing models understate the ADC data hold by up to 9 ps at the

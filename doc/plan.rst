@@ -1245,27 +1245,30 @@ its input delayed by that count.
 Functional ECO
 ==============
 
-Release 1.1 changes the RTL of train_control and is built as a functional
-ECO on the routed database of release 1.0, so that the layout, the clock
-trees and the closed timing of 1.0 are kept. The committed RTL, testbench,
-constraints and flow scripts stay those of 1.0, and ``make`` still rebuilds
-the 1.0 database from them. The changes of 1.1 are patches in eco/, which
-``make ECO=1`` applies to a copy of the sources in build/eco1.
+Releases 1.1 and 1.2 change the RTL of train_control. Each is built as a
+functional ECO on the routed database of the release before it, so that the
+layout, the clock trees and the closed timing are kept. The committed RTL,
+testbench, constraints and flow scripts stay those of 1.0, and ``make``
+still rebuilds the 1.0 database from them. The changes are patches in
+eco/1.1 and eco/1.2. ``make ECO=1`` applies those of 1.1 to a copy of the
+sources in build/eco1, and ``make ECO=2`` those of 1.1 and then 1.2 in
+build/eco2. Both run the same ECO stage, which takes the start database,
+the name prefix (eco1, eco2) and the patched unit as inputs.
 
-The ECO stage takes the place of detailed routing in the 1.1 build:
+The ECO stage takes the place of detailed routing:
 
 #. The patched RTL is synthesized on its own, with the script of 1.0.
 #. scripts/eco_cones.py compares the new netlist with the synthesized netlist
-   of 1.0, register pin by register pin. Where the structure of a pin's
+   of the release before, register pin by register pin. Where the structure of a pin's
    fan-in cone differs, an SMT solver compares the two cones as functions of
    the same registers, ports and macro pins. Inside train_control the pins
    whose function differs are the changed ones. Outside it every cone must
    keep its function, and the script fails if one does not.
 #. For each changed pin the new cone is copied into the database. A cone
-   input that 1.0 already computes, by the same structure from the same
-   registers and still on the same driver in the layout, is taken from the
-   layout, at the buffered copy of its net nearest to the new gate.
-   Everything else is created (named eco1_*).
+   input that the layout already computes, by the same structure from the
+   same registers, is taken from the layout, at the buffered copy of its net
+   nearest to the new gate. Everything else is created (named eco1_* or
+   eco2_*).
 #. The pins are moved onto the new cones, and every gate of 1.0 that then
    drives nothing is removed, with its antenna diodes.
 #. The new gates start at the mean place of the cells they connect to and
@@ -1274,8 +1277,8 @@ The ECO stage takes the place of detailed routing in the 1.1 build:
    nets lose their wires, and global and detailed routing run incrementally.
 #. Antenna repair, filler cells and the GDS follow as in 1.0.
 
-No flop is added, so the clock trees and the scan chains of 1.0 stand
-unchanged. The moved reset pins join the nearest buffer of the register
+In 1.1 no flop is added, so the clock trees and the scan chains of 1.0
+stand unchanged. The moved reset pins join the nearest buffer of the register
 file's reset tree.
 
 .. list-table:: ECO of release 1.1 (``make ECO=1 route``)
@@ -1309,3 +1312,71 @@ The goals of the 1.1 sign-off configuration follow from these sizes: at most
 260 cells added (the 220 cone gates and 40 for repair buffers), at most 90
 removed, none resized or moved, and at most 1,000 nets rerouted. The patch
 changes 429 nets, and the router also rewires some of their neighbours.
+
+New registers
+-------------
+
+Release 1.2 adds two registers to train_control, one history flag per side
+(Interface Specification, section Decision). The ECO stage handles them as
+follows:
+
+#. The cone comparison lists a register of the patched netlist that the old
+   one lacks as new, and fails on one outside the patched unit. The
+   registers in the unit whose clock net is built the same way (the same
+   clock gate or none) are its peers.
+#. A changed pin whose new function equals its old one, or its inverse or a
+   constant, for each value of a single new register keeps its old cone.
+   The solver proves each of these cofactors, and one two-input gate between
+   the old cone, the new register and the pin replaces the new cone. Both
+   before_reset_q pins of 1.2 are of this kind (old function while the flag
+   is low, 0 while it is high), so the cone of the start index stays as it
+   is and one nor2b gate is added per side.
+#. A new register becomes the scan twin of the flop that synthesis gave it,
+   under the name that synthesis gave it, so that the equivalence proof
+   matches it. It is placed like the new gates, beside the cells it
+   connects to, with every other cell locked.
+#. Its clock pin joins the nearest leaf net of its peers that has fewer than
+   eight sinks, the fanout limit of the tree. No clock buffer is added or
+   moved.
+#. It enters the scan chain between the two neighbours on the same clock
+   tree whose chain it lengthens least, never behind a first synchronizer
+   stage, so no lockup latch is needed. The stage writes the chain report
+   of the new release.
+#. Routing then loads all three corners, and hold repair runs in both
+   modes on the patch's nets alone, with the flow's 0.1 ns margin, before
+   detailed routing.
+
+.. list-table:: ECO of release 1.2 (``make ECO=2 route``)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - train_control register pins built differently by synthesis
+     - 230
+   * - of them with a changed function
+     - 2 (before_reset_q[0] and [1])
+   * - pins outside train_control built differently, same function
+     - 3,074
+   * - new registers
+     - 2 (history_full[0] and [1], sg13g2_sdfrbpq_1)
+   * - gates: one behind each changed pin, and the registers' fan-in
+     - 2 and 8
+   * - nets of 1.1 that the new gates reuse
+     - 19
+   * - cells of 1.1 removed
+     - 0
+   * - repair buffers, hold buffers
+     - 7, 0
+
+Both registers join leaf nets of the core_clk tree that already clock
+train_control registers, and both enter scan chain 4 without lengthening its
+wiring, which then holds 1,253 flops against 1,251 in the other chains. Their
+data and scan paths have at least 0.14 ns of hold slack at the fast corner
+before repair, so hold repair adds nothing.
+
+The goals of the 1.2 sign-off configuration follow from these sizes: at most
+30 cells added (the 12 cells of the patch and up to 18 repair and hold
+buffers), none removed, resized or moved, and at most 60 nets rerouted (the
+38 that the patch changes, the repair buffers' nets and some neighbours
+that the router rewires).
