@@ -82,7 +82,7 @@ pad as the core allows. The power behind these figures is that of the six
 back-to-back trains of the workload run, the chip's full operating load
 (see Power).
 
-.. table:: Core supply current and static IR drop (typical corner, back-to-back trains, release 1.1)
+.. table:: Core supply current and static IR drop (typical corner, back-to-back trains, release 1.2)
 
    ========================================================  ========  ========
    Item                                                      VDD       VSS
@@ -91,13 +91,14 @@ back-to-back trains of the workload run, the chip's full operating load
    current, 235.9 mW / 1.20 V                                196.6 mA  196.6 mA
    per pad pair, 196.6 mA / 8                                24.6 mA   24.6 mA
    per pad pair if all 258.2 mW came from VDD, 215.2 mA / 8  26.9 mA   26.9 mA
-   worst static IR drop (limit 3%)                           1.633%    1.435%
+   worst static IR drop (limit 3%)                           1.633%    1.437%
                                                              19.6 mV   17.2 mV
    ========================================================  ========  ========
 
 Averaged over the whole workload run, which loads taps for most of its
 1.24 ms, the chip draws 67.0 mW and the drop is 0.537% on VDD and 0.489%
-on VSS, in both releases.
+on VSS, in releases 1.0 and 1.1 (the whole run was not measured on 1.2,
+whose power over the trains equals that of 1.1 to 0.1 mW).
 
 The IO supplies were not analysed, since they feed no logic cell. The pad
 cells drew 22.3 mW over the back-to-back trains, about 6.8 mA if all of it
@@ -412,7 +413,7 @@ been generated (see Open items).
 Power
 =====
 
-.. table:: Power at the typical corner, workload run, release 1.1
+.. table:: Power at the typical corner, workload run (trains from release 1.2, whole run from 1.1)
 
    ====================  =======================  ==========
    Part                  back-to-back trains, mW  whole run, mW

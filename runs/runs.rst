@@ -179,3 +179,23 @@ the placed or routed design without fill cells.
      - 0 router; 0 counted deck markers (main rules and density)
      - 2,697,777
      - Release 1.1, section Release run
+   * - c64b5cd (ECO of release 1.2 on the layout of 1.1)
+     - ECO, GDS, views, sign-off layout, timing and logic groups
+     - 149,312
+     - +0.343 (func), +1.234 (shift), extracted
+     - 0.00
+     - +0.030 fast shift, 0.61% buffers
+     - 0
+     - 0 router; drc not run in that step
+     - 2,698,051
+     - Release 1.2, section What was run
+   * - 754ab52 (record at 47518f3), ECO of release 1.2
+     - ECO, GDS, views, release run of 1.2 (SIGNOFF PASS)
+     - 149,312
+     - +0.343 (func), +1.234 (shift), extracted
+     - 0.00
+     - +0.030 fast shift, 0.61% buffers
+     - 0
+     - 0 router; 0 counted deck markers (main rules and density)
+     - 2,698,051
+     - Release 1.2, section Release run
