@@ -775,6 +775,7 @@ module bpm_top #(
   train_control u_train_control (
     .clk              (clk),
     .rst_n            (rst_core_n),
+    .rst_regs_n       (rst_regs_n),
     .adca_reset_n     (rst_adca_n),
     .adcb_reset_n     (rst_adcb_n),
     .event_toggle_a   (event_toggle_a),

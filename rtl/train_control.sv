@@ -6,6 +6,7 @@
 module train_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_regs_n,
 
   input  logic        adca_reset_n,
   input  logic        adcb_reset_n,
@@ -49,6 +50,7 @@ module train_control (
   localparam logic [7:0] MAX_OFFSET = 8'd250;
   localparam logic [14:0] TRAIN_SLOTS_SAMPLES = 15'd1024;
   localparam logic [14:0] HELD_WINDOW = 15'd254;
+  localparam logic [14:0] CONTINUE_WINDOW = 15'd512;
 
   logic [1:0]  adc_live;
   logic [1:0]  adc_live_q;
@@ -88,8 +90,11 @@ module train_control (
   logic [1:0]  follows_held;
   logic [1:0]  in_buffer;
   logic [1:0]  in_buffer_q;
+  logic [14:0] past_end [2];
+  logic [1:0]  end_passed;
   logic [1:0]  before_reset;
   logic [1:0]  before_reset_q;
+  logic [1:0]  history_full;
   logic        held_settled;
   logic [1:0]  held_age;
   logic [14:0] write_count [2];
@@ -111,11 +116,15 @@ module train_control (
   logic [2:0]  drops;
 
   // Synchronizers
+  // They and the toggle reference take the register file's reset, so they
+  // follow both ADCs through a core reset. An event that arrives during a
+  // core reset is then absorbed into the reference, and one at the first
+  // edge after the release is taken like any other.
   sync_cell #(
     .WIDTH (2)
   ) u_reset_state_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (rst_regs_n),
     .async_in ({adcb_reset_n, adca_reset_n}),
     .sync_out (adc_live)
   );
@@ -124,7 +133,7 @@ module train_control (
     .WIDTH (2)
   ) u_event_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (rst_regs_n),
     .async_in ({event_toggle_b, event_toggle_a}),
     .sync_out (toggle_sync)
   );
@@ -132,23 +141,26 @@ module train_control (
   // Event intake
   // An event is only taken while its ADC is out of reset. Its toggle can fall one
   // cycle before the reset state arrives, so pairing also checks adc_live and a
-  // false event never reaches a decision. After a core reset the toggle of an ADC
-  // that kept running comes out of its synchronizer in the same cycle as adc_live,
-  // at a level our reference has not seen yet, so events wait one more cycle until
-  // the reference has caught up.
+  // false event never reaches a decision.
   assign new_event = (toggle_sync ^ toggle_ref) & adc_live & adc_live_q;
+
+  always_ff @(posedge clk or negedge rst_regs_n) begin
+    if (!rst_regs_n) begin
+      adc_live_q <= '0;
+      toggle_ref <= '0;
+    end else begin
+      adc_live_q <= adc_live;
+      toggle_ref <= toggle_sync;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      adc_live_q       <= '0;
-      toggle_ref       <= '0;
       event_index_q[0] <= '0;
       event_index_q[1] <= '0;
       event_count_q[0] <= '0;
       event_count_q[1] <= '0;
     end else begin
-      adc_live_q <= adc_live;
-      toggle_ref <= toggle_sync;
       if (new_event[0]) begin
         event_index_q[0] <= event_index_a;
         event_count_q[0] <= event_count_a;
@@ -247,8 +259,29 @@ module train_control (
       follows_new[side] = start_q[side] == run_start[side] + TRAIN_SLOTS_SAMPLES;
       follows_held[side] = held_start[side] == run_start[side] + TRAIN_SLOTS_SAMPLES;
       in_buffer[side] = held_distance[side] <= HELD_WINDOW;
-      // (W - S) mod 2^15 > W with W below 256 is the same as S > W
-      before_reset[side] = (write_count[side][14:8] == 7'd0) && (start_new[side] > write_count[side]);
+      past_end[side] = write_count[side] - run_start[side] - TRAIN_SLOTS_SAMPLES;
+      end_passed[side] = past_end[side] >= CONTINUE_WINDOW;
+      // (W - S) mod 2^15 > W with W below 256 is the same as S > W. Once the
+      // history is full, a small W only means that the index has wrapped.
+      before_reset[side] = !history_full[side] && (write_count[side][14:8] == 7'd0)
+                           && (start_new[side] > write_count[side]);
+    end
+  end
+
+  // History flags
+  // A side's history is full once its write count has passed 255 since that
+  // side's ADC reset, and every start that the offset allows then lies in
+  // written samples, also just after a wrap of the index. The flag falls while
+  // the ADC is in reset. It takes the register file's reset and follows the
+  // ADC as adc_live does, because the write count itself restarts with a core
+  // reset.
+  always_ff @(posedge clk or negedge rst_regs_n) begin
+    if (!rst_regs_n) begin
+      history_full <= '0;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        history_full[side] <= adc_live[side] && (history_full[side] || (write_count[side][14:8] != 7'd0));
+      end
     end
   end
 
@@ -299,7 +332,10 @@ module train_control (
   assign end_now = running && !abort_now && (done_seen == 2'b11);
 
   assign start_now = paired && control_enable && !(|before_reset_q) && !running && !held;
-  assign hold_now = paired && control_enable && !(|before_reset_q) && !held && running && (&later_q);
+  // A pairing in the cycle of an abort is dropped, like the held train that
+  // the abort would drop a cycle later.
+  assign hold_now = paired && control_enable && !(|before_reset_q) && !held && running && !abort_now
+                    && (&later_q);
   assign drop_paired = paired && control_enable && !start_now && !hold_now;
 
   assign held_go = held && held_settled && !running && (adc_live == 2'b11) && (&in_buffer_q);
@@ -328,6 +364,9 @@ module train_control (
   end
 
   // Train state
+  // A finished train can be continued only until the write index on either
+  // side is 512 samples past the old start plus 1024. Without that bound a
+  // start one whole lap of the index later would count as contiguous.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running          <= 1'b0;
@@ -368,7 +407,7 @@ module train_control (
       end else if (end_now) begin
         running       <= 1'b0;
         last_complete <= 1'b1;
-      end else if (adc_live != 2'b11) begin
+      end else if (adc_live != 2'b11 || (|end_passed)) begin
         last_complete <= 1'b0;
       end
 
@@ -386,22 +425,28 @@ module train_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= '0;
-      mark_a     <= '0;
-      mark_b     <= '0;
       overrun_a  <= 1'b0;
       overrun_b  <= 1'b0;
       watchdog_a <= 1'b0;
       watchdog_b <= 1'b0;
     end else begin
       drop_count <= (drops > 3'd3) ? 2'd3 : drops[1:0];
-      if (paired) begin
-        mark_a <= event_index_q[0][1:0];
-        mark_b <= event_index_q[1][1:0];
-      end
       overrun_a  <= running && overrun_in_a;
       overrun_b  <= running && overrun_in_b;
       watchdog_a <= running && stalled_a;
       watchdog_b <= running && stalled_b;
+    end
+  end
+
+  // The marks are STATUS bits that a core reset leaves alone, so they take
+  // the register file's reset.
+  always_ff @(posedge clk or negedge rst_regs_n) begin
+    if (!rst_regs_n) begin
+      mark_a <= '0;
+      mark_b <= '0;
+    end else if (paired) begin
+      mark_a <= event_index_q[0][1:0];
+      mark_b <= event_index_q[1][1:0];
     end
   end
 

@@ -349,6 +349,11 @@ module bpm_tb;
   // A paired trigger that the decision drops counts as one event
   int decision_drop_events = 1;
 
+  // Marks of the latest event on each side, and the marks that STATUS[9:6] hold for the last paired event
+  int event_mark [2] = '{-1, -1};
+  int status_mark [2] = '{0, 0};
+  bit status_mark_known [2] = '{1'b1, 1'b1};
+
   // Last train expected, by start sample on each plane, and its tap set
   int  last_start [2] = '{0, 0};
   int  last_set = 0;
@@ -478,10 +483,14 @@ module bpm_tb;
     mark_b = adc_b.marks.size() > 0 ? int'(adc_b.marks[0]) : -1;
     if (adc_a.marks.size() > 1 || adc_b.marks.size() > 1)
       fail("one trig pulse marked two samples");
-    if (mark_a >= 0)
+    if (mark_a >= 0) begin
       count[0] = (count[0] + 1) & 3;
-    if (mark_b >= 0)
+      event_mark[0] = mark_a;
+    end
+    if (mark_b >= 0) begin
       count[1] = (count[1] + 1) & 3;
+      event_mark[1] = mark_b;
+    end
   endtask
 
   // Fires a normal trigger and checks that the marks are the predicted ones
@@ -493,16 +502,28 @@ module bpm_tb;
       fail($sformatf("bench: marks %0d/%0d, predicted %0d/%0d", mark_a, mark_b, predicted_a, predicted_b));
   endtask
 
+  // STATUS takes the marks of every paired event, also of one that the decision drops. A side whose
+  // mark offset is not yet known is learned at the next STATUS read.
+  function automatic void take_marks();
+    for (int adc = 0; adc < 2; adc++) begin
+      status_mark[adc] = (event_mark[adc] + delta[adc]) & 3;
+      status_mark_known[adc] = delta_known[adc];
+    end
+  endfunction
+
   // Whether a trigger seen by both sides pairs; a count mismatch drops both events
   // After a reset the first events of the two sides pair whatever their counts and set the alignment.
   function automatic bit pairs();
     if (!alignment_known) begin
       alignment = (count[0] - count[1]) & 3;
       alignment_known = 1'b1;
+      take_marks();
       return 1'b1;
     end
-    if (((count[0] - count[1]) & 3) == alignment)
+    if (((count[0] - count[1]) & 3) == alignment) begin
+      take_marks();
       return 1'b1;
+    end
     drops += 2;
     alignment = (count[0] - count[1]) & 3;
     return 1'b0;
@@ -525,6 +546,8 @@ module bpm_tb;
         fail($sformatf("STATUS gives mark %s mod 4 = %0d, expected %0d", adc ? "B" : "A", seen[adc],
                        (marks[adc] + delta[adc]) & 3));
       end
+      status_mark[adc] = seen[adc];
+      status_mark_known[adc] = 1'b1;
     end
   endtask
 
@@ -624,13 +647,14 @@ module bpm_tb;
 
   // Short pulse around a rising edge of one ADC only
   // The two ADC clocks drift by 0.1 ns a microsecond, so their edges can stay close for tens of
-  // microseconds. We take the edge with the most room in the next 200 and narrow the pulse to fit.
+  // microseconds. We take the edge with the most room in the next 200, or further on if none of them
+  // has 0.5 ns, and narrow the pulse to fit.
   task automatic glitch(input int adc, output int mark_a, output int mark_b);
     int k = mark_for(adc, $realtime + 200.0);
     realtime best = 0.0;
     real best_room = 0.0;
     real width;
-    for (int i = 0; i < 200 && best_room < 4.0; i++, k++) begin
+    for (int i = 0; i < 4000 && best_room < 4.0 && (i < 200 || best_room < 0.5); i++, k++) begin
       realtime t = rise_time(adc, k);
       int j = mark_for(1 - adc, t) - 3;
       real room = rise_time(1 - adc, j) - t;
@@ -647,12 +671,12 @@ module bpm_tb;
     pulse_trig(best - width / 2.0, width, mark_a, mark_b);
   endtask
 
-  // A lone event is dropped after 64 core cycles and moves the alignment
+  // A lone event is dropped after 64 core cycles. It moves a set alignment and leaves an unset one unset.
   task automatic lone_drop();
     #(800.0);
     drops++;
-    alignment = (count[0] - count[1]) & 3;
-    alignment_known = 1'b1;
+    if (alignment_known)
+      alignment = (count[0] - count[1]) & 3;
   endtask
 
   // Brings one side's event count to 0 mod 4 with glitches that only that side sees
@@ -753,6 +777,28 @@ module bpm_tb;
 
   longint output_cycles [$];
 
+  // Received words and model differences of every checked train, by train number
+  logic [WORDS*16-1:0] received [int];
+  int                  differing_words [int];
+  int                  first_difference [int];
+  int                  last_difference [int];
+
+  // Words of a train that differ from a model, and the first and last bunch they fall in
+  function automatic int differences(input logic [WORDS*16-1:0] got, input logic [15:0] model [WORDS],
+                                     output int first, output int last);
+    int words = 0;
+    first = -1;
+    last = -1;
+    for (int w = 0; w < WORDS; w++)
+      if (got[16*w +: 16] !== model[w]) begin
+        words++;
+        if (first < 0)
+          first = w / 3;
+        last = w / 3;
+      end
+    return words;
+  endfunction
+
   task automatic check_next();
     logic [WORDS*16-1:0] got = monitor.trains.pop_front();
     output_cycles.push_back(monitor.first_cycles.pop_front());
@@ -768,6 +814,9 @@ module bpm_tb;
       train = expected.pop_front();
       predict(train, model);
       abort_at = compare(train, got, model, mismatches);
+      received[train.number] = got;
+      differing_words[train.number] = differences(got, model, first_difference[train.number],
+                                                  last_difference[train.number]);
       trains_checked++;
       words_compared += WORDS;
       word_mismatches += mismatches;
@@ -819,6 +868,47 @@ module bpm_tb;
 
   task automatic clear_status();
     ring.write(REG_STATUS, 32'h0);
+  endtask
+
+  function automatic string expected_mark(input int adc);
+    return status_mark_known[adc] ? $sformatf("%0d", status_mark[adc]) : "unknown";
+  endfunction
+
+  // STATUS after a reset, with the marks of the last paired event in bits 9:6
+  task automatic check_status_marks(input logic [31:0] expected_bits, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    read_reg(REG_STATUS, data);
+    if ((data & mask) !== (expected_bits & mask))
+      fail($sformatf("STATUS 0x%08h after %s, expected 0x%08h (mask 0x%08h)", data, what, expected_bits, mask));
+    if ((status_mark_known[0] && data[7:6] != status_mark[0]) || (status_mark_known[1] && data[9:8] != status_mark[1]))
+      fail($sformatf("STATUS[9:6] after %s reads mark A %0d, mark B %0d, expected %s and %s from the last paired event",
+                     what, data[7:6], data[9:8], expected_mark(0), expected_mark(1)));
+  endtask
+
+  // Train from an idle start whose marks read as given in STATUS, or at least both non-zero, so that
+  // a reset that clears them shows
+  task automatic marked_train(input int want_a, input int want_b, output int start_a, output int start_b);
+    realtime when = $realtime + 300.0;
+    realtime chosen = 0.0;
+    realtime fallback = 0.0;
+    if (!delta_known[0] || !delta_known[1])
+      fail("bench: a marked train needs both marks modulo 4");
+    for (int i = 0; i < 400 && chosen == 0.0; i++, when += 0.5) begin
+      int mark_a = (mark_for(0, when) + delta[0]) & 3;
+      int mark_b = (mark_for(1, when) + delta[1]) & 3;
+      if (clear_time(when) != when)
+        continue;
+      if (mark_a == want_a && mark_b == want_b)
+        chosen = when;
+      else if (fallback == 0.0 && mark_a != 0 && mark_b != 0)
+        fallback = when;
+    end
+    if (chosen == 0.0)
+      chosen = fallback;
+    if (chosen == 0.0)
+      fail("bench: no trigger time gives non-zero marks in STATUS");
+    single_train(chosen, start_a, start_b);
+    note($sformatf("STATUS marks A %0d, B %0d", status_mark[0], status_mark[1]));
   endtask
 
   task automatic check_lms_skips();
@@ -942,6 +1032,8 @@ module bpm_tb;
     alignment_known = 1'b0;
     drops = 0;
     starts = 0;
+    status_mark = '{0, 0};
+    status_mark_known = '{1'b1, 1'b1};
   endfunction
 
   // Nothing may leave the chip while rst_n is low
@@ -1154,6 +1246,7 @@ module bpm_tb;
       if (monitor.words_seen != words)
         fail($sformatf("core reset with the output idle: %0d output words followed, expected none",
                        monitor.words_seen - words));
+      check_status_marks(32'h0, RUNNING | HELD, "a core reset with the output idle");
     end
     single_train($realtime + 300.0, start_a, start_b);
     drain();
@@ -1406,38 +1499,40 @@ module bpm_tb;
     if (monitor.abandoned != 1)
       fail($sformatf("output reset cut %0d trains, expected 1", monitor.abandoned));
     check_reg(REG_SOFT_RESET, 32'h0);
+    check_status_marks(32'h0, STICKY_BITS | RUNNING | HELD, "the output reset (SOFT_RESET[3])");
 
-    // Core reset mid-train: the train is lost without output or status
-    single_train($realtime + 300.0, start_a, start_b);
+    // Core reset mid-train: the train is lost without output or status, and STATUS keeps the marks
+    marked_train(3, 1, start_a, start_b);
     write_reg(REG_SOFT_RESET, 32'h4);
     lose_train(1'b1);
     core_reset();
     #(30000.0);
-    check_status(32'h0, STICKY_BITS | RUNNING | HELD);
+    check_status_marks(32'h0, STICKY_BITS | RUNNING | HELD, "the core reset (SOFT_RESET[2])");
     check_counters();
     idle_core_reset();
 
-    // ADC A reset mid-train aborts it
-    single_train($realtime + 300.0, start_a, start_b);
+    // ADC A reset mid-train aborts it. The reset clears the side's own mark, the one that the capture
+    // keeps for its next event, while STATUS holds the last paired event until the next pairing.
+    marked_train(1, 2, start_a, start_b);
     expected[$].may_abort = 1'b1;
     expected[$].must_abort = 1'b1;
     write_reg(REG_SOFT_RESET, 32'h1);
     adc_reset(0);
     drain();
-    check_status(ABORTED, STICKY_BITS);
+    check_status_marks(ABORTED, STICKY_BITS, "the ADC A reset (SOFT_RESET[0])");
     clear_status();
     check_status(32'h0, STICKY_BITS);
     single_train($realtime + 300.0, start_a, start_b);
     drain();
 
     // ADC B reset mid-train
-    single_train($realtime + 300.0, start_a, start_b);
+    marked_train(2, 3, start_a, start_b);
     expected[$].may_abort = 1'b1;
     expected[$].must_abort = 1'b1;
     write_reg(REG_SOFT_RESET, 32'h2);
     adc_reset(1);
     drain();
-    check_status(ABORTED, STICKY_BITS);
+    check_status_marks(ABORTED, STICKY_BITS, "the ADC B reset (SOFT_RESET[1])");
     clear_status();
     single_train($realtime + 300.0, start_a, start_b);
     drain();
@@ -1508,16 +1603,16 @@ module bpm_tb;
     int start_b;
     power_on(100.0, 1.0);
 
-    // All four soft resets together, mid-train
+    // All four soft resets together, mid-train; STATUS keeps the marks
     single_train($realtime + 300.0, start_a, start_b);
     drain();
-    single_train($realtime + 300.0, start_a, start_b);
+    marked_train(3, 1, start_a, start_b);
     write_reg(REG_SOFT_RESET, 32'hF);
     lose_train(1'b1);
     adc_reset(0);
     adc_reset(1);
     #(30000.0);
-    check_status(32'h0, STICKY_BITS | RUNNING | HELD);
+    check_status_marks(32'h0, STICKY_BITS | RUNNING | HELD, "all four soft resets (SOFT_RESET = 0xF)");
     check_counters();
 
     // rst_n of minimum length while the soft pulses run
@@ -1532,6 +1627,7 @@ module bpm_tb;
     forget_registers();
     #(2000.0);
     check_reg(REG_SOFT_RESET, 32'h0);
+    check_status_marks(32'h0, STICKY_BITS | RUNNING | HELD, "a minimum rst_n");
     configure(1'b0);
     wait_fresh();
 
@@ -1674,6 +1770,9 @@ module bpm_tb;
     drain();
     check_counters();
     write_reg(REG_OFFSET, 0);
+
+    // Start one lap of the write index after the last
+    lap_start_trains();
   endtask
 
   task automatic test_faults();
@@ -2175,6 +2274,34 @@ module bpm_tb;
     pairing_after_resets();
     late_mark_trains(16);
     start_margin_probe();
+    lone_after_core_reset();
+  endtask
+
+  // Core reset, then an event from ADC A alone. Its lone drop leaves the alignment unset, so the next
+  // trigger must pair at once, although ADC B's count ran on through the core reset.
+  task automatic lone_after_core_reset();
+    int mark_a;
+    int mark_b;
+
+    // B's count away from 0, where the two readings of the rule would agree
+    while (count[1] == 0) begin
+      glitch(1, mark_a, mark_b);
+      if (mark_a >= 0 || mark_b < 0)
+        fail("bench: a B-only glitch was not seen by B alone");
+      lone_drop();
+    end
+
+    write_reg(REG_SOFT_RESET, 32'h4);
+    core_reset();
+    #(2000.0);
+    adc_b.stop();
+    #(200.0);
+    trigger_without_b("trigger from ADC A alone after a core reset");
+    adc_b.running = 1'b1;
+    #(2000.0);
+    note($sformatf("event counts %0d and %0d after the lone event", count[0], count[1]));
+    paired_train("trigger after a lone event that followed a core reset");
+    check_no_abort("lone event after a core reset");
   endtask
 
   // Pilot bunches at the given slots only, then LMS_SKIPS and the updated taps against the model
@@ -2477,10 +2604,1029 @@ module bpm_tb;
     weight_write_offset_limit();
   endtask
 
+  // Train at offset 250 that starts 1024 samples after the last start, plus a number of whole laps of the
+  // write index. Its trigger pairs once the last train has ended, so it starts at once. Only the train
+  // without a lap continues the last one.
+  task automatic following_train(input int laps, output int start_a, output int start_b);
+    realtime when;
+    int mark_a;
+    int mark_b;
+    int target_a = last_start[0] + 4 * BUNCHES + laps * (INDEX_MASK + 1);
+    int target_b = last_start[1] + 4 * BUNCHES + laps * (INDEX_MASK + 1);
+    if (!plan_marks(target_a + MAX_OFFSET, target_a + MAX_OFFSET + 3, target_b + MAX_OFFSET, target_b + MAX_OFFSET + 3,
+                    when))
+      fail("bench: no trigger time marks both planes 250 samples after the next start");
+    fire(when, 100.0, mark_a, mark_b);
+    if (!pairs())
+      fail("bench: a following trigger did not pair");
+    start_a = start_for(0, mark_a);
+    start_b = start_for(1, mark_b);
+    if (start_a != target_a || start_b != target_b)
+      fail($sformatf("bench: following train starts at %0d/%0d, planned %0d/%0d", start_a, start_b, target_a, target_b));
+    expect_train(next_train(start_a, start_b, laps == 0));
+  endtask
+
+  // Start 33792 samples (1024 + 2^15) after the last one, with the same offset and slot phase, so that the
+  // start indices match a contiguous start. The index window of a contiguous start has long passed, so
+  // the train must equal a fresh one. The trains around it continue the one before without a lap.
+  task automatic lap_start_trains();
+    int          start_a;
+    int          start_b;
+    int          lap;
+    int          words;
+    int          first;
+    int          last;
+    train_t      continued;
+    engine_model carried [4];
+    engine_model fresh [4];
+    logic [15:0] model [WORDS];
+
+    // Equal ADC clocks keep one trigger on both planes a lap later
+    adc_b.period = 20.0;
+    #(1000.0);
+    write_reg(REG_OFFSET, MAX_OFFSET);
+    single_train($realtime + 300.0, start_a, start_b);
+    following_train(0, start_a, start_b);
+    drain();
+    foreach (engine[e])
+      carried[e] = new engine[e];
+
+    following_train(1, start_a, start_b);
+    continued = expected[$];
+    lap = continued.number;
+    following_train(0, start_a, start_b);
+    drain();
+    check_no_abort("trains around a start one lap later");
+    check_counters_after("trains around a start one lap later");
+
+    // The lap train against a start that continues the old train, to name what went wrong
+    if (!differing_words.exists(lap)) begin
+      fail($sformatf("train %0d, one lap after the last start, was not checked", lap));
+    end else if (differing_words[lap] > 0) begin
+      continued.contiguous = 1'b1;
+      continued.keeps_line = 1'b1;
+      fresh = engine;
+      engine = carried;
+      predict(continued, model);
+      engine = fresh;
+      words = differences(received[lap], model, first, last);
+      fail($sformatf("train %0d, started %0d samples after the last start: %0d words differ from a fresh start in bunches %0d to %0d, %s",
+                     lap, 4 * BUNCHES + INDEX_MASK + 1, differing_words[lap], first_difference[lap], last_difference[lap],
+                     words == 0 ? "and all match a start that continues the old train"
+                                : $sformatf("and %0d differ from a start that continues the old train", words)));
+    end
+    write_reg(REG_OFFSET, 0);
+  endtask
+
+  // Runs over several laps of the write index
+  // A lap takes 655 us, far beyond the sign-off budget, so these runs build with BENCH_PROBES and run outside
+  // the sign-off list, although they drive and watch the pins alone.
+`ifdef BENCH_PROBES
+
+  localparam int LAP = INDEX_MASK + 1;
+
+  // Bench sample number of write index 0 on each side since its last ADC reset
+  int index_base [2] = '{0, 0};
+
+  function automatic int write_index(input int adc, input int sample);
+    return (sample - index_base[adc]) & INDEX_MASK;
+  endfunction
+
+  function automatic int lap_sample(input int adc, input int lap, input int index);
+    return index_base[adc] + lap * LAP + index;
+  endfunction
+
+  // First trigger time whose marks fall in the given ranges, clear of every ADC edge
+  function automatic bit mark_time(input int low [2], input int high [2], output realtime when);
+    realtime last = rise_time(0, high[0] - 3);
+    for (realtime t = rise_time(0, low[0] - 4) + 0.25; t < last; t += 0.25) begin
+      bit fits = t > $realtime + 20.0 && clear_time(t) == t;
+      for (int adc = 0; adc < 2; adc++) begin
+        int mark = mark_for(adc, t);
+        fits &= mark >= low[adc] && mark <= high[adc];
+      end
+      if (fits) begin
+        when = t;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Trigger time that marks a given sample on one side. The other side takes the mark that the same moment
+  // gives it.
+  task automatic sample_time(input int side, input int sample, output realtime when);
+    int low [2];
+    int high [2];
+    int near = mark_for(1 - side, rise_time(side, sample - 3));
+    low[side] = sample;
+    high[side] = sample;
+    low[1 - side] = near - 2;
+    high[1 - side] = near + 2;
+    if (!mark_time(low, high, when))
+      fail($sformatf("bench: no trigger time marks index %0d on %s", write_index(side, sample), side ? "B" : "A"));
+  endtask
+
+  task automatic indexed_time(input int side, input int lap, input int index, output realtime when);
+    sample_time(side, lap_sample(side, lap, index), when);
+  endtask
+
+  // OFFSET, and slot phases that put each start the given number of samples under T - P
+  task automatic set_start_rule(input realtime when, input int offset, input int rounding);
+    int phases [2];
+    if (offset_reg != offset)
+      write_reg(REG_OFFSET, offset);
+    for (int adc = 0; adc < 2; adc++)
+      phases[adc] = (write_index(adc, mark_for(adc, when)) - offset - rounding) & 3;
+    write_reg(REG_SLOT_PHASE, 4 * phases[1] + phases[0]);
+  endtask
+
+  function automatic string index_text(input int marks [2], input int starts [2]);
+    return $sformatf("A marks index %0d and starts at %0d, B marks %0d and starts at %0d", write_index(0, marks[0]),
+                     write_index(0, starts[0]), write_index(1, marks[1]), write_index(1, starts[1]));
+  endfunction
+
+  // Sides whose start lies in the last 256 samples of a lap and whose mark follows the wrap, and sides that
+  // are far from a wrap, as the bench planned them
+  function automatic void check_plan(input int marks [2], input int starts [2], input bit [1:0] wrapped, input string what);
+    for (int adc = 0; adc < 2; adc++) begin
+      int mark = write_index(adc, marks[adc]);
+      int start = write_index(adc, starts[adc]);
+      if (wrapped[adc] && (mark > MAX_OFFSET + 3 || start < LAP - 256))
+        fail($sformatf("bench: %s, %s does not start before a wrap and mark after it (%s)", what, adc ? "B" : "A",
+                       index_text(marks, starts)));
+      if (!wrapped[adc] && (start < 512 || mark > LAP - 512))
+        fail($sformatf("bench: %s, %s lies near a wrap (%s)", what, adc ? "B" : "A", index_text(marks, starts)));
+    end
+  endfunction
+
+  // Trigger at a planned time that must start a train from its start indices and must not be counted
+  task automatic indexed_train(input realtime when, input bit [1:0] wrapped, input string what);
+    int marks [2];
+    int starts [2];
+    fire(when, 100.0, marks[0], marks[1]);
+    if (!pairs())
+      fail($sformatf("bench: %s did not pair", what));
+    for (int adc = 0; adc < 2; adc++)
+      starts[adc] = start_for(adc, marks[adc]);
+    check_plan(marks, starts, wrapped, what);
+    note($sformatf("%s at offset %0d: %s", what, offset_reg, index_text(marks, starts)));
+    expect_train(next_train(starts[0], starts[1], 1'b0));
+    check_marks(marks[0], marks[1]);
+    drain();
+    check_no_abort(what);
+    check_counters_after(what);
+  endtask
+
+  // Two triggers soon after an ADC reset on one side or both (side 2), at offset 250 and slot phase 3. On the
+  // planned side the first start lies 153 samples before write index 0 and the second one sample before it,
+  // so both must be dropped and counted.
+  task automatic early_drops(input int side, input string what);
+    int          marks [2];
+    int          starts [2];
+    int          indices [2] = '{100, MAX_OFFSET - 1};
+    longint      words = monitor.words_seen;
+    logic [31:0] data;
+    for (int i = 0; i < 2; i++) begin
+      realtime when;
+      indexed_time(side == 1, 0, indices[i], when);
+      fire(when, 100.0, marks[0], marks[1]);
+      if (!pairs())
+        fail($sformatf("bench: trigger %0d after %s did not pair", i + 1, what));
+      drops += decision_drop_events;
+      for (int adc = 0; adc < 2; adc++) begin
+        starts[adc] = start_for(adc, marks[adc]);
+        if ((side == 2 || side == adc) && write_index(adc, starts[adc]) < LAP - 256)
+          fail($sformatf("bench: trigger %0d after %s starts %s after index 0", i + 1, what, adc ? "B" : "A"));
+      end
+      note($sformatf("trigger %0d after %s: %s, which must be dropped", i + 1, what, index_text(marks, starts)));
+    end
+    read_reg(REG_STATUS, data);
+    if ((data & (RUNNING | HELD | STICKY_BITS)) != 0)
+      fail($sformatf("starts before index 0 after %s: STATUS 0x%08h, expected no train and no abort", what, data));
+    check_marks(marks[0], marks[1]);
+    check_counters_after($sformatf("starts before index 0 after %s", what));
+    if (monitor.words_seen != words)
+      fail($sformatf("starts before index 0 after %s: %0d output words, expected none", what, monitor.words_seen - words));
+  endtask
+
+  // Restarts a stopped ADC clock. The side leaves reset at its second edge and its third edge completes index 0.
+  task automatic restart_adc(input int adc);
+    index_base[adc] = (adc == 0 ? adc_a.edges : adc_b.edges) + 2;
+    if (adc == 0)
+      adc_a.running = 1'b1;
+    else
+      adc_b.running = 1'b1;
+    delta[adc] = -index_base[adc] & 3;
+    delta_known[adc] = 1'b1;
+  endtask
+
+  // Train held behind the running one at offset 0 and continuing it, with its start on the last sample of a
+  // lap of A and its mark on the first sample of the next
+  task automatic contiguous_across_wrap(input int lap);
+    realtime when;
+    int      low [2];
+    int      high [2];
+    int      marks [2];
+    int      starts [2];
+    int      targets [2];
+    string   what = $sformatf("train continuing across wrap %0d of A", lap + 1);
+    indexed_time(0, lap, LAP - 4 * BUNCHES, when);
+    set_start_rule(when, 0, 1);
+    fire(when, 100.0, marks[0], marks[1]);
+    if (!pairs())
+      fail("bench: the train before the wrap did not pair");
+    for (int adc = 0; adc < 2; adc++)
+      starts[adc] = start_for(adc, marks[adc]);
+    note($sformatf("train before wrap %0d of A: %s", lap + 1, index_text(marks, starts)));
+    expect_train(next_train(starts[0], starts[1], 1'b0));
+
+    // Marks one sample into the next train, so that the trigger pairs while the first train still runs
+    for (int adc = 0; adc < 2; adc++) begin
+      targets[adc] = starts[adc] + 4 * BUNCHES;
+      low[adc] = targets[adc] + 1;
+      high[adc] = targets[adc] + (adc == 0 ? 1 : 2);
+    end
+    if (!mark_time(low, high, when))
+      fail("bench: no trigger time marks both planes one sample into the next train");
+    fire(when, 100.0, marks[0], marks[1]);
+    if (!pairs())
+      fail("bench: the trigger across the wrap did not pair");
+    for (int adc = 0; adc < 2; adc++)
+      starts[adc] = start_for(adc, marks[adc]);
+    if (starts[0] != targets[0] || starts[1] != targets[1])
+      fail($sformatf("bench: %s does not continue the last train (%s)", what, index_text(marks, starts)));
+    check_plan(marks, starts, 2'b01, what);
+    note($sformatf("%s at offset 0: %s", what, index_text(marks, starts)));
+    expect_train(next_train(starts[0], starts[1], 1'b1));
+    check_marks(marks[0], marks[1]);
+    drain();
+    check_no_abort(what);
+    check_counters_after(what);
+  endtask
+
+  task automatic test_start_after_wrap();
+    realtime when;
+    realtime taken;
+    int      marks [2];
+    int      starts [2];
+    longint  words;
+    logic [31:0] data;
+    power_on(200.0, 1.0);
+
+    // Chip reset with both ADC clocks stopped, then both clocks restart
+    adc_a.stop();
+    adc_b.stop();
+    #(200.0);
+    rst_n = 1'b0;
+    #(200.0);
+    release_reset();
+    forget_registers();
+    @(negedge ring_clk);
+    configure(1'b0);
+    wait_fresh();
+    write_reg(REG_OFFSET, MAX_OFFSET);
+    write_reg(REG_SLOT_PHASE, 32'hF);
+    check_counters();
+    restart_adc(0);
+    #(b_phase - adc_a.phase);
+    restart_adc(1);
+    #(100.0);
+    early_drops(2, "the chip reset");
+
+    // Both sides wrap within a few samples of each other
+    sample_time(0, mark_for(0, $realtime + 3000.0), when);
+    indexed_train(when, 2'b00, "train in the first lap");
+    indexed_time(0, 1, 181, when);
+    set_start_rule(when, MAX_OFFSET, 0);
+    indexed_train(when, 2'b11, "both sides after wrap 1");
+
+    // ADC B reset 3000 samples after that wrap, so that the two sides wrap apart from now on
+    wait_until(rise_time(0, lap_sample(0, 1, 3000)));
+    adc_b.stop();
+    write_reg(REG_OFFSET, MAX_OFFSET);
+    write_reg(REG_SLOT_PHASE, 32'hF);
+    write_reg(REG_SOFT_RESET, 32'h2);
+    adc_reset(1);
+    #(1000.0);
+    restart_adc(1);
+    #(100.0);
+    early_drops(1, "the ADC B reset");
+    sample_time(1, mark_for(1, $realtime + 3000.0), when);
+    indexed_train(when, 2'b00, "train after the ADC B reset");
+
+    // Each side wraps alone, at offsets 250 and 100
+    indexed_time(0, 2, MAX_OFFSET - 1, when);
+    set_start_rule(when, MAX_OFFSET, 0);
+    indexed_train(when, 2'b01, "A alone after wrap 2");
+    indexed_time(1, 1, 40, when);
+    set_start_rule(when, 100, 2);
+    indexed_train(when, 2'b10, "B alone after wrap 1");
+
+    // Held train across a wrap of A, then a core reset early in the next lap of B
+    contiguous_across_wrap(2);
+    indexed_time(1, 2, 150, when);
+    set_start_rule(when, MAX_OFFSET, 1);
+    wait_frame_slot(rise_time(1, lap_sample(1, 2, 20)), taken);
+    write_reg(REG_SOFT_RESET, 32'h4);
+    core_reset();
+    note($sformatf("core reset taken at index %0d of B", write_index(1, mark_for(1, taken) - 3)));
+    indexed_train(when, 2'b10, "B alone after wrap 2 and a core reset");
+
+    // ADC A reset with its clock running, then a trigger about 100 samples later. Index 0 is placed from the
+    // time the command is taken, give or take a sample, and STATUS settles it.
+    write_reg(REG_OFFSET, MAX_OFFSET);
+    words = monitor.words_seen;
+    clear_status();
+    wait_frame_slot($realtime + 6000.0, taken);
+    write_reg(REG_SOFT_RESET, 32'h1);
+    adc_reset(0);
+    fire(clear_time($realtime + 400.0), 100.0, marks[0], marks[1]);
+    if (!pairs())
+      fail("bench: the trigger after the ADC A reset did not pair");
+    drops += decision_drop_events;
+    read_reg(REG_STATUS, data);
+    if ((data & (RUNNING | HELD | STICKY_BITS)) != 0)
+      fail($sformatf("start before index 0 after the ADC A reset: STATUS 0x%08h, expected no train and no abort", data));
+    check_marks(marks[0], marks[1]);
+    index_base[0] = mark_for(0, taken + 36.0 * core_period) - 1;
+    index_base[0] += ((-index_base[0] - delta[0] + 1) & 3) - 1;
+    starts[0] = start_for(0, marks[0]);
+    starts[1] = start_for(1, marks[1]);
+    if (write_index(0, starts[0]) < LAP - 256)
+      fail($sformatf("bench: the trigger after the ADC A reset starts after index 0 (%s)", index_text(marks, starts)));
+    note($sformatf("trigger after the ADC A reset: %s, which must be dropped", index_text(marks, starts)));
+    check_counters_after("start before index 0 after the ADC A reset");
+    if (monitor.words_seen != words)
+      fail($sformatf("start before index 0 after the ADC A reset: %0d output words, expected none",
+                     monitor.words_seen - words));
+    single_train($realtime + 300.0, starts[0], starts[1]);
+    drain();
+    check_no_abort("train after the ADC A reset");
+    check_counters_after("train after the ADC A reset");
+  endtask
+
+`endif
+
+  // White-box runs
+  // They watch nets inside dut, which a flat gate netlist does not keep, so they build only with
+  // BENCH_PROBES defined and stay out of the sign-off run list.
+`ifdef BENCH_PROBES
+
+  // Cycles in which train control pairs and aborts, sampled mid-cycle. They only place and classify the
+  // sweep points, while the checks are on the counters, STATUS and the output.
+  bit     abort_watch = 1'b0;
+  longint paired_cycle = -1;
+  longint abort_cycle = -1;
+
+  always @(negedge core_clk) begin
+    if (abort_watch && paired_cycle < 0 && dut.u_train_control.paired === 1'b1)
+      paired_cycle = core_cycle;
+    if (abort_watch && abort_cycle < 0 && dut.u_train_control.abort_now === 1'b1)
+      abort_cycle = core_cycle;
+  end
+
+  function automatic string cycles(input longint number);
+    return $sformatf("%0d cycle%s", number, number == 1 ? "" : "s");
+  endfunction
+
+  // One point of the abort race. A trig pulse that ADC B alone sees, because ADC A's clock stands for it,
+  // marks the sample 1024 after the running train's start. B's clock stops right after that sample, so the
+  // train can not end and B's watchdog aborts it. ADC A's clock is moved so that its marked sample of a
+  // second pulse reaches the core a given number of cycles after B's. At 62 cycles train control pairs
+  // them in the abort cycle, since B's event, alone until then, would be dropped one cycle before it.
+  task automatic abort_race(input int cycle, inout int hits);
+    int      start_a;
+    int      start_b;
+    int      mark_a;
+    int      mark_b;
+    int      target_b = 0;
+    int      k;
+    longint  distance;
+    real     room = -1.0;
+    real     move;
+    realtime first_edge;
+    realtime edge_b;
+    realtime core_edge;
+    realtime edge_a;
+    string   what;
+
+    quick_train($realtime + 300.0, start_a, start_b);
+    expected[$].may_abort = 1'b1;
+    expected[$].must_abort = 1'b1;
+
+    // B's mark on the train boundary, at the edge furthest from a core_clk edge
+    for (int t = start_b + 4 * BUNCHES; t < start_b + TRAIN_SAMPLES; t++) begin
+      real phase = core_phase_of(rise_time(1, t));
+      real clear = phase < core_period - phase ? phase : core_period - phase;
+      if (clear > room) begin
+        room = clear;
+        target_b = t;
+      end
+    end
+    edge_b = rise_time(1, target_b);
+    first_edge = rise_time(1, target_b - 3);
+
+    // Pulse for B alone, then B stops after its marked sample
+    paired_cycle = -1;
+    abort_cycle = -1;
+    abort_watch = 1'b1;
+    wait_until(first_edge - 30.0);
+    adc_a.stop();
+    fork
+      pulse_trig(first_edge - 5.0, 65.0, mark_a, mark_b);
+      begin
+        wait_until(edge_b + 2.0);
+        adc_b.stop();
+      end
+      begin
+        wait_until(first_edge + 70.0);
+        adc_a.running = 1'b1;
+      end
+    join
+    if (mark_a >= 0 || mark_b != target_b)
+      fail($sformatf("bench: first pulse marks %0d/%0d, planned B alone at %0d", mark_a, mark_b, target_b));
+
+    // A's marked sample mid-cycle before the planned core edge
+    core_edge = edge_b + core_period - core_phase_of(edge_b);
+    edge_a = core_edge + (62 + cycle) * core_period - core_period / 2.0;
+    k = mark_for(0, edge_a) - 4;
+    move = edge_a - rise_time(0, k);
+    adc_a.shift(move);
+    if (rise_time(0, k) - edge_a > 0.01 || edge_a - rise_time(0, k) > 0.01)
+      fail($sformatf("bench: ADC A edge %0.2f ns from its planned time", rise_time(0, k) - edge_a));
+    pulse_trig(rise_time(0, k - 3) - 10.0, 100.0, mark_a, mark_b);
+    if (mark_a != k || mark_b >= 0)
+      fail($sformatf("bench: second pulse marks %0d/%0d, planned A alone at %0d", mark_a, mark_b, k));
+
+    wait_until(edge_b + 1000.0);
+    adc_b.running = 1'b1;
+    abort_watch = 1'b0;
+    if (abort_cycle < 0) begin
+      fail("bench: the stopped ADC B clock did not abort the train");
+      abort_cycle = 0;
+    end
+
+    // Outcome that the specification gives for the pairing cycle found
+    distance = paired_cycle - abort_cycle;
+    if (paired_cycle < 0) begin
+      what = "events too far apart to pair, each dropped alone";
+      drops += 2;
+    end else begin
+      if (!pairs())
+        fail("bench: the events of the abort race did not pair by count");
+      if (distance < 0) begin
+        what = $sformatf("trigger paired %s before the watchdog abort, held and dropped with it", cycles(-distance));
+        drops++;
+      end else if (distance == 0) begin
+        what = "trigger paired in the cycle of the watchdog abort, dropped without a start";
+        drops++;
+        hits++;
+      end else begin
+        what = $sformatf("trigger paired %s after the watchdog abort, started", cycles(distance));
+        expect_train(next_train(start_for(0, mark_a), start_for(1, mark_b), 1'b0));
+        // The new train starts while B's write pointer still stands, so it may abort at once
+        expected[$].may_abort = 1'b1;
+      end
+    end
+    note($sformatf("A's event %0d cycles after B's: %s", 62 + cycle, what));
+    drain();
+    check_counters_after(what);
+    check_status_marks(ABORTED | WATCHDOG_B, STICKY_BITS | RUNNING | HELD, what);
+    clear_status();
+  endtask
+
+  task automatic test_abort_pairing();
+    int start_a;
+    int start_b;
+    int hits = 0;
+    int points = 0;
+    power_on(200.0, 1.0);
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    for (int cycle = -4; cycle <= 4; cycle++) begin
+      abort_race(cycle, hits);
+      points++;
+    end
+    note($sformatf("%0d of %0d sweep points paired in the cycle of the abort", hits, points));
+    if (hits == 0)
+      fail("no sweep point paired in the cycle of the abort");
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_no_abort("train after the abort race");
+    check_counters_after("train after the abort race");
+  endtask
+
+  // Release of the core reset and the last flip of ADC A's event toggle, to place and classify events
+  realtime core_release = 0.0;
+  realtime toggle_a_time = 0.0;
+
+  always @(posedge dut.u_clock_reset.rst_core_n) core_release = $realtime;
+  always @(dut.event_toggle_a) toggle_a_time = $realtime;
+
+  // One point of the core reset sweep. ADC B's clock stops when the reset asserts, and ADC A's clock is
+  // moved so that its event toggle flips mid-cycle before a given core edge, counted from the predicted
+  // release (the 32-cycle pulse and two synchronizer edges). B restarts into the same trig pulse, so its
+  // event follows A's by about 30 cycles and pairs with it if A's event is taken. Otherwise it is
+  // dropped alone.
+  task automatic reset_event(input int cycle, inout int taken, inout int lost, inout bit first_edge_seen);
+    int      mark_a;
+    int      mark_b;
+    int      k;
+    longint  position;
+    real     move = 0.0;
+    realtime edge_a;
+    realtime sampled;
+    string   where;
+    string   what;
+
+    fork
+      write_reg(REG_SOFT_RESET, 32'h4);
+      begin
+        @(negedge dut.u_clock_reset.rst_core_n);
+        adc_b.stop();
+        edge_a = $realtime + (34 + cycle) * core_period - core_period / 2.0;
+        k = mark_for(0, edge_a) - 4;
+        move = edge_a - rise_time(0, k);
+        adc_a.shift(move);
+        if (rise_time(0, k) - edge_a > 0.01 || edge_a - rise_time(0, k) > 0.01)
+          fail($sformatf("bench: ADC A edge %0.2f ns from its planned time", rise_time(0, k) - edge_a));
+        fork
+          pulse_trig(rise_time(0, k - 3) - 10.0, 260.0, mark_a, mark_b);
+          begin
+            wait_until(edge_a + 150.0);
+            adc_b.running = 1'b1;
+          end
+        join
+      end
+    join
+    core_reset();
+    if (mark_a != k || mark_b < 0)
+      fail($sformatf("bench: core reset sweep marks %0d/%0d, planned %0d and one on B", mark_a, mark_b, k));
+
+    // Core edge that samples the toggle, counted from the release edge
+    sampled = toggle_a_time + core_period - core_phase_of(toggle_a_time);
+    position = longint'($floor((sampled - core_release) / core_period + 0.5));
+    if (position == 0)
+      where = "at the core reset release edge";
+    else if (position > 0)
+      where = $sformatf("at core edge %0d after the core reset release", position);
+    else
+      where = $sformatf("%0d core edge%s before the core reset release", -position, position == -1 ? "" : "s");
+    if (position == 1)
+      first_edge_seen = 1'b1;
+
+    // Events in the last two cycles of the reset and after it are taken
+    if (position >= -1) begin
+      what = $sformatf("ADC A event %s, which must be taken", where);
+      if (!pairs())
+        fail("bench: the first events after a core reset did not pair");
+      expect_train(next_train(start_for(0, mark_a), start_for(1, mark_b), 1'b0));
+      taken++;
+    end else begin
+      what = $sformatf("ADC A event %s, which must be discarded", where);
+      drops++;
+      lost++;
+    end
+    note(what);
+    #(2000.0);
+    drain();
+    check_counters_after(what);
+    if (move > 0.0)
+      adc_a.shift(adc_a.period - move);
+  endtask
+
+  task automatic test_core_reset_event();
+    int start_a;
+    int start_b;
+    int taken = 0;
+    int lost = 0;
+    bit first_edge_seen = 1'b0;
+    power_on(200.0, 1.0);
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    for (int cycle = -4; cycle <= 5; cycle++)
+      reset_event(cycle, taken, lost, first_edge_seen);
+    note($sformatf("%0d events taken and %0d discarded around the core reset release", taken, lost));
+    if (!first_edge_seen)
+      fail("bench: no sweep point at the first core edge after the release");
+    check_no_abort("core reset sweep");
+
+    // A train after one more core reset, since a lone drop leaves the alignment open
+    write_reg(REG_SOFT_RESET, 32'h4);
+    core_reset();
+    single_train($realtime + 1000.0, start_a, start_b);
+    drain();
+    check_no_abort("train after the core reset sweep");
+    check_counters_after("train after the core reset sweep");
+  endtask
+
+  // Pairings around an overrun abort and an ADC reset abort. Every point starts on a multiple of the clock
+  // repeat with the ADC edges at the same phases, so that it repeats the cycles of the calibration point
+  // before the sweep. The pairing and abort cycles found then classify each point.
+  localparam int OVERRUN_LEAD = 700;
+  localparam int RESET_LEAD = 30;
+
+  realtime core_edge_time = 0.0;
+  longint  event_a_cycle = -1;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+
+  always @(negedge core_clk)
+    if (abort_watch && event_a_cycle < 0 && dut.u_train_control.new_event[0] === 1'b1)
+      event_a_cycle = core_cycle;
+
+  // Time of the rising core edge that starts a cycle, and the first cycle that starts after a moment
+  function automatic realtime cycle_time(input longint number);
+    return core_edge_time + real'(number - core_cycle) * core_period;
+  endfunction
+
+  function automatic longint cycle_after(input realtime when);
+    return core_cycle + longint'($floor((when - core_edge_time) / core_period)) + 1;
+  endfunction
+
+  // Rising ADC edges moved to a phase of 20 ns
+  task automatic align_adc(input int adc, input real phase);
+    int  next = adc == 0 ? adc_a.edges : adc_b.edges;
+    real move = phase - rise_time(adc, next);
+    move -= 20.0 * $floor(move / 20.0);
+    if (move > 0.01 && move < 19.99) begin
+      if (adc == 0)
+        adc_a.shift(move);
+      else
+        adc_b.shift(move);
+    end
+  endtask
+
+  // Start of a sweep point, and a train from a trigger 300 ns later whose starts equal its marks. A rounding
+  // that changed from point to point would move the readers, and the abort with them, by whole samples.
+  task automatic repeat_train(output realtime base, output longint base_cycle, output int start_a, output int start_b);
+    realtime when;
+    int      phases [2];
+    adc_a.period = 20.0;
+    adc_b.period = 20.0;
+    #(100.0);
+    align_adc(0, 1.3);
+    align_adc(1, 8.9);
+    base = CLOCK_REPEAT * $ceil(($realtime + 12000.0) / CLOCK_REPEAT);
+    when = clear_time(base + 300.0);
+    for (int adc = 0; adc < 2; adc++)
+      phases[adc] = (mark_for(adc, when) + delta[adc] - offset_reg) & 3;
+    write_reg(REG_SLOT_PHASE, 4 * phases[1] + phases[0]);
+    wait_until(base);
+    base_cycle = core_cycle;
+    quick_train(when, start_a, start_b);
+    expected[$].may_abort = 1'b1;
+    expected[$].must_abort = 1'b1;
+  endtask
+
+  function automatic string distance_text(input longint distance, input string cause);
+    if (distance == 0)
+      return $sformatf("in the cycle of the %s abort", cause);
+    return $sformatf("%s %s the %s abort", cycles(distance < 0 ? -distance : distance), distance < 0 ? "before" : "after",
+                     cause);
+  endfunction
+
+  // New starts of a race trigger, which must lie 1024 to 16383 samples after the running train's
+  function automatic void race_starts(input int marks [2], input int start_a, input int start_b, output int starts [2]);
+    for (int adc = 0; adc < 2; adc++) begin
+      int spacing;
+      starts[adc] = start_for(adc, marks[adc]);
+      spacing = starts[adc] - (adc == 0 ? start_a : start_b);
+      if (spacing < 4 * BUNCHES || spacing >= 16384)
+        fail($sformatf("bench: the new start of %s lies %0d samples after the running one", adc ? "B" : "A", spacing));
+    end
+  endfunction
+
+  // One point of the overrun race. Both ADCs run at 10 ns, A from 700 samples after its start and B 40
+  // samples later, so that A's reader falls 256 samples behind first, with both write indices over 1024
+  // samples past the start. One trig pulse marks both sides. B's clock is moved so that its marked edge
+  // comes mid-cycle before a planned core edge, and the pulse rises where A's next edge comes before B's, so
+  // B's event is the later one and places the pairing. The calibration point pairs long before the abort.
+  longint overrun_offset = 0;
+  longint overrun_pair_latency = 0;
+
+  task automatic overrun_race(input int cycle, input bit calibrate, inout int hits, inout int started);
+    int      start_a;
+    int      start_b;
+    int      marks [2];
+    int      new_starts [2];
+    int      k;
+    longint  base_cycle;
+    longint  sample_cycle;
+    longint  distance;
+    realtime base;
+    realtime edge_b;
+    realtime rise = 0.0;
+    real     move;
+    string   what;
+
+    repeat_train(base, base_cycle, start_a, start_b);
+
+    // Twice the rate, A first
+    wait_until(rise_time(0, start_a + OVERRUN_LEAD) + 0.5);
+    adc_a.period = 10.0;
+    wait_until(rise_time(1, start_b + OVERRUN_LEAD + 40) + 0.5);
+    adc_b.period = 10.0;
+    #(30.0);
+    paired_cycle = -1;
+    abort_cycle = -1;
+    abort_watch = 1'b1;
+
+    // B's marked edge mid-cycle before the planned edge, moved by up to 1.6 ns where A's edges crowd it. Once
+    // the train has aborted, pairing no longer waits a cycle for the hold test, so points after the abort
+    // are placed a cycle later.
+    if (calibrate)
+      sample_cycle = cycle_after(rise_time(1, mark_for(1, $realtime) + 300));
+    else
+      sample_cycle = base_cycle + overrun_offset + cycle - overrun_pair_latency + (cycle > 0 ? 1 : 0);
+    for (int i = 0; i < 5 && rise == 0.0; i++) begin
+      realtime first;
+      realtime last;
+      edge_b = cycle_time(sample_cycle) - core_period / 2.0 + 0.8 * real'(i % 2 ? (i + 1) / 2 : -(i / 2));
+      first = edge_b - 40.0 + 0.5;
+      last = edge_b - 30.0 - 0.5;
+      for (realtime t = last; t > first; t -= 0.1) begin
+        int      next_a = mark_for(0, t) - 3;
+        realtime edge_a = rise_time(0, next_a);
+        if (edge_a - t >= 0.5 && t - rise_time(0, next_a - 1) >= 0.5 && edge_a < last) begin
+          rise = t;
+          break;
+        end
+      end
+    end
+    if (rise == 0.0) begin
+      fail("bench: no trig time puts A's edge before B's");
+      return;
+    end
+    k = mark_for(1, edge_b) - 4;
+    move = edge_b - rise_time(1, k);
+    adc_b.shift(move);
+    if (rise_time(1, k) - edge_b > 0.01 || edge_b - rise_time(1, k) > 0.01)
+      fail($sformatf("bench: ADC B edge %0.2f ns from its planned time", rise_time(1, k) - edge_b));
+    pulse_trig(rise, 60.0, marks[0], marks[1]);
+    if (marks[1] != k || marks[0] < 0 || rise_time(0, marks[0]) > edge_b)
+      fail($sformatf("bench: the pulse marks %0d/%0d, planned B at %0d after A", marks[0], marks[1], k));
+
+    // Normal rate again ten cycles after the abort
+    fork
+      wait (abort_cycle >= 0);
+      #(40000.0);
+    join_any
+    disable fork;
+    #(10.0 * core_period);
+    adc_a.period = 20.0;
+    adc_b.period = 20.0;
+    #(2000.0);
+    abort_watch = 1'b0;
+    if (abort_cycle < 0) begin
+      fail("bench: the overrun did not abort the train");
+      abort_cycle = 0;
+    end
+    if (paired_cycle < 0) begin
+      fail("bench: the trigger of the overrun race did not pair");
+      return;
+    end
+    if (!pairs())
+      fail("bench: the events of the overrun race did not pair by count");
+    race_starts(marks, start_a, start_b, new_starts);
+    distance = paired_cycle - abort_cycle;
+    if (calibrate) begin
+      overrun_offset = abort_cycle - base_cycle;
+      overrun_pair_latency = paired_cycle - sample_cycle;
+      note($sformatf("calibration: abort %0d cycles after the point start, pairing %0d cycles after B's event is sampled",
+                     overrun_offset, overrun_pair_latency));
+    end
+
+    // Outcome that the specification gives for the pairing cycle found
+    what = $sformatf("trigger paired %s", distance_text(distance, "overrun"));
+    if (distance < 0) begin
+      what = {what, ", held and dropped with it"};
+      drops++;
+    end else if (distance == 0) begin
+      what = {what, ", dropped without a start"};
+      drops++;
+      hits++;
+    end else begin
+      what = {what, ", started"};
+      expect_train(next_train(new_starts[0], new_starts[1], 1'b0));
+      started++;
+    end
+    note(what);
+    drain();
+    check_counters_after(what);
+    check_status_marks(ABORTED | OVERRUN_A, STICKY_BITS | RUNNING | HELD, what);
+    clear_status();
+  endtask
+
+  task automatic test_abort_overrun();
+    int start_a;
+    int start_b;
+    int hits = 0;
+    int started = 0;
+    power_on(200.0, 1.0);
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    overrun_race(0, 1'b1, hits, started);
+    for (int cycle = -4; cycle <= 4; cycle++)
+      overrun_race(cycle, 1'b0, hits, started);
+    note($sformatf("%0d sweep points paired in the cycle of the overrun abort and %0d after it", hits, started));
+    if (hits == 0)
+      fail("no sweep point paired in the cycle of the overrun abort");
+    if (started == 0)
+      fail("no sweep point paired after the overrun abort");
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_no_abort("train after the overrun race");
+    check_counters_after("train after the overrun race");
+  endtask
+
+  // One point of the reset race. A trig pulse that B alone sees marks B's sample 1024 after its start, and B's
+  // clock stops after it, so that the train can not end. SOFT_RESET[1] is taken mid-cycle 30 cycles after
+  // B's event is sampled, and its abort comes well before B's watchdog. A's clock is moved so that A's event,
+  // from a second pulse that B can not see, would pair a given number of cycles from the abort. The
+  // calibration point pairs before the abort.
+  longint reset_latency = 0;
+  longint reset_pair_latency = 0;
+  longint reset_take_latency = 0;
+
+  task automatic reset_race(input int cycle, input bit calibrate, inout int hits, inout int unpaired,
+                            inout bit [1:0] covered);
+    int      start_a;
+    int      start_b;
+    int      marks [2];
+    int      new_starts [2];
+    int      target_b;
+    int      k;
+    longint  base_cycle;
+    longint  b_cycle;
+    longint  taken_cycle;
+    longint  a_cycle;
+    longint  distance;
+    realtime base;
+    realtime edge_b;
+    realtime first_edge;
+    realtime frame_start;
+    realtime edge_a;
+    real     move;
+    string   what;
+    logic [31:0] data;
+
+    // The ADC B reset of the last point left B's marks unknown
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    repeat_train(base, base_cycle, start_a, start_b);
+
+    target_b = start_b + 4 * BUNCHES;
+    edge_b = rise_time(1, target_b);
+    first_edge = rise_time(1, target_b - 3);
+    b_cycle = cycle_after(edge_b);
+    taken_cycle = b_cycle + RESET_LEAD;
+    frame_start = cycle_time(taken_cycle) + core_period / 2.0 - 48.5 * ring.period;
+    paired_cycle = -1;
+    abort_cycle = -1;
+    event_a_cycle = -1;
+
+    fork
+      begin
+        wait_until(frame_start - 3.0 * ring.period);
+        align_ring(frame_start);
+        wait_until(frame_start - 1.0);
+        ring.write(REG_SOFT_RESET, 32'h2);
+      end
+      begin
+        // Pulse for B alone, then B stops after its marked sample
+        wait_until(first_edge - 30.0);
+        abort_watch = 1'b1;
+        adc_a.stop();
+        fork
+          pulse_trig(first_edge - 5.0, 65.0, marks[0], marks[1]);
+          begin
+            wait_until(edge_b + 2.0);
+            adc_b.stop();
+          end
+          begin
+            wait_until(first_edge + 70.0);
+            adc_a.running = 1'b1;
+          end
+        join
+        if (marks[0] >= 0 || marks[1] != target_b)
+          fail($sformatf("bench: first pulse marks %0d/%0d, planned B alone at %0d", marks[0], marks[1], target_b));
+
+        // A's marked sample mid-cycle before the planned core edge
+        a_cycle = calibrate ? b_cycle + 26 : taken_cycle + reset_latency + cycle - reset_pair_latency;
+        edge_a = cycle_time(a_cycle) - core_period / 2.0;
+        k = mark_for(0, edge_a) - 4;
+        move = edge_a - rise_time(0, k);
+        adc_a.shift(move);
+        if (rise_time(0, k) - edge_a > 0.01 || edge_a - rise_time(0, k) > 0.01)
+          fail($sformatf("bench: ADC A edge %0.2f ns from its planned time", rise_time(0, k) - edge_a));
+        pulse_trig(rise_time(0, k - 3) - 10.0, 60.0, marks[0], marks[1]);
+        if (marks[0] != k || marks[1] >= 0)
+          fail($sformatf("bench: second pulse marks %0d/%0d, planned A alone at %0d", marks[0], marks[1], k));
+        marks[1] = target_b;
+      end
+    join
+    #(1000.0);
+    abort_watch = 1'b0;
+    if (abort_cycle < 0) begin
+      fail("bench: the ADC B reset did not abort the train");
+      abort_cycle = 0;
+    end
+    if (calibrate) begin
+      if (paired_cycle < 0 || event_a_cycle < 0) begin
+        fail("bench: the calibration trigger did not pair");
+        return;
+      end
+      reset_latency = abort_cycle - taken_cycle;
+      reset_pair_latency = paired_cycle - a_cycle;
+      reset_take_latency = event_a_cycle - a_cycle;
+      note($sformatf("calibration: abort %0d cycles after SOFT_RESET is taken, pairing %0d cycles after A's event is sampled",
+                     reset_latency, reset_pair_latency));
+    end
+
+    // Outcome that the specification gives, where it gives one
+    if (paired_cycle >= 0) begin
+      distance = paired_cycle - abort_cycle;
+      if (!pairs())
+        fail("bench: the events of the reset race did not pair by count");
+      race_starts(marks, start_a, start_b, new_starts);
+      what = $sformatf("trigger paired %s", distance_text(distance, "ADC B reset"));
+      if (distance < 0)
+        what = {what, ", held and dropped with it"};
+      else if (distance == 0)
+        what = {what, ", dropped without a start"};
+      else
+        what = {what, ", dropped because B's start lies before its reset"};
+      if (distance == 0)
+        hits++;
+      drops++;
+      note(what);
+      drain();
+      check_counters_after(what);
+    end else begin
+      distance = event_a_cycle + reset_pair_latency - reset_take_latency - abort_cycle;
+      what = $sformatf("A's event taken where it would pair %s, not paired since B is in reset", distance_text(distance,
+                       "ADC B reset"));
+      unpaired++;
+      note(what);
+      drain();
+
+      // A's event is dropped alone after 64 cycles. Whether B's reset also drops and counts B's pending event
+      // is not specified, so the count may rise by one or by two.
+      read_reg(REG_TRIGGER_DROPS, data);
+      if (data[31:16] != 16'(starts))
+        fail($sformatf("%s: %0d trains started, expected %0d", what, data[31:16], starts));
+      if (data[15:0] < drops + 1 || data[15:0] > drops + 2)
+        fail($sformatf("%s: %0d drops, expected %0d or %0d", what, data[15:0], drops + 1, drops + 2));
+      note($sformatf("TRIGGER_DROPS rises by %0d for it", data[15:0] - drops));
+      drops = data[15:0];
+    end
+    if (distance == -1)
+      covered[0] = 1'b1;
+    if (distance == 0)
+      covered[1] = 1'b1;
+    check_status_marks(ABORTED, STICKY_BITS | RUNNING | HELD, what);
+    clear_status();
+
+    // B leaves reset at its second edge
+    adc_reset(1);
+    adc_b.running = 1'b1;
+    #(1000.0);
+  endtask
+
+  task automatic test_abort_adc_reset();
+    int       start_a;
+    int       start_b;
+    int       hits = 0;
+    int       unpaired = 0;
+    bit [1:0] covered = 2'b00;
+    power_on(200.0, 1.0);
+    reset_race(0, 1'b1, hits, unpaired, covered);
+    for (int cycle = -4; cycle <= 4; cycle++)
+      reset_race(cycle, 1'b0, hits, unpaired, covered);
+    note($sformatf("%0d sweep points paired in the cycle of the ADC B reset abort, and %0d did not pair", hits, unpaired));
+    if (covered != 2'b11)
+      fail("bench: the sweep missed the cycle of the ADC B reset abort or the one before it");
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_no_abort("train after the reset race");
+    check_counters_after("train after the reset race");
+  endtask
+
+`endif
+
   // Watchdog
+  // The run over several laps of the write index gets 4 ms.
+  realtime watchdog_time = 3.0e6;
+
   initial begin
-    #(3.0e6);
-    fail("watchdog: the test did not finish in 3 ms");
+`ifdef BENCH_PROBES
+    if ($test$plusargs("test=start_after_wrap"))
+      watchdog_time = 4.0e6;
+`endif
+    #(watchdog_time);
+    fail($sformatf("watchdog: the test did not finish in %0.0f ms", watchdog_time / 1.0e6));
     finish();
   end
 
@@ -2518,6 +3664,18 @@ module bpm_tb;
       "lms_edges": test_lms_edges();
       "pairing": test_pairing();
       "train_writes": test_train_writes();
+`ifdef BENCH_PROBES
+      "abort_pairing": test_abort_pairing();
+      "core_reset_event": test_core_reset_event();
+      "start_after_wrap": test_start_after_wrap();
+      "abort_overrun": test_abort_overrun();
+      "abort_adc_reset": test_abort_adc_reset();
+`else
+      "abort_pairing", "core_reset_event", "abort_overrun", "abort_adc_reset":
+        fail($sformatf("test %s needs the dut probes, which this build leaves out (define BENCH_PROBES)", test_name));
+      "start_after_wrap":
+        fail($sformatf("test %s runs outside the sign-off list and builds only with BENCH_PROBES", test_name));
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
