@@ -9,34 +9,48 @@ LANES ?= 3
 THREADS ?= 8
 
 # Releases
-# Release 1.0 is built from the committed RTL through the whole flow. Releases 1.1 and 1.2 are
-# functional ECOs, each on the routed database of the release before it (Design Specification,
-# section Functional ECO). eco/1.1 and eco/1.2 hold their RTL and testbench changes as patches,
-# which are applied to a copy of the sources. ECO=1 builds release 1.1 in build/eco1 and ECO=2
-# release 1.2 in build/eco2. RELEASE=1.1 or RELEASE=1.2 says the same.
+# Main holds release 2.0. Every earlier release is built from its own commit with its own make:
+# make RELEASE=1.1 fill extracts the commit of 1.1 into build/release-1.1 and runs the make of
+# that commit there with the selector that builds 1.1 (its ECO=1), so that a release never
+# builds another one's layout under its name.
 RELEASE ?=
-release_eco = $(if $(filter 1.1,$(1)),1,$(if $(filter 1.2,$(1)),2))
-ifeq ($(origin ECO),undefined)
-ECO := $(if $(filter 1,$(words $(RELEASE))),$(call release_eco,$(RELEASE)))
+RELEASES := 1.0 1.1 1.2
+RELEASE_COMMIT_1.0 := ccc695b
+RELEASE_COMMIT_1.1 := c60d951
+RELEASE_COMMIT_1.2 := 47518f3
+RELEASE_SELECTOR_1.0 :=
+RELEASE_SELECTOR_1.1 := ECO=1
+RELEASE_SELECTOR_1.2 := ECO=2
+
+ifneq ($(RELEASE),)
+ifeq ($(RELEASE_COMMIT_$(RELEASE)),)
+$(error no release $(RELEASE), the releases are $(RELEASES) and main)
 endif
-ifeq ($(ECO),1)
-ECO_DIR_NAME ?= eco1
-THIS_RELEASE := 1.1
-else ifeq ($(ECO),2)
-ECO_DIR_NAME ?= eco2
-THIS_RELEASE := 1.2
+RELEASE_TREE := build/release-$(RELEASE)
+release_goals := $(or $(MAKECMDGOALS),all)
+
+.PHONY: $(release_goals) release-tree
+$(firstword $(release_goals)): release-tree
+	$(MAKE) -C $(RELEASE_TREE) RELEASE= $(RELEASE_SELECTOR_$(RELEASE)) $(release_goals)
+
+$(filter-out $(firstword $(release_goals)),$(release_goals)): $(firstword $(release_goals))
+	@:
+
+# The tree is extracted once, and again only for another commit.
+release-tree:
+	@git cat-file -e $(RELEASE_COMMIT_$(RELEASE))^{commit} 2>/dev/null || \
+		{ echo "FAIL release $(RELEASE) needs commit $(RELEASE_COMMIT_$(RELEASE)), which this clone lacks"; exit 1; }
+	@commit=$$(git rev-parse $(RELEASE_COMMIT_$(RELEASE))^{commit}); \
+	if [ "$$(cat $(RELEASE_TREE)/.release_commit 2>/dev/null)" != "$$commit" ]; then \
+		rm -rf $(RELEASE_TREE); \
+		mkdir -p $(RELEASE_TREE); \
+		git archive $$commit | tar -x -C $(RELEASE_TREE); \
+		echo $$commit > $(RELEASE_TREE)/.release_commit; \
+	fi
+	@echo "release $(RELEASE) at $(RELEASE_COMMIT_$(RELEASE)) in $(RELEASE_TREE)"
+
 else
-THIS_RELEASE := 1.0
-endif
-RELEASE_DIR := build
-ifneq ($(ECO),)
-BUILD_DIR := $(RELEASE_DIR)/$(ECO_DIR_NAME)
-else
-BUILD_DIR := $(RELEASE_DIR)
-endif
-ifeq ($(MAKELEVEL),0)
-$(info release $(THIS_RELEASE) in $(BUILD_DIR))
-endif
+BUILD_DIR := build
 PYTHON_EXE ?= python3
 SYNTH_DIR := $(BUILD_DIR)/synth
 RESULTS_DIR := $(BUILD_DIR)/pnr
@@ -56,17 +70,6 @@ BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"
 BENCH_FILES := $(call design_field,["bench"]["files"])
 DESIGN_JSON := design.json
 BENCH_LIBRARY := tb
-PATCHES_1.1 := $(sort $(wildcard eco/1.1/*.patch))
-PATCHES_1.2 := $(PATCHES_1.1) $(sort $(wildcard eco/1.2/*.patch))
-ECO_PATCHES ?= $(PATCHES_$(THIS_RELEASE))
-ifneq ($(ECO),)
-SOURCE_DIR := $(BUILD_DIR)/src
-RTL_FILES := $(addprefix $(SOURCE_DIR)/,$(RTL_FILES))
-BENCH_FILES := $(addprefix $(SOURCE_DIR)/,$(BENCH_FILES))
-DESIGN_JSON := $(BUILD_DIR)/design.json
-BENCH_LIBRARY := $(SOURCE_DIR)/tb
-SIGNOFF_CONFIG := signoff/$(TOP)_eco$(ECO).toml
-endif
 
 export TOP LANES THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT DESIGN_NETLIST RESULTS_DIR REPORTS_DIR SYNTH_DIR RTL_FILES
 
@@ -151,72 +154,8 @@ route_inputs = $(RESULTS_DIR)/9_groute.odb $(SDC_FUNC) $(SDC_SHIFT) flow/detail_
 route: $(RESULTS_DIR)/10_route.odb
 	@awk '{ print } $$2 != "0" { failed = 1 } END { exit failed || NR != 3 }' $(REPORTS_DIR)/10_route_summary.txt
 
-ifeq ($(ECO),)
 $(RESULTS_DIR)/10_route.odb: $(SUMS_DIR)/route.sum
 	$(call LAYOUT_STAGE,flow/detail_route.tcl,10_route)
-endif
-
-# Functional ECO
-# The patched sources are a copy of the committed ones with the release's patches applied in
-# order, and the patched design description names the copies. The ECO stage takes the routed
-# database of the release before, its netlist, its synthesized netlist and its scan chain
-# report, which a make of that release brings up to date first, and writes the routed database
-# in place of detailed routing, so that every later stage and check runs on it unchanged.
-ifneq ($(ECO),)
-START_ECO := $(if $(filter 2,$(ECO)),1,)
-START_DIR := $(if $(START_ECO),$(RELEASE_DIR)/eco$(START_ECO),$(RELEASE_DIR))
-START_RESULTS := $(START_DIR)/pnr
-START_NETLIST := $(START_DIR)/synth/$(TOP).v
-START_SCAN_CHAINS := $(START_DIR)/reports/scan_chains.txt
-START_INPUTS := $(START_RESULTS)/10_route.odb $(START_RESULTS)/10_route.v $(START_NETLIST) $(START_SCAN_CHAINS)
-committed_sources = $(shell git ls-files rtl tb 2>/dev/null || find rtl tb -type f)
-
-$(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON) &: design.json $(committed_sources) $(ECO_PATCHES)
-	rm -rf $(SOURCE_DIR)
-	mkdir -p $(SOURCE_DIR)
-	cp -r rtl tb design.json $(SOURCE_DIR)/
-	for patch in $(ECO_PATCHES); do \
-		echo "applying $$patch: $$(head -n 1 $$patch)"; \
-		patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -s -d $(SOURCE_DIR) < $$patch; \
-	done
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-		d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
-		d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
-		json.dump(d, open(sys.argv[3], "w"), indent=2)' $(SOURCE_DIR)/design.json $(SOURCE_DIR) $(DESIGN_JSON)
-
-$(START_INPUTS) &: FORCE
-	$(MAKE) --no-print-directory ECO=$(START_ECO) $(START_INPUTS) NETLIST_DB=$(START_RESULTS)/10_route.odb
-
-# The patches change train_control alone. The cone comparison fails if a pin outside it changes
-# function, so the scope is checked and not assumed.
-ECO_SCOPE := u_train_control.
-ECO_PREFIX := eco$(ECO)
-ECO_LIBERTY := $(SLOW_LIBS)
-eco_inputs = $(START_INPUTS) $(DESIGN_NETLIST) scripts/eco_cones.py flow/eco_patch.tcl flow/eco_route.tcl \
-	$(SDC_FUNC) $(SDC_SHIFT) $(flow_common)
-eco_settings = $(ECO_LIBERTY)
-eco_cones = python3 scripts/eco_cones.py --old $(START_NETLIST) --new $(DESIGN_NETLIST) \
-	--layout $(START_RESULTS)/10_route.v $(addprefix --liberty ,$(ECO_LIBERTY)) --scope $(1) \
-	--prefix $(ECO_PREFIX) --out $(2)
-
-$(RESULTS_DIR)/10_route.odb: $(SUMS_DIR)/eco.sum
-	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR)
-	$(call eco_cones,$(ECO_SCOPE),$(BUILD_DIR)/cones.tcl) | tee $(REPORTS_DIR)/eco_cones.log
-	ECO_START_DB=$(START_RESULTS)/10_route.odb ECO_CONES=$(BUILD_DIR)/cones.tcl ECO_PREFIX=$(ECO_PREFIX) \
-		ECO_START_CHAINS=$(START_SCAN_CHAINS) $(call LAYOUT_STAGE,flow/eco_patch.tcl,eco_patch)
-	ECO_PREFIX=$(ECO_PREFIX) $(call LAYOUT_STAGE,flow/eco_route.tcl,10_route)
-
-$(REPORTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/10_route.odb
-
-# The cone comparison must also be seen to fail, when it is told that the patches change the
-# register file instead, since train_control's changed pins then lie outside that unit.
-.PHONY: eco-cones-bad
-eco-cones-bad: $(START_INPUTS) $(DESIGN_NETLIST)
-	@mkdir -p $(REPORTS_DIR)
-	! $(call eco_cones,u_regs.,$(BUILD_DIR)/cones_bad.tcl) > $(REPORTS_DIR)/eco_cones_bad.log 2>&1
-	cat $(REPORTS_DIR)/eco_cones_bad.log
-	grep -Eq '^FAIL ([0-9]* pins outside u_regs\. change function|.* is new outside u_regs\.)' $(REPORTS_DIR)/eco_cones_bad.log
-endif
 
 # Filler cells
 fill_inputs = $(RESULTS_DIR)/10_route.odb flow/fill.tcl $(flow_common)
@@ -277,15 +216,13 @@ tm2-check-bad:
 CORNERS := slow typ fast
 
 CLOCK_DB ?= $(RESULTS_DIR)/8_repair.odb
-# The clock report also gives the insertion delay of registers that an ECO added.
-ECO_CHANGES := $(if $(ECO),$(REPORTS_DIR)/eco_changes.txt)
 HOLD_DB ?= $(RESULTS_DIR)/8_repair.odb
 
 clock-report: $(CLOCK_DB)
 	@failed=0; \
 	for mode in func shift; do \
 		for corner in $(CORNERS); do \
-			if CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_ECO_CHANGES=$(ECO_CHANGES) $(call LAYOUT_STAGE,scripts/clock_report.tcl,clock_$${mode}_$${corner}) > /dev/null; then \
+			if CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(call LAYOUT_STAGE,scripts/clock_report.tcl,clock_$${mode}_$${corner}) > /dev/null; then \
 				echo "PASS clock report $$mode $$corner"; \
 			else \
 				echo "FAIL clock report $$mode $$corner, see $(REPORTS_DIR)/clock_$${mode}_$${corner}.log"; \
@@ -318,6 +255,14 @@ hold-report-bad: $(HOLD_DB)
 	! HOLD_CORNER=slow HOLD_SETTINGS=tests/cases/tiny_hold_budget.tcl \
 		$(call LAYOUT_STAGE,scripts/hold_report.tcl,hold_bad_budget)
 	grep -q '^FAIL hold buffers' $(REPORTS_DIR)/hold_bad_budget.log
+
+# Cells and area by kind, on the routed database unless CELL_DB names another
+.PHONY: cell-report
+CELL_DB ?= $(RESULTS_DIR)/10_route.odb
+
+cell-report: $(CELL_DB) scripts/cell_report.tcl
+	CELL_DB=$(CELL_DB) $(call LAYOUT_STAGE,scripts/cell_report.tcl,cells)
+	sed -n '/^cell_report:/,$$p' $(REPORTS_DIR)/cells.log
 
 # Endpoints under each timing exception, per mode, on the routed database
 .PHONY: exception-report
@@ -386,9 +331,7 @@ GATE_NETLIST = $(basename $(NETLIST_DB)).v
 
 netlist: $(GATE_NETLIST)
 
-ifeq ($(ECO),)
 $(RESULTS_DIR)/6_placed.odb $(REPORTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/6_placed.def
-endif
 
 $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb flow/write_netlist.tcl $(flow_common)
 	NETLIST_DB=$< $(call LAYOUT_STAGE,flow/write_netlist.tcl,write_netlist_$*)
@@ -646,9 +589,8 @@ bench: $(BUILD_DIR)/bench/files.f
 # they find through signals inside the design. The sign-off testbench may hold no such
 # reference, so they are compiled with BENCH_PROBES and run here. Without the define the
 # white-box runs fail.
-PROBE_RUNS_1.1 := +test=abort_pairing +test=core_reset_event
-PROBE_RUNS_1.2 := $(PROBE_RUNS_1.1) +test=abort_overrun +test=abort_adc_reset +test=start_after_wrap
-PROBE_RUNS := $(PROBE_RUNS_$(THIS_RELEASE))
+PROBE_RUNS := +test=abort_pairing +test=core_reset_event +test=abort_overrun +test=abort_adc_reset \
+	+test=start_after_wrap
 
 .PHONY: bench-probes
 bench-probes: $(BUILD_DIR)/bench/files.f
@@ -664,41 +606,6 @@ bench-probes: $(BUILD_DIR)/bench/files.f
 		fi; \
 	done; \
 	[ $$failed -eq 0 ]
-
-# Errata
-# The testbench of a later release runs on the RTL of an earlier one, and exactly the runs that
-# check the faults which the later releases fix must fail there, each with its error.
-# $(call errata,RTL release,testbench release,runs that must fail)
-BENCH_PATCHES_1.1 := $(filter %_bench_train_control.patch,$(PATCHES_1.1))
-BENCH_PATCHES_1.2 := $(BENCH_PATCHES_1.1) $(sort $(wildcard eco/1.2/*_bench_*.patch))
-ERRATA_RUNS_1.1 := trigger resets reset_min abort_pairing core_reset_event
-ERRATA_RUNS_1.2 := start_after_wrap
-
-define errata
-@status=0; \
-name=errata_$(1)_$(2); \
-$(MAKE) -k --no-print-directory ECO=$(call release_eco,$(2)) ECO_DIR_NAME=$$name \
-	ECO_PATCHES="$(filter-out $(BENCH_PATCHES_$(1)),$(PATCHES_$(1))) $(BENCH_PATCHES_$(2))" bench bench-probes \
-	> $(RELEASE_DIR)/$$name.log 2>&1 || status=$$?; \
-grep -E '^(applying|PASS|FAIL) ' $(RELEASE_DIR)/$$name.log | cut -c1-120; \
-[ $$status -ne 0 ] || { echo "FAIL the $(2) testbench passes on $(1)"; exit 1; }; \
-failing=$$(sed -n 's/^FAIL +test=\([a-z0-9_]*\).*/\1/p' $(RELEASE_DIR)/$$name.log | sort -u | tr '\n' ' '); \
-wanted=$$(echo $(3) | tr ' ' '\n' | sort -u | tr '\n' ' '); \
-echo "failing on $(1): $$failing"; \
-[ "$$failing" = "$$wanted" ] || { echo "FAIL expected the runs $$wanted to fail"; exit 1; }; \
-grep -h '^\[.*\] ERROR ' $(RELEASE_DIR)/$$name/bench/*.log | cut -c1-200
-endef
-
-# Release 1.0 against the testbenches of 1.1 and 1.2, and release 1.1 against that of 1.2
-.PHONY: errata-1.0 errata-1.0-1.2 errata-1.1
-errata-1.0:
-	$(call errata,1.0,1.1,$(ERRATA_RUNS_1.1))
-
-errata-1.0-1.2:
-	$(call errata,1.0,1.2,$(ERRATA_RUNS_1.1) abort_overrun $(ERRATA_RUNS_1.2))
-
-errata-1.1:
-	$(call errata,1.1,1.2,$(ERRATA_RUNS_1.2))
 
 # Reset check
 # The RTL starts from unknown registers and gets one rst_n pulse of the minimum length, after
@@ -766,23 +673,12 @@ ROUTED_DB = $(RESULTS_DIR)/10_route.odb
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= $(THREADS)
 ROUTED_SPEF = $(VIEWS_DIR)/$(TOP).spef
-# The floorplan and scan check reads the placed database, before the clock trees, and so does not
-# apply to an ECO release, which keeps the placement and trees of the release before it (sign-off's
-# frozen check). An ECO release runs its runs outside the sign-off list instead.
-OWN_CHECKS = $(if $(ECO),bench-probes,check) "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
+OWN_CHECKS = check bench-probes "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
 	"clock-report CLOCK_DB=$(ROUTED_DB) CLOCK_SPEF=$(ROUTED_SPEF)" "hold-report HOLD_DB=$(ROUTED_DB) HOLD_SPEF=$(ROUTED_SPEF)" \
 	tm2-check views-check
 
-# The frozen check of an ECO release compares its layout with the filled one of the release before.
-FROZEN_START := $(if $(ECO),$(START_RESULTS)/11_fill.def)
-
-ifneq ($(ECO),)
-$(FROZEN_START): FORCE
-	$(MAKE) --no-print-directory ECO=$(START_ECO) $@
-endif
-
-.PHONY: signoff-layout
-signoff-layout: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def views $(FROZEN_START)
+.PHONY: signoff
+signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full || failed=1; \
 	for check in $(OWN_CHECKS); do \
@@ -795,26 +691,36 @@ signoff-layout: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def views $(FRO
 	done; \
 	[ $$failed -eq 0 ]
 
-# make signoff signs off the newest release, and RELEASE names others (RELEASE="1.1 1.2"). They
-# run one after the other, because one whole sign-off run of this design takes up to 40 GB of
-# the machine's 47. Building a release builds the ones before it up to their routed databases.
-SIGNOFF_RELEASES := $(or $(RELEASE),1.2)
+# Rebuilt releases
+# A release rebuilt from its commit must give its recorded filled DEF, and the abstract and
+# timing models that it committed.
+RELEASE_FILL_MD5_1.0 := 9c091cbc691b4bc1bc34440263675e8c
+RELEASE_FILL_MD5_1.1 := e6cad21af9a911da2519e84d44b10f9f
+RELEASE_FILL_MD5_1.2 := c5379f31770dac05c67e71398cec3b3a
+RELEASE_BUILD_1.0 := build
+RELEASE_BUILD_1.1 := build/eco1
+RELEASE_BUILD_1.2 := build/eco2
+RELEASE_VIEWS_1.0 := views
+RELEASE_VIEWS_1.1 := views/1.1
+RELEASE_VIEWS_1.2 := views/1.2
+RELEASE_VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_typ.lib $(TOP)_fast.lib
 
-.PHONY: signoff
-ifeq ($(origin ECO),command line)
-signoff: signoff-layout
-else
-signoff:
-	@failed=0; \
-	for release in $(SIGNOFF_RELEASES); do \
-		case $$release in 1.0) eco= ;; 1.1) eco=1 ;; 1.2) eco=2 ;; *) echo "FAIL no release $$release"; exit 1 ;; esac; \
-		echo "signing off release $$release"; \
-		$(MAKE) --no-print-directory ECO=$$eco signoff-layout || failed=1; \
+.PHONY: $(addprefix rebuild-,$(RELEASES))
+$(addprefix rebuild-,$(RELEASES)): rebuild-%:
+	$(MAKE) --no-print-directory RELEASE=$* fill $(addprefix $(RELEASE_BUILD_$*)/views/,$(RELEASE_VIEW_FILES))
+	@tree=build/release-$*; failed=0; \
+	sum=$$(md5sum < $$tree/$(RELEASE_BUILD_$*)/pnr/11_fill.def | cut -d' ' -f1); \
+	if [ "$$sum" = $(RELEASE_FILL_MD5_$*) ]; then echo "PASS release $* filled DEF $$sum"; \
+	else echo "FAIL release $* filled DEF $$sum, recorded $(RELEASE_FILL_MD5_$*)"; failed=1; fi; \
+	for view in $(RELEASE_VIEW_FILES); do \
+		if cmp -s $$tree/$(RELEASE_BUILD_$*)/views/$$view $$tree/$(RELEASE_VIEWS_$*)/$$view; then \
+			echo "PASS release $* $$view equals the committed one"; \
+		else echo "FAIL release $* $$view differs from the committed one"; failed=1; fi; \
 	done; \
 	[ $$failed -eq 0 ]
-endif
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(SUMS_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/bench $(BUILD_DIR)/equiv $(BUILD_DIR)/equiv_layout \
 		$(BUILD_DIR)/equiv_layout_bad $(EQUIV_CASES_DIR) $(RESET_CHECK_DIR) \
 		$(BUILD_DIR)/tm2 $(PAD_TABLE_DIR) $(VIEWS_DIR)
+endif

@@ -377,7 +377,7 @@ design as it stands and the run that shows it.
      - Run trigger, last part: trains at offset 250 paired 1024 samples
        after the last start and after it ended, then one a whole lap of
        the index later, which must equal a fresh train.
-     - Fixed in 1.1. Fails on 1.0 (``make errata-1.0``), passes on 1.1.
+     - Fixed in 1.1. Fails on 1.0 (``make RELEASE=1.2 errata-1.0``), passes on 1.1.
    * - R30
      - medium
      - Release 1.0: a trigger pairs, STATUS reads marks A = 3 and B = 1,
@@ -395,7 +395,7 @@ design as it stands and the run that shows it.
        sent and TRIGGER_DROPS was one short.
      - A trigger paired in the cycle of an abort is dropped and counted,
        and the conflicts table has the row. Patch 3.
-     - White-box run abort_pairing (``make ECO=1 bench-probes``): the
+     - White-box run abort_pairing (``make RELEASE=1.1 bench-probes``): the
        pairing swept from 4 cycles before to 2 after a watchdog abort,
        with exactly one point in the abort cycle. From release 1.2 on,
        abort_overrun sweeps it from 4 cycles before to 4 after an overrun
@@ -433,12 +433,12 @@ design as it stands and the run that shows it.
        ADC reset. It falls while the ADC is in reset and takes the register
        file's reset, so core resets keep it, and the start test applies
        only until it is set. Patch 1 of release 1.2, two new registers.
-     - Run start_after_wrap (``make ECO=2 bench-probes``, 2.65 ms of
+     - Run start_after_wrap (``make RELEASE=1.2 bench-probes``, 2.65 ms of
        simulated time): triggers over four laps with both sides wrapping
        together (P = 250, S = 32,699 and 32,702), A alone (S = 32,767), B
        alone (P = 100, S = 32,706), a held train continuing across A's
        wrap, and B after a core reset, each of which must start a train
        equal to the model without a count. Starts before index 0 after
        rst_n and after ADC soft resets must still be dropped and counted.
-     - Fixed in 1.2. Fails on 1.0 and 1.1 (``make errata-1.1``), passes on
+     - Fixed in 1.2. Fails on 1.0 and 1.1 (``make RELEASE=1.2 errata-1.1``), passes on
        1.2.

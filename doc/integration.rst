@@ -21,9 +21,9 @@ Design Specification. Figures come from the run record Release 1.0, the
 release run on the routed layout of commit 607df96, except power, IR drop
 and the scan chains, which come from the release run of 1.2 (run record
 Release 1.2). Its timing, skew and hold figures are within 6 ps of 1.0's,
-and its hand-off views are built by ``make ECO=2 views`` into
-``build/eco2/views``, with the abstract and models committed in
-``views/1.2``.
+and its hand-off views are built by ``make RELEASE=1.2 views`` from its
+release commit 47518f3, with the abstract and models committed in
+``views/1.2`` of that commit.
 
 
 Pads
@@ -447,9 +447,10 @@ routed database that sign-off reads, and ``make views-check`` reads each
 one back with another tool and fails on any miss. The LEF abstract and the
 three Liberty models are small and committed in ``views/``, and the
 sign-off command compares them with freshly built ones (rebuilt group,
-4 of 4 items passed in the release run). ``make ECO=2 views`` and ``make
-ECO=2 views-check`` do the same for release 1.2 in ``build/eco2/views``,
-with its abstract and models committed in ``views/1.2``. Its abstract is
+4 of 4 items passed in the release run). ``make RELEASE=1.2 views`` and
+``make RELEASE=1.2 views-check`` do the same for release 1.2 from its
+release commit, whose abstract and models are committed in ``views/1.2``
+of that commit. Its abstract is
 that of 1.1 (the routing blockages of a few Metal wires differ from 1.0),
 its netlists link 338,736 instances, and its models differ
 from those of 1.1 by less than a picosecond. The table gives the figures

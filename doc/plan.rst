@@ -1242,18 +1242,61 @@ its input delayed by that count.
      - core_clk pad, 40 ns, all five trees through their test muxes
 
 
+Releases
+========
+
+Main holds release 2.0. The earlier releases are built from their own
+commits with their own make, because each of them keeps the sources of
+1.0 and applies its changes as patches. ``make RELEASE=1.1 TARGET``
+extracts the release's commit into build/release-1.1 and runs the make of
+that commit there with the selector that builds the release. A release
+whose commit is not in the clone fails with a message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Selector in its make
+     - Filled DEF (MD5)
+     - Abstract and models in its commit
+   * - 1.0
+     - ccc695b
+     - none
+     - 9c091cbc
+     - views
+   * - 1.1
+     - c60d951
+     - ECO=1
+     - e6cad21a
+     - views/1.1
+   * - 1.2
+     - 47518f3
+     - ECO=2
+     - c5379f31
+     - views/1.2
+
+``make rebuild-1.1`` (or 1.0, 1.2) builds the release's filled DEF,
+abstract and timing models from its commit and fails unless the DEF has
+the MD5 above and the abstract and models equal those committed in the
+release.
+
 Functional ECO
 ==============
 
 Releases 1.1 and 1.2 change the RTL of train_control. Each is built as a
 functional ECO on the routed database of the release before it, so that the
-layout, the clock trees and the closed timing are kept. The committed RTL,
-testbench, constraints and flow scripts stay those of 1.0, and ``make``
-still rebuilds the 1.0 database from them. The changes are patches in
-eco/1.1 and eco/1.2. ``make ECO=1`` applies those of 1.1 to a copy of the
-sources in build/eco1, and ``make ECO=2`` those of 1.1 and then 1.2 in
-build/eco2. Both run the same ECO stage, which takes the start database,
-the name prefix (eco1, eco2) and the patched unit as inputs.
+layout, the clock trees and the closed timing are kept. In their release
+commits (1.1 at c60d951, 1.2 at 47518f3) the committed RTL, testbench,
+constraints and flow scripts stay those of 1.0, and the changes are
+patches in eco/1.1 and eco/1.2. There ``make ECO=1`` applies those of 1.1
+to a copy of the sources in build/eco1, and ``make ECO=2`` those of 1.1 and
+then 1.2 in build/eco2. Both run the same ECO stage, which takes the start
+database, the name prefix (eco1, eco2) and the patched unit as inputs.
+Release 2.0 starts from the sources with both sets of patches applied, and
+``make RELEASE=1.1`` or ``make RELEASE=1.2`` builds either release from its
+own commit (section Releases). The ECO scripts stay on main for later
+changes to 2.0.
 
 The ECO stage takes the place of detailed routing:
 

@@ -8,8 +8,13 @@ synth = "build/synth/bpm_top.v"
 def = "build/pnr/11_fill.def"
 gds = "build/pnr/bpm_top.gds"
 
+# Power over the six back-to-back trains of the workload run: from just after the last tap
+# write through the ring to 0.5 us after the last word of the last train. The whole run spends
+# 0.9 of its 1.24 ms loading taps with the chip idle.
 [power]
 workload = "test=workload +ring_load_ns=100"
+from_ns = 1093500
+to_ns = 1227500
 
 [[mode]]
 name = "func"
