@@ -607,6 +607,52 @@ bench-probes: $(BUILD_DIR)/bench/files.f
 	done; \
 	[ $$failed -eq 0 ]
 
+# Register bank activity
+# The workload run of release 1.2 is repeated with a counter bound to every bank of
+# tests/bank_activity/banks.txt, and doc/bank_activity.rst is made from the counts, the synthesized
+# netlist of 1.2 and the leaf clock energy of its routed layout. All three come from the release's
+# own commit (make RELEASE=1.2), and BANK_LAYOUT may name another build of it. BANK_LIST selects
+# another bank list, which is how bank-activity-bad checks that a misspelled enable fails the run.
+BANK_DIR := $(BUILD_DIR)/bank_activity
+BANK_LIST ?= tests/bank_activity/banks.txt
+BANK_RELEASE := build/release-1.2
+BANK_LAYOUT ?= $(BANK_RELEASE)/build/eco2
+BANK_RUN := +test=workload +ring_load_ns=100 +period_ns=6.4 +bank_window_start_ns=1093500 +bank_window_end_ns=1227500
+BANK_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: bank-activity bank-activity-bad bank-release
+bank-release:
+	$(MAKE) --no-print-directory RELEASE=1.2 build/eco2/design.json \
+		$(if $(filter $(BANK_RELEASE)/build/eco2,$(BANK_LAYOUT)),build/eco2/pnr/10_route.odb build/eco2/views/$(TOP).spef)
+
+$(BANK_DIR)/leaves.tsv: bank-release scripts/leaf_clock.tcl $(flow_common)
+	@mkdir -p $(BANK_DIR) $(REPORTS_DIR)
+	LEAF_DB=$(BANK_LAYOUT)/pnr/10_route.odb LEAF_SPEF=$(BANK_LAYOUT)/views/$(TOP).spef LEAF_OUTPUT=$@.tmp \
+		$(call LAYOUT_STAGE,scripts/leaf_clock.tcl,leaf_clock) > /dev/null
+	mv $@.tmp $@
+
+bank-activity: bank-release $(BANK_DIR)/leaves.tsv
+	@mkdir -p $(BANK_DIR)
+	$(PYTHON_EXE) scripts/bank_activity.py monitor --banks $(BANK_LIST) --monitor $(BANK_DIR)/bank_monitor.sv
+	@printf -- '-v %s\n' $(KIT_MODELS) > $(BANK_DIR)/files.f
+	@python3 -c 'import json, sys; tree = sys.argv[1]; d = json.load(open(tree + "/build/eco2/design.json")); \
+		print("\n".join(tree + "/" + f for f in d["files"] + d["bench"]["files"]))' $(BANK_RELEASE) >> $(BANK_DIR)/files.f
+	@printf '%s\n' -y $(BANK_RELEASE)/build/eco2/src/tb +libext+.sv $(BANK_DIR)/bank_monitor.sv >> $(BANK_DIR)/files.f
+	rm -f $(BANK_DIR)/counts.tsv
+	status=0; $(call SIMULATE,$(BANK_DIR)/files.f,$(BANK_RUN) +bank_counts=$(BANK_DIR)/counts.tsv) \
+		> $(BANK_DIR)/workload.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "bank_activity: FAIL simulator exit $$status, see $(BANK_DIR)/workload.log"; exit 1; fi
+	$(PYTHON_EXE) scripts/bank_activity.py table --banks $(BANK_LIST) --netlist $(BANK_LAYOUT)/synth/$(TOP).v \
+		--counts $(BANK_DIR)/counts.tsv --log $(BANK_DIR)/workload.log --leaves $(BANK_DIR)/leaves.tsv \
+		--liberty $(BANK_LIBERTY) --rst $(BANK_DIR)/bank_activity.rst
+	cp $(BANK_DIR)/bank_activity.rst doc/bank_activity.rst
+
+bank-activity-bad:
+	@mkdir -p $(BUILD_DIR)
+	sed 's/u_line.land_valid/u_line.land_vaild/' tests/bank_activity/banks.txt > $(BUILD_DIR)/bank_activity_bad.txt
+	! $(MAKE) --no-print-directory bank-activity BANK_LIST=$(BUILD_DIR)/bank_activity_bad.txt BANK_DIR=$(BUILD_DIR)/bank_activity_bad
+	grep -q land_vaild $(BUILD_DIR)/bank_activity_bad/workload.log
+
 # Reset check
 # The RTL starts from unknown registers and gets one rst_n pulse of the minimum length, after
 # which no output may be unknown. A run passes when its last line is RESET CHECK PASS.
