@@ -163,7 +163,7 @@ fill_inputs = $(RESULTS_DIR)/10_route.odb flow/fill.tcl $(flow_common)
 .PHONY: fill
 fill: $(RESULTS_DIR)/11_fill.def
 
-$(RESULTS_DIR)/11_fill.def: $(SUMS_DIR)/fill.sum
+$(RESULTS_DIR)/11_fill.def $(RESULTS_DIR)/11_fill.odb &: $(SUMS_DIR)/fill.sum
 	$(call LAYOUT_STAGE,flow/fill.tcl,11_fill)
 
 # GDS
@@ -444,8 +444,6 @@ export VIEWS_DIR
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEW_WRITTEN) $(VIEWS_DIR)/$(TOP).spef $(VIEW_MODELS)
 	@ls -l $^
 
-$(RESULTS_DIR)/11_fill.odb: $(RESULTS_DIR)/11_fill.def
-
 $(VIEWS_DIR)/$(TOP).gds: $(RESULTS_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -555,6 +553,105 @@ views-check-bad: views $(VIEWS_CHECK_DIR)/port_timing_slow.txt tests/cases/views
 	$(call views_refute,model,$(call views_model_check,$(VIEWS_BAD_DIR)/late_setup.lib,$(VIEWS_BAD_DIR)/model.txt,$(VIEWS_CHECK_DIR)/port_timing_slow.txt),'^adca_data\[0\] .* setup  rising   rise .* FAIL',$(VIEWS_BAD_DIR)/model.txt); \
 	[ $$failed -eq 0 ]
 
+# Clock gates
+# Every clock gate is listed with its register and macro sinks, the clock latency of its CLK pin and
+# the delay of its subtree, and the setup and hold of its enable are timed against its own clock in
+# each mode and corner, on the routed database with the extracted parasitics. The subtree figures
+# come from the functional run at the slow corner. Every run is made before the target fails.
+GATING_DB ?= $(RESULTS_DIR)/10_route.odb
+GATING_SPEF ?= $(VIEWS_DIR)/$(TOP).spef
+gating_run = GATING_MODE=$(1) GATING_CORNER=$(2) GATING_DB=$(GATING_DB) GATING_SPEF=$(GATING_SPEF) \
+	$(call LAYOUT_STAGE,scripts/gating_report.tcl,$(3))
+
+.PHONY: gate-clocks gating-report gating-report-bad
+gate-clocks: $(GATING_DB) $(GATING_SPEF) scripts/gating_report.tcl $(flow_common)
+	status=0; \
+	$(call gating_run,func,slow,gating_func_slow) > /dev/null || status=$$?; \
+	sed -n '/^gate .* registers/,/^subtree other/p' $(REPORTS_DIR)/gating_func_slow.log; \
+	[ $$status -eq 0 ] && grep -q '^subtree other' $(REPORTS_DIR)/gating_func_slow.log
+
+gating-report: $(GATING_DB) $(GATING_SPEF) scripts/gating_report.tcl $(flow_common)
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in $(CORNERS); do \
+			log=$(REPORTS_DIR)/gating_$${mode}_$${corner}.log; \
+			if $(call gating_run,$$mode,$$corner,gating_$${mode}_$${corner}) > /dev/null && \
+					[ "$$(grep -c '^PASS worst gating' $$log)" = 2 ]; then \
+				echo "PASS gating report $$mode $$corner"; \
+			else \
+				echo "FAIL gating report $$mode $$corner, see $$log"; \
+				failed=$$((failed + 1)); \
+			fi; \
+			sed -n '/^gate .*setup (ns)/,/^\(PASS\|FAIL\) worst gating hold/p' $$log; \
+		done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The report must also be seen to fail, on 7 ns of wire delay on every enable. A crash does not
+# count as a failure here.
+gating-report-bad: $(GATING_DB) $(GATING_SPEF) scripts/gating_report.tcl tests/cases/late_gate_enables.tcl
+	! GATING_SETTINGS=tests/cases/late_gate_enables.tcl $(call gating_run,func,slow,gating_bad_late_enables)
+	grep -E '^FAIL .*setup slack -[0-9.]+ ns at GATE' $(REPORTS_DIR)/gating_bad_late_enables.log
+	grep -q '^FAIL worst gating setup slack -' $(REPORTS_DIR)/gating_bad_late_enables.log
+
+# Test enables of the clock gates
+# Each gate's test enable is traced back in the routed netlist. The out_clk gate must run in
+# capture and so takes test_mode. Every other gate must take scan_en alone, so that its
+# registers hold in capture while its enable is low, which a capture simulation shows too.
+GATE_CHECK_NETLIST ?= $(RESULTS_DIR)/10_route.v
+GATE_CHECK_DIR ?= $(REPORTS_DIR)/gates
+gate_test_enable = python3 scripts/gate_test_enable.py --netlist $(1) > $(2) 2>&1
+
+.PHONY: gate-test-enable gate-test-enable-bad capture-hold capture-hold-bad
+gate-test-enable: $(GATE_CHECK_NETLIST) scripts/gate_test_enable.py scripts/scan_flush.py
+	@mkdir -p $(GATE_CHECK_DIR)
+	status=0; \
+	$(call gate_test_enable,$<,$(GATE_CHECK_DIR)/test_enable.txt) || status=$$?; \
+	cat $(GATE_CHECK_DIR)/test_enable.txt; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(GATE_CHECK_DIR)/test_enable.txt)" = "GATE TEST ENABLE PASS" ]
+
+# The query must also be seen to fail, on a copy of the netlist in which the test enable of engine 0's
+# gate is the test_mode pad.
+TIED_GATE := u_engine0.u_clock_gate.u_cell
+tie_test_enable = python3 tests/cases/tie_test_enable.py --netlist $(1) --gate $(TIED_GATE) --out $(2)
+
+gate-test-enable-bad: $(GATE_CHECK_NETLIST) scripts/gate_test_enable.py tests/cases/tie_test_enable.py
+	$(call tie_test_enable,$<,$(GATE_CHECK_DIR)/bad/tied.v)
+	! $(call gate_test_enable,$(GATE_CHECK_DIR)/bad/tied.v,$(GATE_CHECK_DIR)/bad/test_enable.txt)
+	cat $(GATE_CHECK_DIR)/bad/test_enable.txt
+	[ "$$(tail -n 1 $(GATE_CHECK_DIR)/bad/test_enable.txt)" = "GATE TEST ENABLE FAIL" ]
+	grep -q '^FAIL $(TIED_GATE) has test_mode in its test-enable cone' $(GATE_CHECK_DIR)/bad/test_enable.txt
+
+# Capture with gated registers
+# Random bits are shifted in, with each gate's enable register loaded to shut its gate, and two
+# capture edges follow with test_mode high and scan_en low. The registers behind a gate must keep
+# their values on every edge at which its enable is low. The out_clk gate runs in capture and is
+# not judged. A run passes when its last line is CAPTURE HOLD PASS.
+CAPTURE_HOLD_DIR ?= $(REPORTS_DIR)/capture_hold
+capture_hold_scripts = scripts/capture_hold.py scripts/gate_test_enable.py scripts/scan_flush.py
+
+define capture_hold_run
+mkdir -p $(2)
+python3 scripts/capture_hold.py --netlist $(1) --chains $(SCAN_CHAINS) --out $(2)
+printf -- '-v %s\n' $(KIT_MODELS) > $(2)/files.f
+printf '%s\n' $(1) $(2)/capture_hold_tb.sv >> $(2)/files.f
+$(call SIMULATE_NETLIST,$(2)/files.f,capture_hold_tb) > $(2)/capture_hold.log 2>&1 || true
+sed -n '/loaded registers differ/,$$p' $(2)/capture_hold.log
+endef
+
+capture-hold: $(GATE_CHECK_NETLIST) $(SCAN_CHAINS) $(capture_hold_scripts)
+	$(call capture_hold_run,$<,$(CAPTURE_HOLD_DIR))
+	[ "$$(tail -n 1 $(CAPTURE_HOLD_DIR)/capture_hold.log)" = "CAPTURE HOLD PASS" ]
+
+# The simulation must also be seen to fail, on the netlist whose engine 0 gate takes test_mode as its
+# test enable. The load must still be exact, so that the failure comes from the gate.
+capture-hold-bad: $(GATE_CHECK_NETLIST) $(SCAN_CHAINS) $(capture_hold_scripts) tests/cases/tie_test_enable.py
+	$(call tie_test_enable,$<,$(CAPTURE_HOLD_DIR)/bad/tied.v)
+	$(call capture_hold_run,$(CAPTURE_HOLD_DIR)/bad/tied.v,$(CAPTURE_HOLD_DIR)/bad)
+	[ "$$(tail -n 1 $(CAPTURE_HOLD_DIR)/bad/capture_hold.log)" = "CAPTURE HOLD FAIL" ]
+	grep -q '^0 of [0-9]* loaded registers differ' $(CAPTURE_HOLD_DIR)/bad/capture_hold.log
+	grep -Eq '^$(TIED_GATE) +engine +[0-9]+ +[0-9]+ +[0-9]+ +[1-9][0-9]* +FAIL$$' $(CAPTURE_HOLD_DIR)/bad/capture_hold.log
+
 # Testbench
 # Kit cells and SRAMs are simulated from the PDK's own models.
 kit_models = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -652,6 +749,50 @@ bank-activity-bad:
 	sed 's/u_line.land_valid/u_line.land_vaild/' tests/bank_activity/banks.txt > $(BUILD_DIR)/bank_activity_bad.txt
 	! $(MAKE) --no-print-directory bank-activity BANK_LIST=$(BUILD_DIR)/bank_activity_bad.txt BANK_DIR=$(BUILD_DIR)/bank_activity_bad
 	grep -q land_vaild $(BUILD_DIR)/bank_activity_bad/workload.log
+
+# Output traces against release 1.2
+# Every sign-off run and every run outside the list is simulated with this tree's testbench on the
+# RTL of release 1.2, patched from its own commit (make RELEASE=1.2), and on a candidate RTL. Each
+# output port of the top must change to the same value at the same time in both, and every run
+# must pass on both. The runs go three at a time with one simulation thread each.
+.PHONY: trace-compare trace-compare-bad trace-reference
+TRACE_DIR := $(BUILD_DIR)/trace_compare
+TRACE_REFERENCE ?= build/release-1.2/build/eco2/src/design.json
+TRACE_CANDIDATE ?= design.json
+TRACE_JOBS ?= 3
+
+trace-reference:
+	$(MAKE) --no-print-directory RELEASE=1.2 build/eco2/design.json
+
+# $(call trace_compare,candidate design,output folder)
+trace_compare = nice $(PYTHON_EXE) scripts/trace_compare.py --reference $(TRACE_REFERENCE) --candidate $(1) \
+	--bench design.json --models $(KIT_MODELS) --probe-runs "$(PROBE_RUNS)" --jobs $(TRACE_JOBS) \
+	--simulate '$(call SIMULATE,{files},{plusargs} +period_ns=6.4)' --out $(2)
+
+trace-compare trace-compare-bad: THREADS = 1
+
+trace-compare: trace-reference
+	@mkdir -p $(TRACE_DIR)
+	$(call trace_compare,$(TRACE_CANDIDATE),$(TRACE_DIR)/runs) 2>&1 | tee $(TRACE_DIR)/trace_compare.log
+
+# The comparison must also be seen to fail. The candidate is a copy of rtl/ whose clock divider
+# resets fwd_q to 1, so out_clk is high instead of low while rst_n is asserted. The testbench
+# samples only the rising edges of out_clk and passes every run on this copy, so each run must
+# fail on out_clk alone, first at the rst_n pulse of 600 ns.
+TRACE_BAD_DIR := $(BUILD_DIR)/trace_compare_bad
+
+trace-compare-bad: trace-reference
+	rm -rf $(TRACE_BAD_DIR)
+	mkdir -p $(TRACE_BAD_DIR)/candidate
+	cp -r rtl design.json $(TRACE_BAD_DIR)/candidate/
+	perl -0777 -pi -e 's/(if \(!rst_divider_n\) begin\s+fwd_q <= )1'"'"'b0;/$${1}1'"'"'b1;/ == 1 or die "no reset of fwd_q\n"' \
+		$(TRACE_BAD_DIR)/candidate/rtl/clock_reset.sv
+	! $(call trace_compare,$(TRACE_BAD_DIR)/candidate/design.json,$(TRACE_BAD_DIR)/runs) > $(TRACE_BAD_DIR)/trace_compare.log 2>&1
+	cat $(TRACE_BAD_DIR)/trace_compare.log
+	expected='^FAIL .*: out_clk differs first at 600000 ps, reference 0, candidate 1$$'; \
+	grep -q '^FAIL +test=normal: out_clk differs' $(TRACE_BAD_DIR)/trace_compare.log && \
+	[ "$$(grep -c '^FAIL ' $(TRACE_BAD_DIR)/trace_compare.log)" = "$$(grep -Ec "$$expected" $(TRACE_BAD_DIR)/trace_compare.log)" ] && \
+	grep -Eq '^0 passed, [1-9][0-9]* failed$$' $(TRACE_BAD_DIR)/trace_compare.log
 
 # Reset check
 # The RTL starts from unknown registers and gets one rst_n pulse of the minimum length, after
