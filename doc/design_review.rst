@@ -16,6 +16,12 @@ against the Interface Specification. R29 to R32 are fixed by the
 functional ECO of release 1.1, and R33 by that of release 1.2 (Design
 Specification, section Functional ECO).
 
+Rows R34 to R37 come from the review of the plan of release 2.0 (Design
+Specification, section Release 2.0), read against the requirements, the
+Design Specification, the integration notes, the RTL of release 1.2 and the
+kit's Liberty before any of it was built. Their figures marked as estimates
+are the review's own.
+
 Every testbench run listed passes, and the workload run prints
 ``FIGURE bunch_cycles 12.5``. The layout figures come from the first full
 pass to the GDS (run record First full pass to the GDS) unless a row says
@@ -442,3 +448,70 @@ design as it stands and the run that shows it.
        rst_n and after ADC soft resets must still be dropped and counted.
      - Fixed in 1.2. Fails on 1.0 and 1.1 (``make RELEASE=1.2 errata-1.1``), passes on
        1.2.
+   * - R34
+     - medium
+     - Bank gates whose test enable is test_mode or scan_en are open in
+       capture as well as in shift. Once the enable multiplexers go, a
+       stuck-at fault on a bank's enable, its AND with the engine's enable
+       or its enable register (for example the 72 flops of a prediction-line
+       column, enable high 2 cycles in 12) corrupts every amplitude in
+       operation but changes no captured value, so the enables of about
+       11,800 flops escape scan test. In 1.2 the same enables drove
+       multiplexer selects and were observable.
+     - A bank gate's test enable is scan_en alone, so it is open in shift
+       and follows its enable in capture. Only gates that must run in
+       capture (the out_clk gate) keep test_mode. The engines' own gates
+       take scan_en alone as well.
+     - Netlist query of the routed design listing each clock gate's
+       test-enable source, which fails on any gate but the out_clk gate
+       driven by test_mode; a capture simulation (test_mode 1, scan_en 0)
+       in which a bank whose enable is low holds its value; scan flush
+       through every chain.
+     - Open: the checks are being written; the RTL of 2.0 sets the test
+       enables as the fix says.
+   * - R35
+     - medium
+     - A saving of 25% of 258.2 mW would be 64.6 mW, but gating saves only
+       a holding flop's clock-pin energy (about 0.021 pJ a cycle) on the
+       about 11,800 flops that qualify, plus their share of the leaf tree:
+       about 36 + 18 - 3 = 51 mW, or 20% (estimate). A fixed 25% cannot be
+       met.
+     - The power goal is set from the per-bank analysis, with the Liberty
+       clock-pin energies and the measured leaf share, and no fixed
+       percentage.
+     - ``make bank-activity`` on release 1.2 (Register Bank Activity):
+       12,060 flops in 54 banks behind 837 gates, 49.3 mW expected over the
+       trains, goal 210 mW. Power by part over the trains on the baseline
+       and on 2.0 against the expected saving per bank group.
+     - Analysis done; the comparison waits for the layout of 2.0.
+   * - R36
+     - medium
+     - ``make RELEASE=1.1 views`` would extract c60d951, whose Makefile has
+       no RELEASE variable and builds 1.0 without ECO=1, so it would write
+       release 1.0's views under the name of 1.1 with no error (the
+       abstract of 1.1 differs from 1.0's in Metal blockages).
+     - A table in the Makefile gives each release's commit and selector
+       (1.0 ccc695b none, 1.1 c60d951 ECO=1, 1.2 47518f3 ECO=2), and
+       ``make rebuild-1.1`` compares the rebuilt filled DEF, abstract and
+       models with those of the release.
+     - ``make rebuild-1.1`` and ``make rebuild-1.2`` from a fresh clone
+       (run record Releases Rebuilt from Their Commits).
+     - See the run record.
+   * - R37
+     - low
+     - The budgets "at most 0.5 ns from a gate to its sinks" and "enable
+       from a register through at most three gate levels" cannot hold. One
+       gate into the 157-flop train-configuration bank needs a buf_8 and 20
+       leaf buffers, about 0.8 ns at the slow corner (estimate). A
+       prediction-line group spans lanes at both SRAMs, up to about 900 um
+       apart. A FIFO reader's push depends on the SRAM word read at the
+       same edge (5.34 ns read, five levels).
+     - One enable may drive several gates, each over a cluster of at most
+       20 flops of one row. The engine gate has its own insertion figure.
+       The enable budget is the gating-check slack against each gate's
+       measured clock arrival, and the readers' push enable is registered
+       a cycle ahead.
+     - Clock report listing every gate with its sinks and subtree delay at
+       the slow corner; gating-check setup and hold slack by gate at every
+       corner and mode.
+     - Open: waits for the layout of 2.0.

@@ -1423,3 +1423,78 @@ The goals of the 1.2 sign-off configuration follow from these sizes: at most
 buffers), none removed, resized or moved, and at most 60 nets rerouted (the
 38 that the patch changes, the repair buffers' nets and some neighbours
 that the router rewires).
+
+
+Release 2.0
+===========
+
+Release 2.0 is a derivative of release 1.2 with the same function, equal
+at every output port in every cycle, that spends less power and less die.
+Inside an active engine of 1.2 every register is clocked in every cycle,
+although most of them load once a slot of 12 cycles or less, and each
+register that holds its value does so through an enable multiplexer. 2.0
+puts those register banks behind clock gates of their own, downsizes cells
+where setup slack allows, adds spare cells for later metal-only changes and
+takes a smaller outline at the same 66% utilization. Every limit of
+release 1.x applies unchanged.
+
+The sources of 2.0 start from those of 1.2, with the patches of 1.1 and
+1.2 applied once (commit f72f293), and the testbench of 1.2 is locked with
+its reference model. The first layout of 2.0 is that RTL, unchanged, on the
+outline of 1.x with the flow of 2.0. It is the baseline of every
+before-and-after figure (run record Baseline of Release 2.0).
+
+Register banks and their gates
+------------------------------
+
+A bank is a set of flops that hold their value unless one load enable is
+asserted. The Register Bank Activity table lists every core_clk register
+of 1.2 in exactly one bank, with the share of cycles over the back-to-back
+trains and over the whole workload run in which the bank is clocked today
+and in which it loads. ``make bank-activity`` writes it from the workload
+run of release 1.2, built from its own commit, with a counter bound to
+every bank.
+
+We gate a bank when it has at least 8 flops on one enable and loads in at
+most half of the cycles of the trains. A gate saves, in every cycle where
+its flops are clocked but do not load, the clock-pin energy of a holding
+flop and the flop's share of the leaf clock tree, and costs its own
+clock-pin energy in every cycle and its output arc in every cycle it is
+enabled:
+
+.. table:: Energies per cycle, typical corner
+
+   ==================================================  =========
+   Item                                                Energy
+   ==================================================  =========
+   clock pin of sg13g2_sdfrbpq_1, holding              0.0211 pJ
+   leaf clock tree per sink, routed layout of 1.2      0.0088 pJ
+   clock pin of sg13g2_slgcp_1                         0.0146 pJ
+   sg13g2_slgcp_1 clock to output, when enabled        0.0139 pJ
+   ==================================================  =========
+
+A flop that is clocked but holds in every cycle therefore costs 0.0299 pJ
+a cycle, or 4.7 uW at 156.25 MHz. 54 banks qualify, with 12,060 flops, and
+each gets one gate per cluster of at most 20 flops of one row, 837 gates in
+all. Their expected saving is 49.3 mW of the 258.2 mW of 1.2 over the
+trains and 14.8 mW of its 67.0 mW over the whole run. The largest are the
+prediction lines (13.7 mW), the LMS taps (9.6 mW), the sample stores
+(3.2 mW), the c tables (2.9 mW) and the train configuration (2.6 mW). About
+6,900 flops load in every cycle (multipliers, pipelines, SRAM input and
+output registers) and 500 sit in banks under 8 flops; they stay on their
+clocks as in 1.2.
+
+The power goal of 2.0 over the back-to-back trains is 210 mW at the
+typical corner, the expected 208.9 mW rounded up to the next 5 mW. The
+sizing step of the layout comes on top and is not counted in it.
+
+Each gate is an instance of the clock_gate wrapper. Inside an engine a
+bank gate takes the engine's free-running clock, and its enable is the
+bank's enable ANDed with the engine's activity enable, so a bank loads in
+exactly the cycles where it loaded in 1.2 and no gate is driven by another
+gate. A bank gate's test enable is scan_en alone: it is open in shift and
+follows its enable in capture, so a fault on an enable still changes a
+captured value (Design Review, row R34). The engines' own gates take
+scan_en alone as well, and only the out_clk gate, which must run in
+capture, keeps test_mode. The FIFO readers' buffers load from the SRAM word
+read at the same edge, so their enable is registered a cycle ahead.
