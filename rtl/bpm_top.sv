@@ -703,6 +703,7 @@ module bpm_top #(
   fifo_reader u_reader_a (
     .clk              (clk),
     .rst_n            (rst_core_n),
+    .scan_en          (scan_en_pad),
     .write_gray       (write_gray_a),
     .write_count      (write_count_a),
     .stalled          (stalled_a),
@@ -752,6 +753,7 @@ module bpm_top #(
   fifo_reader u_reader_b (
     .clk              (clk),
     .rst_n            (rst_core_n),
+    .scan_en          (scan_en_pad),
     .write_gray       (write_gray_b),
     .write_count      (write_count_b),
     .stalled          (stalled_b),
@@ -776,6 +778,7 @@ module bpm_top #(
     .clk              (clk),
     .rst_n            (rst_core_n),
     .rst_regs_n       (rst_regs_n),
+    .scan_en          (scan_en_pad),
     .adca_reset_n     (rst_adca_n),
     .adcb_reset_n     (rst_adcb_n),
     .event_toggle_a   (event_toggle_a),
@@ -952,6 +955,7 @@ module bpm_top #(
   position_unit u_position (
     .clk                (clk),
     .rst_n              (rst_core_n),
+    .scan_en            (scan_en_pad),
     .amp_valid          (amp_valid),
     .amp                (amp),
     .amp_ready          (amp_ready),
@@ -966,6 +970,7 @@ module bpm_top #(
   result_buffer u_results (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en_pad),
     .res_valid     (res_valid),
     .res_data      (res_data),
     .res_ready     (res_ready),
@@ -1015,6 +1020,7 @@ module bpm_top #(
   ) u_regs (
     .clk                (clk),
     .rst_n              (rst_regs_n),
+    .scan_en            (scan_en_pad),
     .request_toggle     (request_toggle),
     .request_write      (request_write),
     .request_address    (request_address),

@@ -6,6 +6,7 @@
 module fifo_reader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [14:0] write_gray,
   output logic [14:0] write_count,
@@ -66,6 +67,7 @@ module fifo_reader (
   logic        flush;
 
   logic [23:0] buffer [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] buffer_load;
   logic [1:0]  buffer_write;
   logic [1:0]  buffer_read;
   logic [2:0]  buffer_count;
@@ -247,13 +249,40 @@ module fifo_reader (
     end
   end
 
+  // Buffer row enables, a cycle ahead
+  // The lap compare on the SRAM word comes too late for a gate enable, so each row's
+  // gate opens on the capture into it, known a cycle ahead, and the row holds on a lap
+  // error. A lap error flushes, so capture_valid stands for push in the row number.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < BUFFER_DEPTH; i++) begin
-        buffer[i] <= '0;
+      buffer_load <= '0;
+    end else begin
+      for (int row = 0; row < BUFFER_DEPTH; row++) begin
+        buffer_load[row] <= access_valid && !flush && !train_start
+                            && buffer_write + 2'(capture_valid) == 2'(row);
       end
-    end else if (push) begin
-      buffer[buffer_write] <= read_word[23:0];
+    end
+  end
+
+  // Buffer rows, one gate per sample
+  for (genvar row = 0; row < BUFFER_DEPTH; row++) begin : g_row
+    for (genvar cluster = 0; cluster < 2; cluster++) begin : g_cluster
+      logic buffer_clk;
+
+      clock_gate u_gate_buffer (
+        .clk         (clk),
+        .enable      (buffer_load[row]),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+      );
+
+      always_ff @(posedge buffer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          buffer[row][12*cluster +: 12] <= '0;
+        end else if (!lap_error) begin
+          buffer[row][12*cluster +: 12] <= read_word[12*cluster +: 12];
+        end
+      end
     end
   end
 

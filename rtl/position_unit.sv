@@ -9,6 +9,7 @@
 module position_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  amp_valid,
   input  logic [63:0] amp,
   output logic [3:0]  amp_ready,
@@ -62,9 +63,18 @@ module position_unit (
     assign queue_push[engine] = amp_valid[engine] && amp_ready[engine];
     assign queue_holds[engine] = queue_fill[engine] != 3'd0;
 
-    always_ff @(posedge clk) begin
-      if (queue_push[engine]) begin
-        queue[engine][queue_write[engine]] <= amp[16*engine +: 16];
+    for (genvar row = 0; row < QUEUE_DEPTH; row++) begin : g_row
+      logic queue_clk;
+
+      clock_gate u_gate_queue (
+        .clk         (clk),
+        .enable      (queue_push[engine] && queue_write[engine] == 2'(row)),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+      );
+
+      always_ff @(posedge queue_clk) begin
+        queue[engine][row] <= amp[16*engine +: 16];
       end
     end
 
@@ -113,38 +123,83 @@ module position_unit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      taken_count <= '0;
       taken_count_full <= 1'b0;
       last_taken <= 1'b0;
       trains_open <= '0;
-      threshold_current <= '0;
-      threshold_queued <= '0;
       threshold_waiting <= 1'b0;
     end else if (abort_seen) begin
-      taken_count <= '0;
       taken_count_full <= 1'b0;
       last_taken <= 1'b0;
       trains_open <= '0;
       threshold_waiting <= 1'b0;
     end else begin
       if (queue_pop) begin
-        taken_count <= taken_count + 8'd1;
         taken_count_full <= taken_count == 8'd254;
       end
       last_taken <= queue_pop && taken_count_full;
       trains_open <= trains_open_after + 2'(start_seen);
-      if (start_seen && trains_open_after == 2'd0) begin
-        threshold_current <= position_threshold;
-      end else if (start_seen) begin
-        threshold_queued <= position_threshold;
-        threshold_waiting <= 1'b1;
-        if (last_taken && threshold_waiting) begin
-          threshold_current <= threshold_queued;
+      if (start_seen) begin
+        if (trains_open_after != 2'd0) begin
+          threshold_waiting <= 1'b1;
         end
       end else if (last_taken && threshold_waiting) begin
-        threshold_current <= threshold_queued;
         threshold_waiting <= 1'b0;
       end
+    end
+  end
+
+  // Taken count
+  logic taken_clk;
+
+  clock_gate u_gate_taken_count (
+    .clk         (clk),
+    .enable      (abort_seen || queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_count <= '0;
+    end else begin
+      taken_count <= abort_seen ? 8'd0 : taken_count + 8'd1;
+    end
+  end
+
+  // Current and queued threshold
+  logic start_alone;
+  logic threshold_current_clk;
+  logic threshold_queued_clk;
+
+  assign start_alone = start_seen && trains_open_after == 2'd0;
+
+  clock_gate u_gate_threshold (
+    .clk         (clk),
+    .enable      (!abort_seen && (start_alone || (last_taken && threshold_waiting))),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_current_clk)
+  );
+
+  always_ff @(posedge threshold_current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_current <= '0;
+    end else begin
+      threshold_current <= start_alone ? position_threshold : threshold_queued;
+    end
+  end
+
+  clock_gate u_gate_queued_threshold (
+    .clk         (clk),
+    .enable      (!abort_seen && start_seen && trains_open_after != 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_queued_clk)
+  );
+
+  always_ff @(posedge threshold_queued_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_queued <= '0;
+    end else begin
+      threshold_queued <= position_threshold;
     end
   end
 
@@ -181,14 +236,25 @@ module position_unit (
   // Head of the queues
   logic signed [15:0] electrode [4];
   logic [16:0]        head_threshold;
+  logic [4:0]         head_clk;
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      for (int engine = 0; engine < 4; engine++) begin
-        electrode[engine] <= queue[engine][queue_read[engine]];
-      end
-      head_threshold <= threshold_current;
+  for (genvar cluster = 0; cluster < 5; cluster++) begin : g_head
+    clock_gate u_gate_head (
+      .clk         (clk),
+      .enable      (queue_pop),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk[cluster])
+    );
+  end
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_electrode
+    always_ff @(posedge head_clk[engine]) begin
+      electrode[engine] <= queue[engine][queue_read[engine]];
     end
+  end
+
+  always_ff @(posedge head_clk[4]) begin
+    head_threshold <= threshold_current;
   end
 
   // Sums and differences
@@ -199,14 +265,25 @@ module position_unit (
   logic [8:0]  low_sum_y;
   logic [8:0]  low_diff_x;
   logic [8:0]  low_diff_y;
+  logic [1:0]  low_clk;
 
-  always_ff @(posedge clk) begin
-    if (head_valid) begin
-      low_sum_x <= {1'b0, electrode[0][7:0]} + {1'b0, electrode[1][7:0]};
-      low_sum_y <= {1'b0, electrode[2][7:0]} + {1'b0, electrode[3][7:0]};
-      low_diff_x <= {1'b0, electrode[0][7:0]} + {1'b0, ~electrode[1][7:0]} + 9'd1;
-      low_diff_y <= {1'b0, electrode[2][7:0]} + {1'b0, ~electrode[3][7:0]} + 9'd1;
-    end
+  for (genvar cluster = 0; cluster < 2; cluster++) begin : g_low_sums
+    clock_gate u_gate_low_sums (
+      .clk         (clk),
+      .enable      (head_valid),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk[cluster])
+    );
+  end
+
+  always_ff @(posedge low_clk[0]) begin
+    low_sum_x <= {1'b0, electrode[0][7:0]} + {1'b0, electrode[1][7:0]};
+    low_sum_y <= {1'b0, electrode[2][7:0]} + {1'b0, electrode[3][7:0]};
+  end
+
+  always_ff @(posedge low_clk[1]) begin
+    low_diff_x <= {1'b0, electrode[0][7:0]} + {1'b0, ~electrode[1][7:0]} + 9'd1;
+    low_diff_y <= {1'b0, electrode[2][7:0]} + {1'b0, ~electrode[3][7:0]} + 9'd1;
   end
 
   function automatic logic [8:0] high_sum(
@@ -221,14 +298,31 @@ module position_unit (
   logic signed [16:0] split_sum_y;
   logic signed [16:0] split_diff_x;
   logic signed [16:0] split_diff_y;
+  logic [3:0]         split_clk;
 
-  always_ff @(posedge clk) begin
-    if (low_valid) begin
-      split_sum_x <= {high_sum(electrode[0][15:8], electrode[1][15:8], low_sum_x[8]), low_sum_x[7:0]};
-      split_sum_y <= {high_sum(electrode[2][15:8], electrode[3][15:8], low_sum_y[8]), low_sum_y[7:0]};
-      split_diff_x <= {high_sum(electrode[0][15:8], ~electrode[1][15:8], low_diff_x[8]), low_diff_x[7:0]};
-      split_diff_y <= {high_sum(electrode[2][15:8], ~electrode[3][15:8], low_diff_y[8]), low_diff_y[7:0]};
-    end
+  for (genvar cluster = 0; cluster < 4; cluster++) begin : g_split_sums
+    clock_gate u_gate_split_sums (
+      .clk         (clk),
+      .enable      (low_valid),
+      .test_enable (scan_en),
+      .gated_clk   (split_clk[cluster])
+    );
+  end
+
+  always_ff @(posedge split_clk[0]) begin
+    split_sum_x <= {high_sum(electrode[0][15:8], electrode[1][15:8], low_sum_x[8]), low_sum_x[7:0]};
+  end
+
+  always_ff @(posedge split_clk[1]) begin
+    split_sum_y <= {high_sum(electrode[2][15:8], electrode[3][15:8], low_sum_y[8]), low_sum_y[7:0]};
+  end
+
+  always_ff @(posedge split_clk[2]) begin
+    split_diff_x <= {high_sum(electrode[0][15:8], ~electrode[1][15:8], low_diff_x[8]), low_diff_x[7:0]};
+  end
+
+  always_ff @(posedge split_clk[3]) begin
+    split_diff_y <= {high_sum(electrode[2][15:8], ~electrode[3][15:8], low_diff_y[8]), low_diff_y[7:0]};
   end
 
   // Magnitudes, empty planes and the low half of the total
@@ -241,19 +335,42 @@ module position_unit (
   logic               empty_x;
   logic               empty_y;
   logic [9:0]         low_total;
+  logic [9:0]         low_total_next;
+  logic [3:0]         prepare_clk;
 
-  always_ff @(posedge clk) begin
-    if (split_valid) begin
-      prepare_sum_x <= split_sum_x;
-      prepare_sum_y <= split_sum_y;
-      negative_x <= split_diff_x[16];
-      negative_y <= split_diff_y[16];
-      magnitude_x <= split_diff_x[16] ? 16'(-split_diff_x) : split_diff_x[15:0];
-      magnitude_y <= split_diff_y[16] ? 16'(-split_diff_y) : split_diff_y[15:0];
-      empty_x <= $signed({split_sum_x[16], split_sum_x}) <= $signed({1'b0, head_threshold});
-      empty_y <= $signed({split_sum_y[16], split_sum_y}) <= $signed({1'b0, head_threshold});
-      low_total <= {1'b0, split_sum_x[8:0]} + {1'b0, split_sum_y[8:0]};
-    end
+  // Nothing reads the two low bits of low_total, so 78 flops are left after synthesis.
+  // Four gates of 20 take them, with low_total split over two of the gates.
+  assign low_total_next = {1'b0, split_sum_x[8:0]} + {1'b0, split_sum_y[8:0]};
+
+  for (genvar cluster = 0; cluster < 4; cluster++) begin : g_prepare
+    clock_gate u_gate_prepare (
+      .clk         (clk),
+      .enable      (split_valid),
+      .test_enable (scan_en),
+      .gated_clk   (prepare_clk[cluster])
+    );
+  end
+
+  always_ff @(posedge prepare_clk[0]) begin
+    prepare_sum_x <= split_sum_x;
+    negative_x <= split_diff_x[16];
+    empty_x <= $signed({split_sum_x[16], split_sum_x}) <= $signed({1'b0, head_threshold});
+  end
+
+  always_ff @(posedge prepare_clk[1]) begin
+    prepare_sum_y <= split_sum_y;
+    negative_y <= split_diff_y[16];
+    empty_y <= $signed({split_sum_y[16], split_sum_y}) <= $signed({1'b0, head_threshold});
+  end
+
+  always_ff @(posedge prepare_clk[2]) begin
+    magnitude_x <= split_diff_x[16] ? 16'(-split_diff_x) : split_diff_x[15:0];
+    low_total[5:0] <= low_total_next[5:0];
+  end
+
+  always_ff @(posedge prepare_clk[3]) begin
+    magnitude_y <= split_diff_y[16] ? 16'(-split_diff_y) : split_diff_y[15:0];
+    low_total[9:6] <= low_total_next[9:6];
   end
 
   // The total E0 + E1 + E2 + E3 needs 18 bits, and the intensity is its bits 17:2.
@@ -371,6 +488,8 @@ module position_unit (
     logic [16:0] remainder_y;
     logic [8:0]  low_x;
     logic [8:0]  low_y;
+    logic [8:0]  low_next_x;
+    logic [8:0]  low_next_y;
     logic [8:0]  high_x;
     logic [8:0]  high_y;
     logic [15:0] quotient_x;
@@ -393,6 +512,8 @@ module position_unit (
     assign high_half = step[0];
     assign high_x = divide_high(remainder_x, divisor_x, low_x[8]);
     assign high_y = divide_high(remainder_y, divisor_y, low_y[8]);
+    assign low_next_x = divide_low(remainder_x, divisor_x);
+    assign low_next_y = divide_low(remainder_y, divisor_y);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -421,38 +542,127 @@ module position_unit (
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Operands
+    logic [2:0] operand_clk;
+
+    for (genvar cluster = 0; cluster < 3; cluster++) begin : g_operands
+      clock_gate u_gate_operands (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk[cluster])
+      );
+    end
+
+    always_ff @(posedge operand_clk[0]) begin
+      divisor_x <= prepare_sum_x[15:0];
+      lane_empty_x <= empty_x;
+      clamp_x <= {1'b0, magnitude_x} >= prepare_sum_x;
+      sign_x <= negative_x;
+    end
+
+    always_ff @(posedge operand_clk[1]) begin
+      divisor_y <= prepare_sum_y[15:0];
+      lane_empty_y <= empty_y;
+      clamp_y <= {1'b0, magnitude_y} >= prepare_sum_y;
+      sign_y <= negative_y;
+    end
+
+    always_ff @(posedge operand_clk[2]) begin
+      intensity <= (quarter == 16'h8000) ? 16'h8001 : quarter;
+    end
+
+    // Remainders
+    logic [1:0] remainder_clk;
+
+    for (genvar cluster = 0; cluster < 2; cluster++) begin : g_remainders
+      clock_gate u_gate_remainders (
+        .clk         (clk),
+        .enable      (load || (lane_busy[lane] && !format_high && !format_low && high_half)),
+        .test_enable (scan_en),
+        .gated_clk   (remainder_clk[cluster])
+      );
+    end
+
+    always_ff @(posedge remainder_clk[0]) begin
+      remainder_x <= load ? {1'b0, magnitude_x} : {high_x, low_x[7:0]};
+    end
+
+    always_ff @(posedge remainder_clk[1]) begin
+      remainder_y <= load ? {1'b0, magnitude_y} : {high_y, low_y[7:0]};
+    end
+
+    // Quotient high bytes
+    logic quotient_high_clk;
+
+    clock_gate u_gate_quotient_high (
+      .clk         (clk),
+      .enable      (load || (lane_busy[lane] && (format_high || (!format_low && high_half)))),
+      .test_enable (scan_en),
+      .gated_clk   (quotient_high_clk)
+    );
+
+    always_ff @(posedge quotient_high_clk) begin
       if (load) begin
-        divisor_x <= prepare_sum_x[15:0];
-        divisor_y <= prepare_sum_y[15:0];
-        remainder_x <= {1'b0, magnitude_x};
-        remainder_y <= {1'b0, magnitude_y};
-        quotient_x <= '0;
-        quotient_y <= '0;
-        lane_empty_x <= empty_x;
-        lane_empty_y <= empty_y;
-        clamp_x <= {1'b0, magnitude_x} >= prepare_sum_x;
-        clamp_y <= {1'b0, magnitude_y} >= prepare_sum_y;
-        sign_x <= negative_x;
-        sign_y <= negative_y;
-        intensity <= (quarter == 16'h8000) ? 16'h8001 : quarter;
-      end else if (lane_busy[lane] && format_high) begin
+        quotient_x[15:8] <= '0;
+        quotient_y[15:8] <= '0;
+      end else if (format_high) begin
         quotient_x[15:8] <= plane_high(lane_empty_x, clamp_x, sign_x, quotient_x[14:8], low_x[8]);
         quotient_y[15:8] <= plane_high(lane_empty_y, clamp_y, sign_y, quotient_y[14:8], low_y[8]);
-      end else if (lane_busy[lane] && format_low) begin
-        // The carry of the low byte's negation waits in the top bit of the low half.
+      end else begin
+        quotient_x[15:8] <= quotient_x[14:7];
+        quotient_y[15:8] <= quotient_y[14:7];
+      end
+    end
+
+    // Quotient low bytes
+    logic quotient_low_clk;
+
+    clock_gate u_gate_quotient_low (
+      .clk         (clk),
+      .enable      (load || (lane_busy[lane] && !format_high && (format_low || high_half))),
+      .test_enable (scan_en),
+      .gated_clk   (quotient_low_clk)
+    );
+
+    always_ff @(posedge quotient_low_clk) begin
+      if (load) begin
+        quotient_x[7:0] <= '0;
+        quotient_y[7:0] <= '0;
+      end else if (format_low) begin
         quotient_x[7:0] <= word_low_x[7:0];
         quotient_y[7:0] <= word_low_y[7:0];
-        low_x[8] <= word_low_x[8];
-        low_y[8] <= word_low_y[8];
-      end else if (lane_busy[lane] && high_half) begin
-        remainder_x <= {high_x, low_x[7:0]};
-        remainder_y <= {high_y, low_y[7:0]};
-        quotient_x <= {quotient_x[14:0], !high_x[8]};
-        quotient_y <= {quotient_y[14:0], !high_y[8]};
-      end else if (lane_busy[lane]) begin
-        low_x <= divide_low(remainder_x, divisor_x);
-        low_y <= divide_low(remainder_y, divisor_y);
+      end else begin
+        quotient_x[7:0] <= {quotient_x[6:0], !high_x[8]};
+        quotient_y[7:0] <= {quotient_y[6:0], !high_y[8]};
+      end
+    end
+
+    // Partial sums
+    logic partial_clk;
+
+    clock_gate u_gate_partial_sums (
+      .clk         (clk),
+      .enable      (!load && lane_busy[lane] && !format_high && !format_low && !high_half),
+      .test_enable (scan_en),
+      .gated_clk   (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+      low_x[7:0] <= low_next_x[7:0];
+      low_y[7:0] <= low_next_y[7:0];
+    end
+
+    // The carry of the low byte's negation waits in the top bit of the low half.
+    always_ff @(posedge clk) begin
+      if (!load && lane_busy[lane] && !format_high) begin
+        if (format_low) begin
+          low_x[8] <= word_low_x[8];
+          low_y[8] <= word_low_y[8];
+        end else if (!high_half) begin
+          low_x[8] <= low_next_x[8];
+          low_y[8] <= low_next_y[8];
+        end
       end
     end
 
@@ -490,14 +700,12 @@ module position_unit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_count <= '0;
       word_count_full <= 1'b0;
       trains_owed <= '0;
       trains_marked <= '0;
     end else begin
       trains_owed <= trains_owed_next;
       if (word_load) begin
-        word_count <= word_count + 8'd1;
         word_count_full <= word_count == 8'd254;
       end
       if (abort_seen) begin
@@ -508,19 +716,52 @@ module position_unit (
     end
   end
 
+  // Word count
+  logic word_clk;
+
+  clock_gate u_gate_word_count (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= '0;
+    end else begin
+      word_count <= word_count + 8'd1;
+    end
+  end
+
   // Result word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      res_data <= '0;
-    end else if (result_load) begin
+    end else if (result_load || marker_load) begin
       res_valid <= 1'b1;
-      res_data <= lane_word[retire_lane];
-    end else if (marker_load) begin
-      res_valid <= 1'b1;
-      res_data <= MARKER_WORD;
     end else if (res_ready) begin
       res_valid <= 1'b0;
+    end
+  end
+
+  logic [2:0] result_clk;
+
+  for (genvar cluster = 0; cluster < 3; cluster++) begin : g_result
+    clock_gate u_gate_result (
+      .clk         (clk),
+      .enable      (result_load || marker_load),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk[cluster])
+    );
+
+    always_ff @(posedge result_clk[cluster] or negedge rst_n) begin
+      if (!rst_n) begin
+        res_data[16*cluster +: 16] <= '0;
+      end else begin
+        res_data[16*cluster +: 16] <= result_load ? lane_word[retire_lane][16*cluster +: 16]
+                                                  : MARKER_WORD[16*cluster +: 16];
+      end
     end
   end
 

@@ -8,6 +8,7 @@ module register_file #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         request_toggle,
   input  logic         request_write,
   input  logic [14:0]  request_address,
@@ -121,29 +122,82 @@ module register_file #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= '0;
-      offset <= '0;
       slot_phase <= '0;
       lms_step_live <= '0;
-      lms_threshold_live <= '0;
-      position_threshold_live <= '0;
     end else if (register_write) begin
       case (command_address)
         ADDRESS_CONTROL: control <= command_data[4:0];
-        ADDRESS_OFFSET: offset <= command_data[7:0];
         ADDRESS_SLOT_PHASE: slot_phase <= command_data[3:0];
         ADDRESS_LMS_STEP: lms_step_live <= command_data[5:0];
-        ADDRESS_LMS_THRESHOLD: lms_threshold_live <= command_data[15:0];
-        ADDRESS_POSITION_THRESHOLD: position_threshold_live <= command_data[16:0];
         default: ;
       endcase
     end
   end
 
+  // Offset and live thresholds
+  logic offset_clk;
+  logic lms_threshold_clk;
+  logic position_threshold_clk;
+
+  clock_gate u_gate_offset (
+    .clk         (clk),
+    .enable      (register_write && command_address == ADDRESS_OFFSET),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+    end else begin
+      offset <= command_data[7:0];
+    end
+  end
+
+  clock_gate u_gate_lms_threshold (
+    .clk         (clk),
+    .enable      (register_write && command_address == ADDRESS_LMS_THRESHOLD),
+    .test_enable (scan_en),
+    .gated_clk   (lms_threshold_clk)
+  );
+
+  always_ff @(posedge lms_threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lms_threshold_live <= '0;
+    end else begin
+      lms_threshold_live <= command_data[15:0];
+    end
+  end
+
+  clock_gate u_gate_position_threshold (
+    .clk         (clk),
+    .enable      (register_write && command_address == ADDRESS_POSITION_THRESHOLD),
+    .test_enable (scan_en),
+    .gated_clk   (position_threshold_clk)
+  );
+
+  always_ff @(posedge position_threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_threshold_live <= '0;
+    end else begin
+      position_threshold_live <= command_data[16:0];
+    end
+  end
+
   for (genvar index = 0; index < 8; index++) begin : g_weight
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic weight_clk;
+
+    clock_gate u_gate_weight (
+      .clk         (clk),
+      .enable      (weight_write && weight_index == index),
+      .test_enable (scan_en),
+      .gated_clk   (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk or negedge rst_n) begin
       if (!rst_n) begin
         weight[index] <= '0;
-      end else if (weight_write && weight_index == index) begin
+      end else begin
         weight[index] <= command_data[15:0];
       end
     end
@@ -167,16 +221,57 @@ module register_file #(
     if (!rst_n) begin
       pilot <= 1'b0;
       tap_set <= '0;
-      mf_weight <= '0;
-      lms_step <= '0;
-      lms_threshold <= '0;
-      position_threshold <= '0;
     end else if (train_start) begin
       pilot <= control[1];
       tap_set <= (control[4:2] > 3'd4) ? 3'd4 : control[4:2];
-      mf_weight <= mf_weight_live;
+    end
+  end
+
+  // The 167 shadow flops fill nine gates: six take 20 weight bits each, and the
+  // last weight byte shares a gate with the step.
+  logic [8:0] shadow_clk;
+
+  for (genvar cluster = 0; cluster < 9; cluster++) begin : g_shadows
+    clock_gate u_gate_shadows (
+      .clk         (clk),
+      .enable      (train_start),
+      .test_enable (scan_en),
+      .gated_clk   (shadow_clk[cluster])
+    );
+  end
+
+  for (genvar cluster = 0; cluster < 6; cluster++) begin : g_shadow_weight
+    always_ff @(posedge shadow_clk[cluster] or negedge rst_n) begin
+      if (!rst_n) begin
+        mf_weight[20*cluster +: 20] <= '0;
+      end else begin
+        mf_weight[20*cluster +: 20] <= mf_weight_live[20*cluster +: 20];
+      end
+    end
+  end
+
+  always_ff @(posedge shadow_clk[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      mf_weight[127:120] <= '0;
+      lms_step <= '0;
+    end else begin
+      mf_weight[127:120] <= mf_weight_live[127:120];
       lms_step <= lms_step_live;
+    end
+  end
+
+  always_ff @(posedge shadow_clk[7] or negedge rst_n) begin
+    if (!rst_n) begin
+      lms_threshold <= '0;
+    end else begin
       lms_threshold <= lms_threshold_live;
+    end
+  end
+
+  always_ff @(posedge shadow_clk[8] or negedge rst_n) begin
+    if (!rst_n) begin
+      position_threshold <= '0;
+    end else begin
       position_threshold <= position_threshold_live;
     end
   end
@@ -253,16 +348,30 @@ module register_file #(
       drops_pending <= '0;
       skips_pending <= '0;
       trigger_drops <= '0;
-      trains_started <= '0;
       lms_skips <= '0;
     end else begin
       drops_pending <= drop_count;
       skips_pending <= 3'(lms_skip[0]) + 3'(lms_skip[1]) + 3'(lms_skip[2]) + 3'(lms_skip[3]);
       trigger_drops <= drops_saturate ? 16'hffff : trigger_drops + 16'(drops_pending);
       lms_skips <= skips_saturate ? 16'hffff : lms_skips + 16'(skips_pending);
-      if (train_start) begin
-        trains_started <= trains_started + 16'd1;
-      end
+    end
+  end
+
+  // Train counter
+  logic trains_clk;
+
+  clock_gate u_gate_trains_started (
+    .clk         (clk),
+    .enable      (train_start),
+    .test_enable (scan_en),
+    .gated_clk   (trains_clk)
+  );
+
+  always_ff @(posedge trains_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trains_started <= '0;
+    end else begin
+      trains_started <= trains_started + 16'd1;
     end
   end
 
@@ -296,32 +405,20 @@ module register_file #(
     if (!rst_n) begin
       state <= IDLE;
       request_seen <= 1'b0;
-      command_write <= 1'b0;
-      command_address <= '0;
-      command_data <= '0;
       response_toggle <= 1'b0;
       response_data <= '0;
       tap_req <= '0;
-      tap_write <= 1'b0;
-      tap_addr <= '0;
-      tap_wdata <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (request_new) begin
             request_seen <= request_sync;
-            command_write <= request_write;
-            command_address <= request_address;
-            command_data <= request_data;
             state <= EXECUTE;
           end
         end
         EXECUTE: begin
           if (tap_valid) begin
             tap_req[tap_engine] <= 1'b1;
-            tap_write <= command_write;
-            tap_addr <= {tap_set_field, tap_index};
-            tap_wdata <= command_data[15:0];
             state <= TAP_WAIT;
           end else begin
             response_data <= command_write ? '0 : read_value;
@@ -338,6 +435,66 @@ module register_file #(
           end
         end
       endcase
+    end
+  end
+
+  // Command
+  logic [1:0] command_clk;
+
+  for (genvar cluster = 0; cluster < 2; cluster++) begin : g_command
+    clock_gate u_gate_command (
+      .clk         (clk),
+      .enable      (state == IDLE && request_new),
+      .test_enable (scan_en),
+      .gated_clk   (command_clk[cluster])
+    );
+  end
+
+  always_ff @(posedge command_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      command_write <= 1'b0;
+      command_address <= '0;
+    end else begin
+      command_write <= request_write;
+      command_address <= request_address;
+    end
+  end
+
+  always_ff @(posedge command_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      command_data <= '0;
+    end else begin
+      command_data <= request_data;
+    end
+  end
+
+  // Tap request
+  logic [1:0] tap_request_clk;
+
+  for (genvar cluster = 0; cluster < 2; cluster++) begin : g_tap_request
+    clock_gate u_gate_tap_request (
+      .clk         (clk),
+      .enable      (state == EXECUTE && tap_valid),
+      .test_enable (scan_en),
+      .gated_clk   (tap_request_clk[cluster])
+    );
+  end
+
+  always_ff @(posedge tap_request_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_write <= 1'b0;
+      tap_addr <= '0;
+    end else begin
+      tap_write <= command_write;
+      tap_addr <= {tap_set_field, tap_index};
+    end
+  end
+
+  always_ff @(posedge tap_request_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_wdata <= '0;
+    end else begin
+      tap_wdata <= command_data[15:0];
     end
   end
 

@@ -9,6 +9,7 @@
 module result_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        res_valid,
   input  logic [47:0] res_data,
   output logic        res_ready,
@@ -42,13 +43,11 @@ module result_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bank <= 1'b0;
-      write_address <= '0;
       write_last <= 1'b0;
       bank_chosen <= 1'b0;
     end else begin
       bank_chosen <= 1'b1;
       if (write_go) begin
-        write_address <= write_address + 8'd1;
         write_last <= write_address == 8'd254;
         if (write_last) begin
           write_bank <= !write_bank;
@@ -56,6 +55,24 @@ module result_buffer (
       end else if (!bank_chosen) begin
         write_bank <= send_busy && !send_bank;
       end
+    end
+  end
+
+  // Write address
+  logic address_clk;
+
+  clock_gate u_gate_write_address (
+    .clk         (clk),
+    .enable      (write_go),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_address <= '0;
+    end else begin
+      write_address <= write_address + 8'd1;
     end
   end
 
@@ -127,8 +144,21 @@ module result_buffer (
       memory_write[bank] <= staged_write;
       memory_read[bank] <= read_here;
       memory_address[bank] <= staged_write ? staged_address : fetch_address;
-      if (staged_write) begin
-        memory_data[bank] <= staged_data;
+    end
+
+    // Write data, three gates per bank
+    for (genvar cluster = 0; cluster < 3; cluster++) begin : g_write_data
+      logic data_clk;
+
+      clock_gate u_gate_write_data (
+        .clk         (clk),
+        .enable      (staged_write),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      always_ff @(posedge data_clk) begin
+        memory_data[bank][16*cluster +: 16] <= staged_data[16*cluster +: 16];
       end
     end
 

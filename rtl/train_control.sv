@@ -7,6 +7,7 @@ module train_control (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_regs_n,
+  input  logic        scan_en,
 
   input  logic        adca_reset_n,
   input  logic        adcb_reset_n,
@@ -154,20 +155,24 @@ module train_control (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_index_q[0] <= '0;
-      event_index_q[1] <= '0;
-      event_count_q[0] <= '0;
-      event_count_q[1] <= '0;
-    end else begin
-      if (new_event[0]) begin
-        event_index_q[0] <= event_index_a;
-        event_count_q[0] <= event_count_a;
-      end
-      if (new_event[1]) begin
-        event_index_q[1] <= event_index_b;
-        event_count_q[1] <= event_count_b;
+  // Event index
+  for (genvar side = 0; side < 2; side++) begin : g_event
+    logic event_clk;
+
+    clock_gate u_gate_event_index (
+      .clk         (clk),
+      .enable      (new_event[side]),
+      .test_enable (scan_en),
+      .gated_clk   (event_clk)
+    );
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        event_index_q[side] <= '0;
+        event_count_q[side] <= '0;
+      end else begin
+        event_index_q[side] <= side == 0 ? event_index_a : event_index_b;
+        event_count_q[side] <= side == 0 ? event_count_a : event_count_b;
       end
     end
   end
@@ -371,17 +376,11 @@ module train_control (
     if (!rst_n) begin
       running          <= 1'b0;
       held             <= 1'b0;
-      run_start[0]     <= '0;
-      run_start[1]     <= '0;
-      held_start[0]    <= '0;
-      held_start[1]    <= '0;
       last_complete    <= 1'b0;
       done_seen        <= '0;
       train_start      <= 1'b0;
       train_contiguous <= 1'b0;
       train_abort      <= 1'b0;
-      start_index_a    <= '0;
-      start_index_b    <= '0;
     end else begin
       train_start <= 1'b0;
       train_abort <= 1'b0;
@@ -396,10 +395,6 @@ module train_control (
         last_complete    <= 1'b0;
         train_start      <= 1'b1;
         train_contiguous <= last_complete && (start_now ? (&follows_new) : (&follows_held));
-        run_start[0]     <= start_now ? start_q[0] : held_start[0];
-        run_start[1]     <= start_now ? start_q[1] : held_start[1];
-        start_index_a    <= start_now ? start_q[0] : held_start[0];
-        start_index_b    <= start_now ? start_q[1] : held_start[1];
       end else if (abort_now) begin
         running       <= 1'b0;
         last_complete <= 1'b0;
@@ -412,12 +407,77 @@ module train_control (
       end
 
       if (hold_now) begin
-        held          <= 1'b1;
-        held_start[0] <= start_q[0];
-        held_start[1] <= start_q[1];
+        held <= 1'b1;
       end else if (held_go || held_drop) begin
         held <= 1'b0;
       end
+    end
+  end
+
+  // Held start
+  for (genvar side = 0; side < 2; side++) begin : g_held_start
+    logic held_start_clk;
+
+    clock_gate u_gate_held_start (
+      .clk         (clk),
+      .enable      (hold_now),
+      .test_enable (scan_en),
+      .gated_clk   (held_start_clk)
+    );
+
+    always_ff @(posedge held_start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_start[side] <= '0;
+      end else begin
+        held_start[side] <= start_q[side];
+      end
+    end
+  end
+
+  // Run start
+  // The two copies of each side's start take 60 flops, which fill three gates of 20.
+  logic [14:0] next_start [2];
+  logic [2:0]  run_start_clk;
+
+  assign next_start[0] = start_now ? start_q[0] : held_start[0];
+  assign next_start[1] = start_now ? start_q[1] : held_start[1];
+
+  for (genvar cluster = 0; cluster < 3; cluster++) begin : g_run_start
+    clock_gate u_gate_run_start (
+      .clk         (clk),
+      .enable      (start_now || held_go),
+      .test_enable (scan_en),
+      .gated_clk   (run_start_clk[cluster])
+    );
+  end
+
+  always_ff @(posedge run_start_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      run_start[0]      <= '0;
+      run_start[1][4:0] <= '0;
+    end else begin
+      run_start[0]      <= next_start[0];
+      run_start[1][4:0] <= next_start[1][4:0];
+    end
+  end
+
+  always_ff @(posedge run_start_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      run_start[1][14:5] <= '0;
+      start_index_a[9:0] <= '0;
+    end else begin
+      run_start[1][14:5] <= next_start[1][14:5];
+      start_index_a[9:0] <= next_start[0][9:0];
+    end
+  end
+
+  always_ff @(posedge run_start_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      start_index_a[14:10] <= '0;
+      start_index_b        <= '0;
+    end else begin
+      start_index_a[14:10] <= next_start[0][14:10];
+      start_index_b        <= next_start[1];
     end
   end
 
