@@ -480,7 +480,7 @@ design as it stands and the run that shows it.
        clock-pin energies and the measured leaf share, and no fixed
        percentage.
      - ``make bank-activity`` on release 1.2 (Register Bank Activity):
-       12,060 flops in 54 banks behind 837 gates, 49.3 mW expected over the
+       12,057 flops in 54 banks behind 837 gates, 49.3 mW expected over the
        trains, goal 210 mW. Power by part over the trains on the baseline
        and on 2.0 against the expected saving per bank group.
      - Analysis done; the comparison waits for the layout of 2.0.

@@ -1474,7 +1474,7 @@ enabled:
    ==================================================  =========
 
 A flop that is clocked but holds in every cycle therefore costs 0.0299 pJ
-a cycle, or 4.7 uW at 156.25 MHz. 54 banks qualify, with 12,060 flops, and
+a cycle, or 4.7 uW at 156.25 MHz. 54 banks qualify, with 12,057 flops, and
 each gets one gate per cluster of at most 20 flops of one row, 837 gates in
 all. Their expected saving is 49.3 mW of the 258.2 mW of 1.2 over the
 trains and 14.8 mW of its 67.0 mW over the whole run. The largest are the
