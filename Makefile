@@ -280,15 +280,16 @@ check: $(CHECK_DB)
 	$(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_floorplan)
 
 # The check must also be seen to fail, once on a turned FIFO macro, once on chains that end on
-# an inverted clock without their lockup latch, and once on settings that allow signals on the
-# top metals. A crash does not count as a failure here.
+# an inverted clock without their lockup latch (or, where no chain ends so, on a chain that
+# changes tree without its latch), and once on settings that allow signals on the top metals. A
+# crash does not count as a failure here.
 check-bad: $(RESULTS_DIR)/6_placed.def
 	$(call LAYOUT_STAGE,tests/cases/bad_macro_rotation.tcl,bad_macro_rotation)
 	! CHECK_DB=$(RESULTS_DIR)/bad_macro_rotation.odb $(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_bad_macro)
 	grep -q '^FAIL' $(REPORTS_DIR)/check_bad_macro.log
 	$(call LAYOUT_STAGE,tests/cases/drop_end_lockup.tcl,drop_end_lockup)
 	! CHECK_DB=$(RESULTS_DIR)/bad_end_lockup.odb $(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_bad_end_lockup)
-	grep -q '^FAIL scan_chains .*without a lockup latch' $(REPORTS_DIR)/check_bad_end_lockup.log
+	grep -Eq '^FAIL scan_(chains .*without a lockup latch|lockups +[1-9][0-9]* tree changes without)' $(REPORTS_DIR)/check_bad_end_lockup.log
 	! CHECK_SETTINGS=tests/cases/bad_settings.tcl $(call LAYOUT_STAGE,scripts/check_floorplan.tcl,check_bad_settings)
 	grep -q '^FAIL' $(REPORTS_DIR)/check_bad_settings.log
 
@@ -423,9 +424,10 @@ equiv-layout: $(RESULTS_DIR)/10_route.v $(DESIGN_NETLIST)
 # The proof must also be seen to fail, on a copy of the routed netlist in which the first XOR or
 # XNOR gate of the output port is turned into the other one.
 EQUIV_CASES_DIR := $(BUILD_DIR)/equiv_cases
+INVERT_UNDER ?= u_output
 
 equiv-layout-bad: $(RESULTS_DIR)/10_route.v $(DESIGN_NETLIST) tests/cases/invert_gate.py
-	python3 tests/cases/invert_gate.py --netlist $< --under u_output --out $(EQUIV_CASES_DIR)/inverted_gate.v
+	python3 tests/cases/invert_gate.py --netlist $< --under $(INVERT_UNDER) --out $(EQUIV_CASES_DIR)/inverted_gate.v
 	$(call REFUTE_LAYOUT,$(EQUIV_CASES_DIR)/inverted_gate.v)
 
 # Hand-off views
