@@ -142,8 +142,10 @@ proc source_of {net} {
 }
 
 # Clock tree of a flop or latch, named by the first cell above its clock
-# pin that is not a plain buffer (a clock gate, mux or inverter), or by the
-# clock port.
+# pin that is neither a plain buffer nor a clock gate (a mux or inverter),
+# or by the clock port. The branches behind the clock gates are balanced
+# with the rest of their tree, so scan chains cross them without a lockup
+# latch.
 set clock_tree_cache [dict create]
 proc clock_tree {inst} {
   set pin [$inst findITerm CLK]
@@ -162,7 +164,12 @@ proc clock_tree {inst} {
       break
     }
     set cell [$driver getInst]
-    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+      continue
+    }
+    if {![string match sg13g2_buf_* $master]} {
       set tree [$cell getName]
       break
     }
