@@ -119,7 +119,7 @@ $(RESULTS_DIR)/3_pdn.odb: $(SUMS_DIR)/pdn.sum
 	$(call LAYOUT_STAGE,flow/pdn.tcl,3_pdn)
 
 # Placement with chain stitching
-place_inputs = $(RESULTS_DIR)/3_pdn.odb $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl $(flow_common)
+place_inputs = $(RESULTS_DIR)/3_pdn.odb $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(flow_common)
 
 place: $(RESULTS_DIR)/6_placed.def
 
@@ -269,6 +269,13 @@ cell-report: $(CELL_DB) scripts/cell_report.tcl
 exception-report: $(RESULTS_DIR)/10_route.odb scripts/exception_report.tcl
 	$(call LAYOUT_STAGE,scripts/exception_report.tcl,exceptions)
 	grep -E '^(mode|func|shift) ' $(REPORTS_DIR)/exceptions.log
+
+# Spare cells by type and place on the routed database, with their share of the cell area
+.PHONY: spare-report
+spare-report: $(REPORTS_DIR)/spares.txt
+
+$(REPORTS_DIR)/spares.txt: $(RESULTS_DIR)/10_route.odb scripts/spare_report.tcl $(flow_common)
+	SPARE_DB=$< SPARE_REPORT=$@ $(call LAYOUT_STAGE,scripts/spare_report.tcl,spare_report)
 
 # Checks on the placed design
 early: $(RESULTS_DIR)/6_placed.def

@@ -222,6 +222,13 @@ estimate_parasitics -placement
 improve_placement
 check_placement -verbose
 
+# Spare cells
+# The spare groups are added once every cell is legal, so that the grid
+# points fall on finished placement, and ahead of the clock trees, whose
+# builder then clocks the spare flops from core_clk like any other sink.
+# They stay out of the scan chains, which are already stitched.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # Engine regions
 # The regions are removed once the engines are legalized. Cells made later
 # (clock buffers, repair and hold buffers, tie cells) belong to no group, and

@@ -202,6 +202,11 @@ proc is_scan_excluded {name} {
   return 0
 }
 
+# Spare cells go by their name prefix.
+proc is_spare {inst} {
+  return [string match ${::spare_prefix}_* [$inst getName]]
+}
+
 proc join_regions {} {
   set block [ord::get_db_block]
   set groups [list]

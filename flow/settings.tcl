@@ -132,6 +132,32 @@ set place_density 0.72
 # registers of one SRAM fill.
 set read_register_reach 40
 
+# Spare cells
+# Spare groups for metal-only changes stand on a square grid over the
+# engine regions and the centre column, and are named
+# spare_<group>_<cell>. Their flops hang on the core_clk tree, and every
+# other input is tied, the resets high and the rest low. A tie cell drives
+# at most spare_tie_fanout pins, the sign-off fanout limit on IHP. Grid
+# points within spare_clearance of a macro halo are left out.
+set spare_prefix spare
+set spare_pitch 180
+set spare_clearance 10
+set spare_cells {
+  flop0 sg13g2_sdfrbpq_1
+  flop1 sg13g2_sdfrbpq_1
+  nand  sg13g2_nand2_1
+  nor   sg13g2_nor2_1
+  inv0  sg13g2_inv_2
+  inv1  sg13g2_inv_2
+  mux   sg13g2_mux2_1
+  aoi   sg13g2_a21oi_1
+  buf   sg13g2_buf_1
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+
 # Clock trees
 # Each tree starts at its clock port or at the test clock mux in front of it.
 set clock_roots {

@@ -272,12 +272,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   lappend lengths $length
 }
+# Spare flops are added after stitching, with their scan pins tied, so
+# they are counted apart and not held to the chains or to scan_en.
 set flops 0
 set unchained 0
 set off_enable 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[dict exists $scan_flop_map $master] && ![is_scan_excluded [$inst getName]]} {
+  if {[is_spare $inst]} {
+    incr spare_flops [expr {[lsearch -exact $scan_masters $master] >= 0}]
+  } elseif {[dict exists $scan_flop_map $master] && ![is_scan_excluded [$inst getName]]} {
     incr unchained
   } elseif {[lsearch -exact $scan_masters $master] >= 0} {
     incr flops
@@ -294,7 +299,7 @@ foreach inst [$block getInsts] {
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 check scan_chains [expr {[llength $lengths] == $scan_chain_count && [llength $bad_ends] == 0 && $unchained == 0}] \
-  "[llength $lengths] chains over $flops flops, $unchained flops outside them [join $bad_ends {, }]"
+  "[llength $lengths] chains over $flops flops, $unchained flops outside them, $spare_flops spare flops [join $bad_ends {, }]"
 check scan_balance [expr {$longest > 0 && $longest - $shortest <= $scan_balance * $longest}] \
   "lengths $shortest to $longest, limit [expr {round(100 * $scan_balance)}]%"
 check scan_lockups [expr {$missing_lockups == 0 && $extra_lockups == 0}] \
