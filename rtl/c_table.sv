@@ -6,6 +6,9 @@
 // table and interrupts a table job under way.
 module c_table (
   input  logic               clk,
+  input  logic               free_clk,
+  input  logic               engine_enable,
+  input  logic               scan_en,
   input  logic               rst_n,
   input  logic [127:0]       weight_live,
   input  logic [127:0]       weight_train,
@@ -168,19 +171,48 @@ module c_table (
   always_ff @(posedge clk) begin
     last_term  <= {last_term[1:0], term == 3'd7};
     first_term <= {first_term[1:0], term == 3'd0};
-    if (summing[2])
-      sum <= result;
   end
 
   assign result = (first_term[2] ? 35'sd0 : sum) + 35'(product);
   assign finish = summing[2] && last_term[2];
 
-  // Table
+  for (genvar cluster = 0; cluster < 2; cluster++) begin : g_sum_cluster
+    localparam int LOW  = 35 * cluster / 2;
+    localparam int HIGH = 35 * (cluster + 1) / 2 - 1;
+
+    logic cluster_clk;
+
+    clock_gate u_gate_sum (
+      .clk         (free_clk),
+      .enable      (engine_enable && summing[2]),
+      .test_enable (scan_en),
+      .gated_clk   (cluster_clk)
+    );
+
+    always_ff @(posedge cluster_clk)
+      sum[HIGH:LOW] <= result[HIGH:LOW];
+  end
+
+  // Table, two gates per set
   logic signed [4:0][34:0] value;
 
-  always_ff @(posedge clk) begin
-    if (finish && !job_train)
-      value[job_set] <= result;
+  for (genvar set = 0; set < 5; set++) begin : g_row
+    for (genvar cluster = 0; cluster < 2; cluster++) begin : g_cluster
+      localparam int LOW  = 35 * cluster / 2;
+      localparam int HIGH = 35 * (cluster + 1) / 2 - 1;
+
+      logic cluster_clk;
+
+      clock_gate u_gate_value (
+        .clk         (free_clk),
+        .enable      (engine_enable && finish && !job_train && job_set == 3'(set)),
+        .test_enable (scan_en),
+        .gated_clk   (cluster_clk)
+      );
+
+      always_ff @(posedge cluster_clk)
+        value[set][HIGH:LOW] <= result[HIGH:LOW];
+    end
   end
 
   assign lookup_value  = value[lookup_set];

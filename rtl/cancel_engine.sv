@@ -87,6 +87,14 @@ module cancel_engine #(
     .gated_clk   (gated_clk)
   );
 
+  // Bank gates take the free-running clock and open only in cycles where the engine clock runs,
+  // so each bank loads in exactly the cycles it loaded in behind the engine gate. The engine gate
+  // stays open in capture, as it always was, so test_mode counts as a running engine clock here.
+  // A bank gate's own test enable is scan_en alone, and in capture it follows its bank's enable.
+  logic clock_running;
+
+  assign clock_running = gate_enable || test_mode;
+
   // Train configuration
   logic               train_active;
   logic [2:0]         set_active;
@@ -256,18 +264,13 @@ module cancel_engine #(
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       train_active    <= 1'b0;
-      slot            <= '0;
       in_slot         <= 1'b0;
       cycle           <= '0;
-      slot_long       <= 1'b0;
       slot_lanes      <= 1'b0;
       slot_write_back <= 1'b0;
       slot_shift      <= 1'b0;
       slot_window     <= 1'b0;
       slot_update     <= 1'b0;
-      slot_set        <= '0;
-      line_amplitude  <= '0;
-      short_slots     <= '0;
     end else if (abort_now) begin
       // A write-back under way is finished so the set is never left half written
       train_active <= 1'b0;
@@ -284,7 +287,6 @@ module cancel_engine #(
     end else begin
       if (begin_train) begin
         train_active <= 1'b1;
-        slot         <= -10'sd2;
       end else if (train_done) begin
         train_active <= 1'b0;
       end
@@ -293,17 +295,11 @@ module cancel_engine #(
       cycle   <= next_cycle;
 
       if (start_slot) begin
-        slot            <= next_slot;
-        slot_long       <= (next_lanes || next_write_back) && job_waiting;
-        short_slots     <= ((next_lanes || next_write_back) && job_waiting) ? 2'd0
-                           : (short_slots == 2'd3) ? 2'd3 : short_slots + 2'd1;
         slot_lanes      <= next_lanes;
         slot_write_back <= next_write_back;
         slot_shift      <= start_window_slot;
         slot_window     <= start_window_slot;
         slot_update     <= start_window_slot && next_update;
-        slot_set        <= (next_slot < 10'sd0) ? set_previous : set_active;
-        line_amplitude  <= next_line_amplitude;
       end else if (slot_end) begin
         slot_lanes      <= 1'b0;
         slot_write_back <= 1'b0;
@@ -314,42 +310,147 @@ module cancel_engine #(
     end
   end
 
-  // Configuration taken when the train begins
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // Slot number
+  logic slot_clk;
+
+  clock_gate u_gate_slot (
+    .clk         (clk),
+    .enable      (clock_running && !abort_now && (begin_train || start_slot)),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n)
+      slot <= '0;
+    else if (start_slot)
+      slot <= next_slot;
+    else
+      slot <= -10'sd2;
+  end
+
+  // Slot settings, the line amplitude on one gate and the rest on the other
+  logic [1:0] slot_settings_clk;
+
+  for (genvar cluster = 0; cluster < 2; cluster++) begin : g_slot_settings_cluster
+    clock_gate u_gate_slot_settings (
+      .clk         (clk),
+      .enable      (clock_running && !abort_now && start_slot),
+      .test_enable (scan_en),
+      .gated_clk   (slot_settings_clk[cluster])
+    );
+  end
+
+  always_ff @(posedge slot_settings_clk[0] or negedge rst_n) begin
+    if (!rst_n)
+      line_amplitude <= '0;
+    else
+      line_amplitude <= next_line_amplitude;
+  end
+
+  always_ff @(posedge slot_settings_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
-      set_active        <= '0;
-      set_previous      <= '0;
-      weight_active     <= '0;
-      pilot_active      <= 1'b0;
-      step_active       <= '0;
-      threshold_active  <= '0;
-    end else if (begin_train) begin
-      set_previous      <= set_active;
-      set_active        <= start_set;
-      weight_active     <= mf_weight;
-      pilot_active      <= pilot;
-      step_active       <= lms_step;
-      threshold_active  <= lms_threshold;
+      slot_long   <= 1'b0;
+      short_slots <= '0;
+      slot_set    <= '0;
+    end else begin
+      slot_long   <= (next_lanes || next_write_back) && job_waiting;
+      short_slots <= ((next_lanes || next_write_back) && job_waiting) ? 2'd0
+                     : (short_slots == 2'd3) ? 2'd3 : short_slots + 2'd1;
+      slot_set    <= (next_slot < 10'sd0) ? set_previous : set_active;
+    end
+  end
+
+  // Configuration taken when the train begins
+  // The 157 flops sit on eight gates: six of 20 weight bits, then the top weight byte with the
+  // step and the sets, then the threshold and the pilot flag.
+  logic [7:0] train_clk;
+
+  for (genvar cluster = 0; cluster < 8; cluster++) begin : g_train_cluster
+    clock_gate u_gate_train (
+      .clk         (clk),
+      .enable      (clock_running && begin_train),
+      .test_enable (scan_en),
+      .gated_clk   (train_clk[cluster])
+    );
+  end
+
+  for (genvar cluster = 0; cluster < 6; cluster++) begin : g_weight_cluster
+    always_ff @(posedge train_clk[cluster] or negedge rst_n) begin
+      if (!rst_n)
+        weight_active[20 * cluster +: 20] <= '0;
+      else
+        weight_active[20 * cluster +: 20] <= mf_weight[20 * cluster +: 20];
+    end
+  end
+
+  always_ff @(posedge train_clk[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_active[127:120] <= '0;
+      step_active            <= '0;
+      set_previous           <= '0;
+      set_active             <= '0;
+    end else begin
+      weight_active[127:120] <= mf_weight[127:120];
+      step_active            <= lms_step;
+      set_previous           <= set_active;
+      set_active             <= start_set;
+    end
+  end
+
+  always_ff @(posedge train_clk[7] or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_active <= '0;
+      pilot_active     <= 1'b0;
+    end else begin
+      threshold_active <= lms_threshold;
+      pilot_active     <= pilot;
     end
   end
 
   // Working c of the train
   // The table's c is taken in the cycle after the begin, which keeps the wide begin fan-out off
   // this mux. The first correction reads it two cycles later still.
-  logic c_load;
+  logic               c_load;
+  logic               correction_load;
+  logic signed [34:0] correction_next;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      c_load            <= 1'b0;
-      correction_active <= '0;
-    end else begin
+    if (!rst_n)
+      c_load <= 1'b0;
+    else
       c_load <= begin_train && !c_own;
-      if (c_load)
-        correction_active <= c_lookup;
-      else if (start_slot && next_write_back)
-        correction_active <= update_correction;
-      else if (c_done)
-        correction_active <= c_train;
+  end
+
+  assign correction_load = c_load || (start_slot && next_write_back) || c_done;
+
+  always_comb begin
+    if (c_load)
+      correction_next = c_lookup;
+    else if (start_slot && next_write_back)
+      correction_next = update_correction;
+    else
+      correction_next = c_train;
+  end
+
+  for (genvar cluster = 0; cluster < 2; cluster++) begin : g_correction_cluster
+    localparam int LOW  = 35 * cluster / 2;
+    localparam int HIGH = 35 * (cluster + 1) / 2 - 1;
+
+    logic cluster_clk;
+
+    clock_gate u_gate_correction (
+      .clk         (clk),
+      .enable      (clock_running && correction_load),
+      .test_enable (scan_en),
+      .gated_clk   (cluster_clk)
+    );
+
+    always_ff @(posedge cluster_clk or negedge rst_n) begin
+      if (!rst_n)
+        correction_active[HIGH:LOW] <= '0;
+      else
+        correction_active[HIGH:LOW] <= correction_next[HIGH:LOW];
     end
   end
 
@@ -368,19 +469,15 @@ module cancel_engine #(
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_line_amplitude <= '0;
-      next_update         <= 1'b0;
-      lms_skip            <= 1'b0;
+      next_update <= 1'b0;
+      lms_skip    <= 1'b0;
     end else begin
       lms_skip <= 1'b0;
       if (abort_now) begin
         next_update <= 1'b0;
       end else if (begin_train) begin
         next_update <= 1'b0;
-        if (!carry_line)
-          next_line_amplitude <= '0;
       end else if (window_done) begin
-        next_line_amplitude <= (pilot_active && !pilot_bunch) ? 16'sd0 : window_amplitude;
         next_update         <= pilot_bunch && update_free && update_fits;
         lms_skip            <= pilot_bunch && !(update_free && update_fits);
       end else if (train_done) begin
@@ -388,6 +485,24 @@ module cancel_engine #(
         lms_skip <= update_pending && !slot_write_back;
       end
     end
+  end
+
+  logic next_line_clk;
+
+  clock_gate u_gate_next_line_amplitude (
+    .clk         (clk),
+    .enable      (clock_running && !abort_now && ((begin_train && !carry_line) || (!begin_train && window_done))),
+    .test_enable (scan_en),
+    .gated_clk   (next_line_clk)
+  );
+
+  always_ff @(posedge next_line_clk or negedge rst_n) begin
+    if (!rst_n)
+      next_line_amplitude <= '0;
+    else if (begin_train)
+      next_line_amplitude <= '0;
+    else
+      next_line_amplitude <= (pilot_active && !pilot_bunch) ? 16'sd0 : window_amplitude;
   end
 
   // Sample store
@@ -411,24 +526,53 @@ module cancel_engine #(
       sample_ready <= train_active && !abort_seen && !train_abort && store_room && train_room;
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  logic sample_count_clk;
+  logic sample_base_clk;
+
+  clock_gate u_gate_sample_count (
+    .clk         (clk),
+    .enable      (clock_running && (begin_train || sample_take)),
+    .test_enable (scan_en),
+    .gated_clk   (sample_count_clk)
+  );
+
+  clock_gate u_gate_sample_base (
+    .clk         (clk),
+    .enable      (clock_running && (begin_train || (in_slot && slot_shift && cycle == 4'd8))),
+    .test_enable (scan_en),
+    .gated_clk   (sample_base_clk)
+  );
+
+  always_ff @(posedge sample_count_clk or negedge rst_n) begin
+    if (!rst_n)
       sample_count <= '0;
-      sample_base  <= '0;
-    end else if (begin_train) begin
+    else if (begin_train)
       sample_count <= contiguous_seen ? 12'sd4 : 12'sd0;
-      sample_base  <= -12'sd4;
-    end else begin
-      if (sample_take)
-        sample_count <= sample_count + 12'sd1;
-      if (in_slot && slot_shift && cycle == 4'd8)
-        sample_base <= 12'(4 * slot + 4);
-    end
+    else
+      sample_count <= sample_count + 12'sd1;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (sample_take)
-      samples[sample_count[3:0]] <= sample_data;
+  always_ff @(posedge sample_base_clk or negedge rst_n) begin
+    if (!rst_n)
+      sample_base <= '0;
+    else if (begin_train)
+      sample_base <= -12'sd4;
+    else
+      sample_base <= 12'(4 * slot + 4);
+  end
+
+  for (genvar row = 0; row < 16; row++) begin : g_sample_row
+    logic row_clk;
+
+    clock_gate u_gate_samples (
+      .clk         (clk),
+      .enable      (clock_running && sample_take && sample_count[3:0] == 4'(row)),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk)
+      samples[row] <= sample_data;
   end
 
   // Amplitude queue
@@ -458,9 +602,18 @@ module cancel_engine #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (fifo_push)
-      fifo[fifo_tail] <= window_amplitude;
+  for (genvar row = 0; row < FIFO_DEPTH; row++) begin : g_fifo_row
+    logic row_clk;
+
+    clock_gate u_gate_fifo (
+      .clk         (clk),
+      .enable      (clock_running && fifo_push && fifo_tail == 2'(row)),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk)
+      fifo[row] <= window_amplitude;
   end
 
   // SRAM input registers
@@ -573,6 +726,9 @@ module cancel_engine #(
     .LANES (LANES)
   ) u_line (
     .clk           (gated_clk),
+    .free_clk      (clk),
+    .engine_enable (clock_running),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .clear         (line_clear),
     .flush         (line_clear || abort_now),
@@ -587,6 +743,9 @@ module cancel_engine #(
 
   matched_filter u_filter (
     .clk                 (gated_clk),
+    .free_clk            (clk),
+    .engine_enable       (clock_running),
+    .scan_en             (scan_en),
     .cycle               (in_slot ? cycle : 4'hf),
     .window              (line_window),
     .samples             (samples),
@@ -607,6 +766,9 @@ module cancel_engine #(
     .LANES (LANES)
   ) u_update (
     .clk              (gated_clk),
+    .free_clk         (clk),
+    .engine_enable    (clock_running),
+    .scan_en          (scan_en),
     .rst_n            (rst_n),
     .in_slot          (in_slot),
     .cycle            (cycle),
@@ -632,6 +794,9 @@ module cancel_engine #(
 
   c_table u_c_table (
     .clk              (gated_clk),
+    .free_clk         (clk),
+    .engine_enable    (clock_running),
+    .scan_en          (scan_en),
     .rst_n            (rst_n),
     .weight_live      (mf_weight_live),
     .weight_train     (weight_active),
@@ -662,6 +827,9 @@ module cancel_engine #(
     .LANES (LANES)
   ) u_access (
     .clk               (gated_clk),
+    .free_clk          (clk),
+    .engine_enable     (clock_running),
+    .scan_en           (scan_en),
     .rst_n             (rst_n),
     .tap_req           (tap_req),
     .tap_write         (tap_write),

@@ -7,6 +7,9 @@ module lms_update #(
   parameter int LANES = 7
 ) (
   input  logic                   clk,
+  input  logic                   free_clk,
+  input  logic                   engine_enable,
+  input  logic                   scan_en,
   input  logic                   rst_n,
   input  logic                   in_slot,
   input  logic [3:0]             cycle,
@@ -43,37 +46,75 @@ module lms_update #(
     if (!rst_n) begin
       pending   <= 1'b0;
       collected <= '0;
-      amplitude <= '0;
     end else if (discard || write_back_done) begin
       pending   <= 1'b0;
     end else if (begin_update) begin
       pending   <= 1'b1;
       collected <= '0;
-      amplitude <= update_amplitude;
     end else if (collect && pending && collected != 5'(SLOTS)) begin
       collected <= collected + 5'd1;
     end
+  end
+
+  logic amplitude_clk;
+
+  clock_gate u_gate_amplitude (
+    .clk         (free_clk),
+    .enable      (engine_enable && !(discard || write_back_done) && begin_update),
+    .test_enable (scan_en),
+    .gated_clk   (amplitude_clk)
+  );
+
+  always_ff @(posedge amplitude_clk or negedge rst_n) begin
+    if (!rst_n)
+      amplitude <= '0;
+    else
+      amplitude <= update_amplitude;
   end
 
   assign ready = pending && collected == 5'(SLOTS);
 
   // Final residuals
   logic [3:0][23:0] residual;
+  logic [3:0][23:0] next_residual;
   logic [2:0]       issue_count;
   logic [6:0]       residual_base;
+  logic             residual_load;
+
+  assign residual_load = collect && pending && !discard && collected != 5'(SLOTS);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       issue_count <= '0;
-    end else if (collect && pending && !discard && collected != 5'(SLOTS)) begin
-      issue_count   <= 3'd4;
-      residual_base <= 7'(4 * collected);
-      for (int i = 0; i < 4; i++)
-        residual[i] <= {{8{settled_samples[i][11]}}, settled_samples[i], 4'd0} - settled[i];
-    end else if (issue_count != 3'd0) begin
+    else if (residual_load)
+      issue_count <= 3'd4;
+    else if (issue_count != 3'd0)
       issue_count <= issue_count - 3'd1;
-    end
   end
+
+  for (genvar i = 0; i < 4; i++) begin : g_next_residual
+    assign next_residual[i] = {{8{settled_samples[i][11]}}, settled_samples[i], 4'd0} - settled[i];
+  end
+
+  // Six gates: the 96 residual bits in runs of 20 across the words, and the base on its own
+  logic [5:0] residual_clk;
+
+  for (genvar cluster = 0; cluster < 6; cluster++) begin : g_residual_cluster
+    clock_gate u_gate_residual (
+      .clk         (free_clk),
+      .enable      (engine_enable && residual_load),
+      .test_enable (scan_en),
+      .gated_clk   (residual_clk[cluster])
+    );
+  end
+
+  for (genvar position = 0; position < 96; position++) begin : g_residual_bit
+    always_ff @(posedge residual_clk[position / 20])
+      residual[position / 24][position % 24] <= next_residual[position / 24][position % 24];
+  end
+
+  always_ff @(posedge residual_clk[5])
+    residual_base <= 7'(4 * collected);
 
   // Residual times amplitude, or new tap times weight for c
   logic               correction_issue;
@@ -137,10 +178,26 @@ module lms_update #(
 
   assign sum_first = first_stage[1];
 
-  // New c
-  always_ff @(posedge clk) begin
-    if (sum_stage_valid[1])
-      new_correction <= (sum_first ? 35'sd0 : new_correction) + 35'(product);
+  // New c, on two gates
+  logic signed [34:0] next_correction;
+
+  assign next_correction = (sum_first ? 35'sd0 : new_correction) + 35'(product);
+
+  for (genvar cluster = 0; cluster < 2; cluster++) begin : g_correction_cluster
+    localparam int LOW  = 35 * cluster / 2;
+    localparam int HIGH = 35 * (cluster + 1) / 2 - 1;
+
+    logic cluster_clk;
+
+    clock_gate u_gate_new_correction (
+      .clk         (free_clk),
+      .enable      (engine_enable && sum_stage_valid[1]),
+      .test_enable (scan_en),
+      .gated_clk   (cluster_clk)
+    );
+
+    always_ff @(posedge cluster_clk)
+      new_correction[HIGH:LOW] <= next_correction[HIGH:LOW];
   end
 
   // Step, then add and saturate
@@ -178,12 +235,26 @@ module lms_update #(
   assign updated = 19'(old_tap) + 19'(delta);
   assign new_tap = (updated > 19'sd32767) ? 16'h7fff : (updated < -19'sd32768) ? 16'h8000 : updated[15:0];
 
-  // Tap store
-  for (genvar index = 0; index < TAPS; index++) begin : g_tap
-    always_ff @(posedge clk) begin
-      if (delta_valid && delta_index == 7'(index))
+  // Tap store, a gate per tap
+  for (genvar index = 0; index < TAPS; index++) begin : g_row
+    logic updating;
+    logic capturing;
+    logic row_clk;
+
+    assign updating  = delta_valid && delta_index == 7'(index);
+    assign capturing = capture_valid && capture_column == 4'(index % 12);
+
+    clock_gate u_gate_tap (
+      .clk         (free_clk),
+      .enable      (engine_enable && (updating || capturing)),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (updating)
         tap[index] <= new_tap;
-      else if (capture_valid && capture_column == 4'(index % 12))
+      else
         tap[index] <= capture_taps[index / 12];
     end
   end

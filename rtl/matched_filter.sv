@@ -4,6 +4,9 @@
 // amplitude of the previous bunch, so the amplitude register holds a(n) from cycle 9 on.
 module matched_filter (
   input  logic               clk,
+  input  logic               free_clk,
+  input  logic               engine_enable,
+  input  logic               scan_en,
   input  logic [3:0]         cycle,
   input  logic [7:0][23:0]   window,
   input  logic [15:0][11:0]  samples,
@@ -82,29 +85,49 @@ module matched_filter (
     assign term_product[side] = product;
   end
 
-  // Sum and rounding
+  // Sum and rounding, on three gates
   logic signed [45:0] sum;
+  logic signed [45:0] next_sum;
 
-  always_ff @(posedge clk) begin
-    if (cycle == 4'd3)
-      sum <= 46'sd8192 - 46'(correction);
-    else if (cycle >= 4'd4 && cycle <= 4'd7)
-      sum <= sum + 46'($signed(term_product[0])) + 46'($signed(term_product[1]));
+  assign next_sum = (cycle == 4'd3) ? 46'sd8192 - 46'(correction)
+                    : sum + 46'($signed(term_product[0])) + 46'($signed(term_product[1]));
+
+  for (genvar cluster = 0; cluster < 3; cluster++) begin : g_sum_cluster
+    localparam int LOW  = 46 * cluster / 3;
+    localparam int HIGH = 46 * (cluster + 1) / 3 - 1;
+
+    logic cluster_clk;
+
+    clock_gate u_gate_sum (
+      .clk         (free_clk),
+      .enable      (engine_enable && cycle >= 4'd3 && cycle <= 4'd7),
+      .test_enable (scan_en),
+      .gated_clk   (cluster_clk)
+    );
+
+    always_ff @(posedge cluster_clk)
+      sum[HIGH:LOW] <= next_sum[HIGH:LOW];
   end
 
   logic signed [31:0] scaled;
+  logic               amplitude_clk;
 
   assign scaled = 32'(sum >>> 14);
 
-  always_ff @(posedge clk) begin
-    if (cycle == 4'd8) begin
-      if (scaled > 32'sd32767)
-        amplitude <= 16'sd32767;
-      else if (scaled < -32'sd32768)
-        amplitude <= -16'sd32768;
-      else
-        amplitude <= 16'(scaled);
-    end
+  clock_gate u_gate_amplitude (
+    .clk         (free_clk),
+    .enable      (engine_enable && cycle == 4'd8),
+    .test_enable (scan_en),
+    .gated_clk   (amplitude_clk)
+  );
+
+  always_ff @(posedge amplitude_clk) begin
+    if (scaled > 32'sd32767)
+      amplitude <= 16'sd32767;
+    else if (scaled < -32'sd32768)
+      amplitude <= -16'sd32768;
+    else
+      amplitude <= 16'(scaled);
   end
 
 endmodule

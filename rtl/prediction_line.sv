@@ -7,6 +7,9 @@ module prediction_line #(
   parameter int LANES = 7
 ) (
   input  logic                          clk,
+  input  logic                          free_clk,
+  input  logic                          engine_enable,
+  input  logic                          scan_en,
   input  logic                          rst_n,
   input  logic                          clear,
   input  logic                          flush,
@@ -71,9 +74,11 @@ module prediction_line #(
     assign sum[lane] = operand + 24'($signed(product[31:13]));
   end
 
-  // Entries
-  for (genvar index = 0; index < TAPS; index++) begin : g_entry
+  // Entries, two clock gates of 12 flops each
+  for (genvar index = 0; index < TAPS; index++) begin : g_row
+    logic        landing;
     logic [23:0] shifted;
+    logic [23:0] next_entry;
 
     if (index + 4 < TAPS) begin : g_inner
       assign shifted = entry[index + 4];
@@ -81,13 +86,29 @@ module prediction_line #(
       assign shifted = '0;
     end
 
-    always_ff @(posedge clk) begin
+    assign landing = land_valid && land_column == 4'(index % 12);
+
+    always_comb begin
       if (clear)
-        entry[index] <= '0;
-      else if (land_valid && land_column == 4'(index % 12))
-        entry[index] <= sum[index / 12];
-      else if (shift)
-        entry[index] <= shifted;
+        next_entry = '0;
+      else if (landing)
+        next_entry = sum[index / 12];
+      else
+        next_entry = shifted;
+    end
+
+    for (genvar cluster = 0; cluster < 2; cluster++) begin : g_cluster
+      logic cluster_clk;
+
+      clock_gate u_gate_line (
+        .clk         (free_clk),
+        .enable      (engine_enable && (clear || landing || shift)),
+        .test_enable (scan_en),
+        .gated_clk   (cluster_clk)
+      );
+
+      always_ff @(posedge cluster_clk)
+        entry[index][12 * cluster +: 12] <= next_entry[12 * cluster +: 12];
     end
   end
 

@@ -7,6 +7,9 @@ module tap_access #(
   parameter int LANES = 7
 ) (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        engine_enable,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        tap_req,
   input  logic        tap_write,
@@ -164,32 +167,71 @@ module tap_access #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept_write) begin
-      held_set     <= set;
-      held_memory  <= memory;
-      held_field   <= field;
-      held_address <= 6'(12 * set) + 6'(column);
-      held_data    <= data_in;
-    end
-    if (held_phase == WAIT && returning[2])
-      held_word <= merged_word;
+  // Write request, the data on one gate and the place on the other
+  logic [1:0] write_request_clk;
+
+  for (genvar cluster = 0; cluster < 2; cluster++) begin : g_write_request_cluster
+    clock_gate u_gate_write_request (
+      .clk         (free_clk),
+      .enable      (engine_enable && accept_write),
+      .test_enable (scan_en),
+      .gated_clk   (write_request_clk[cluster])
+    );
+  end
+
+  always_ff @(posedge write_request_clk[0])
+    held_data <= data_in;
+
+  always_ff @(posedge write_request_clk[1]) begin
+    held_set     <= set;
+    held_memory  <= memory;
+    held_field   <= field;
+    held_address <= 6'(12 * set) + 6'(column);
+  end
+
+  // Merged word, four gates of 16 flops
+  for (genvar cluster = 0; cluster < 4; cluster++) begin : g_write_word_cluster
+    logic cluster_clk;
+
+    clock_gate u_gate_write_word (
+      .clk         (free_clk),
+      .enable      (engine_enable && held_phase == WAIT && returning[2]),
+      .test_enable (scan_en),
+      .gated_clk   (cluster_clk)
+    );
+
+    always_ff @(posedge cluster_clk)
+      held_word[16 * cluster +: 16] <= merged_word[16 * cluster +: 16];
+  end
+
+  // Read data
+  logic read_data_clk;
+
+  clock_gate u_gate_read_data (
+    .clk         (free_clk),
+    .enable      (engine_enable && (reject_read || (read_phase == WAIT && returning[2]))),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n)
+      tap_rdata <= '0;
+    else if (reject_read)
+      tap_rdata <= '0;
+    else
+      tap_rdata <= read_field == 2'd0 ? (read_memory ? read_word1[15:0]  : read_word0[15:0])  :
+                   read_field == 2'd1 ? (read_memory ? read_word1[31:16] : read_word0[31:16]) :
+                   read_field == 2'd2 ? (read_memory ? read_word1[47:32] : read_word0[47:32]) :
+                                        (read_memory ? read_word1[63:48] : read_word0[63:48]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_phase <= IDLE;
       tap_ack    <= 1'b0;
-      tap_rdata  <= '0;
     end else begin
       tap_ack <= accept_write || reject_read || (read_phase == WAIT && returning[2]);
-      if (reject_read)
-        tap_rdata <= '0;
-      else if (read_phase == WAIT && returning[2])
-        tap_rdata <= read_field == 2'd0 ? (read_memory ? read_word1[15:0]  : read_word0[15:0])  :
-                     read_field == 2'd1 ? (read_memory ? read_word1[31:16] : read_word0[31:16]) :
-                     read_field == 2'd2 ? (read_memory ? read_word1[47:32] : read_word0[47:32]) :
-                                          (read_memory ? read_word1[63:48] : read_word0[63:48]);
       case (read_phase)
         IDLE:
           if (accept_read)
@@ -206,12 +248,20 @@ module tap_access #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept_read) begin
-      read_memory  <= memory;
-      read_field   <= field;
-      read_address <= 6'(12 * set) + 6'(column);
-    end
+  // Read request
+  logic read_request_clk;
+
+  clock_gate u_gate_read_request (
+    .clk         (free_clk),
+    .enable      (engine_enable && accept_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_request_clk)
+  );
+
+  always_ff @(posedge read_request_clk) begin
+    read_memory  <= memory;
+    read_field   <= field;
+    read_address <= 6'(12 * set) + 6'(column);
   end
 
   // One SRAM operation at a time, the held write first
