@@ -604,9 +604,10 @@ gating-report-bad: $(GATING_DB) $(GATING_SPEF) scripts/gating_report.tcl tests/c
 	grep -q '^FAIL worst gating setup slack -' $(REPORTS_DIR)/gating_bad_late_enables.log
 
 # Test enables of the clock gates
-# Each gate's test enable is traced back in the routed netlist. The out_clk gate must run in
-# capture and so takes test_mode. Every other gate must take scan_en alone, so that its
-# registers hold in capture while its enable is low, which a capture simulation shows too.
+# Each gate's test enable is traced back in the routed netlist. The out_clk gate and the engines'
+# own gates must run in capture, as in release 1.2, and so take test_mode. Every bank gate must
+# take scan_en alone, so that its registers hold in capture while its enable is low, which a
+# capture simulation shows too.
 GATE_CHECK_NETLIST ?= $(RESULTS_DIR)/10_route.v
 GATE_CHECK_DIR ?= $(REPORTS_DIR)/gates
 gate_test_enable = python3 scripts/gate_test_enable.py --netlist $(1) > $(2) 2>&1
@@ -619,9 +620,10 @@ gate-test-enable: $(GATE_CHECK_NETLIST) scripts/gate_test_enable.py scripts/scan
 	cat $(GATE_CHECK_DIR)/test_enable.txt; \
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(GATE_CHECK_DIR)/test_enable.txt)" = "GATE TEST ENABLE PASS" ]
 
-# The query must also be seen to fail, on a copy of the netlist in which the test enable of engine 0's
-# gate is the test_mode pad.
-TIED_GATE := u_engine0.u_clock_gate.u_cell
+# The query must also be seen to fail, on a copy of the netlist in which the test enable of one
+# bank gate of engine 0's prediction line is the test_mode pad.
+TIED_GATE := u_engine0.u_line.g_row[0].g_cluster[0].u_gate_line.u_cell
+tied_gate_pattern = $(subst ],\],$(subst [,\[,$(subst .,\.,$(TIED_GATE))))
 tie_test_enable = python3 tests/cases/tie_test_enable.py --netlist $(1) --gate $(TIED_GATE) --out $(2)
 
 gate-test-enable-bad: $(GATE_CHECK_NETLIST) scripts/gate_test_enable.py tests/cases/tie_test_enable.py
@@ -629,13 +631,13 @@ gate-test-enable-bad: $(GATE_CHECK_NETLIST) scripts/gate_test_enable.py tests/ca
 	! $(call gate_test_enable,$(GATE_CHECK_DIR)/bad/tied.v,$(GATE_CHECK_DIR)/bad/test_enable.txt)
 	cat $(GATE_CHECK_DIR)/bad/test_enable.txt
 	[ "$$(tail -n 1 $(GATE_CHECK_DIR)/bad/test_enable.txt)" = "GATE TEST ENABLE FAIL" ]
-	grep -q '^FAIL $(TIED_GATE) has test_mode in its test-enable cone' $(GATE_CHECK_DIR)/bad/test_enable.txt
+	grep -q '^FAIL $(tied_gate_pattern) has test_mode in its test-enable cone' $(GATE_CHECK_DIR)/bad/test_enable.txt
 
 # Capture with gated registers
 # Random bits are shifted in, with each gate's enable register loaded to shut its gate, and two
 # capture edges follow with test_mode high and scan_en low. The registers behind a gate must keep
-# their values on every edge at which its enable is low. The out_clk gate runs in capture and is
-# not judged. A run passes when its last line is CAPTURE HOLD PASS.
+# their values on every edge at which its enable is low. The out_clk gate and the engine gates run
+# in capture and are not judged. A run passes when its last line is CAPTURE HOLD PASS.
 CAPTURE_HOLD_DIR ?= $(REPORTS_DIR)/capture_hold
 capture_hold_scripts = scripts/capture_hold.py scripts/gate_test_enable.py scripts/scan_flush.py
 
@@ -652,14 +654,14 @@ capture-hold: $(GATE_CHECK_NETLIST) $(SCAN_CHAINS) $(capture_hold_scripts)
 	$(call capture_hold_run,$<,$(CAPTURE_HOLD_DIR))
 	[ "$$(tail -n 1 $(CAPTURE_HOLD_DIR)/capture_hold.log)" = "CAPTURE HOLD PASS" ]
 
-# The simulation must also be seen to fail, on the netlist whose engine 0 gate takes test_mode as its
-# test enable. The load must still be exact, so that the failure comes from the gate.
+# The simulation must also be seen to fail, on the netlist whose prediction-line bank gate takes
+# test_mode as its test enable. The load must still be exact, so that the failure comes from the gate.
 capture-hold-bad: $(GATE_CHECK_NETLIST) $(SCAN_CHAINS) $(capture_hold_scripts) tests/cases/tie_test_enable.py
 	$(call tie_test_enable,$<,$(CAPTURE_HOLD_DIR)/bad/tied.v)
 	$(call capture_hold_run,$(CAPTURE_HOLD_DIR)/bad/tied.v,$(CAPTURE_HOLD_DIR)/bad)
 	[ "$$(tail -n 1 $(CAPTURE_HOLD_DIR)/bad/capture_hold.log)" = "CAPTURE HOLD FAIL" ]
 	grep -q '^0 of [0-9]* loaded registers differ' $(CAPTURE_HOLD_DIR)/bad/capture_hold.log
-	grep -Eq '^$(TIED_GATE) +engine +[0-9]+ +[0-9]+ +[0-9]+ +[1-9][0-9]* +FAIL$$' $(CAPTURE_HOLD_DIR)/bad/capture_hold.log
+	grep -Eq '^$(tied_gate_pattern) +bank +[0-9]+ +[0-9]+ +[0-9]+ +[1-9][0-9]* +FAIL$$' $(CAPTURE_HOLD_DIR)/bad/capture_hold.log
 
 # Testbench
 # Kit cells and SRAMs are simulated from the PDK's own models.

@@ -244,7 +244,7 @@ def main():
     gates = []
     for gate in clock_gates(netlist):
         kind = gate_kind(gate, args.capture)
-        if kind == "out_clk":
+        if kind in ("out_clk", "engine"):
             continue
         registers = gate_registers(netlist, loads, gate)
         if not registers:

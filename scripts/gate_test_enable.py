@@ -7,8 +7,8 @@ import sys
 
 from scan_flush import OUTPUT_PINS, Netlist
 
-CAPTURE_GATES = r"u_clock_reset\.u_out_clk_gate\."
-ENGINE_GATES = r"u_engine\d+\."
+CAPTURE_GATES = r"u_clock_reset\.u_out_clk_gate\.|u_engine\d+\.u_clock_gate\."
+ENGINE_GATES = r"u_engine\d+\.u_clock_gate\."
 SEQUENTIAL_PINS = {"CLK", "GATE_N", "GCLK"}
 
 
@@ -23,9 +23,12 @@ def clock_gates(netlist):
 
 
 def gate_kind(name, capture):
+    """out_clk and engine gates run in capture; every other gate is a bank gate."""
+    if re.match(ENGINE_GATES, name):
+        return "engine"
     if re.match(capture, name):
         return "out_clk"
-    return "engine" if re.match(ENGINE_GATES, name) else "bank"
+    return "bank"
 
 
 def cone(netlist, net):
@@ -92,10 +95,13 @@ def main():
         ports, registers, constants = cone(netlist, net)
         terms = sorted(ports) + [f"{len(registers)} registers"] * bool(registers) + sorted(constants)
         print(f"{gate:<40} {kind:<8} {describe(netlist, net):<52} {', '.join(terms) or 'nothing'}")
-        if kind == "out_clk":
+        if kind in ("out_clk", "engine"):
             captures += 1
             if "test_mode" not in ports:
                 print(f"FAIL {gate} must run in capture, but test_mode is not in its test-enable cone")
+                failures += 1
+            if kind == "engine" and "scan_en" not in ports:
+                print(f"FAIL {gate} does not see scan_en, so it is shut in shift")
                 failures += 1
             continue
         if "test_mode" in ports:
@@ -104,8 +110,8 @@ def main():
         if "scan_en" not in ports:
             print(f"FAIL {gate} does not see scan_en, so it is shut in shift")
             failures += 1
-    if captures != 1:
-        print(f"FAIL {captures} gates match the out_clk gate {args.capture}")
+    if captures != 5:
+        print(f"FAIL {captures} gates match the out_clk and engine gates {args.capture}, expected 5")
         failures += 1
 
     print(f"{len(gates)} clock gates, {failures} failures")

@@ -15,7 +15,7 @@ def instance(text, cell):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--gate", default="u_engine0.u_clock_gate.u_cell")
+    parser.add_argument("--gate", default="u_engine0.u_line.g_row[0].g_cluster[0].u_gate_line.u_cell")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     text = Path(args.netlist).read_text()
