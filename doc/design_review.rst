@@ -460,11 +460,16 @@ design as it stands and the run that shows it.
        multiplexer selects and were observable.
      - A bank gate's test enable is scan_en alone, so it is open in shift
        and follows its enable in capture. Only gates that must run in
-       capture (the out_clk gate) keep test_mode. The engines' own gates
-       take scan_en alone as well.
+       capture keep test_mode: the out_clk gate, and the engines' own
+       activity gates, which the testbench's ring run needs running while
+       test_mode is high to keep every output equal to 1.2. Inside an engine
+       a bank's gate enable is its bank enable ANDed with the engine's
+       activity enable or test_mode, so in capture it follows the bank
+       enable.
      - Netlist query of the routed design listing each clock gate's
        test-enable source, which fails on any gate but the out_clk gate
-       driven by test_mode; a capture simulation (test_mode 1, scan_en 0)
+       driven by test_mode (the out_clk and engine gates must have it); a
+       capture simulation (test_mode 1, scan_en 0)
        in which a bank whose enable is low holds its value; scan flush
        through every chain.
      - Open: the checks are being written; the RTL of 2.0 sets the test

@@ -1490,11 +1490,53 @@ sizing step of the layout comes on top and is not counted in it.
 
 Each gate is an instance of the clock_gate wrapper. Inside an engine a
 bank gate takes the engine's free-running clock, and its enable is the
-bank's enable ANDed with the engine's activity enable, so a bank loads in
-exactly the cycles where it loaded in 1.2 and no gate is driven by another
-gate. A bank gate's test enable is scan_en alone: it is open in shift and
-follows its enable in capture, so a fault on an enable still changes a
-captured value (Design Review, row R34). The engines' own gates take
-scan_en alone as well, and only the out_clk gate, which must run in
-capture, keeps test_mode. The FIFO readers' buffers load from the SRAM word
-read at the same edge, so their enable is registered a cycle ahead.
+bank's enable ANDed with the condition under which the engine clock runs,
+so a bank loads in exactly the cycles where it loaded in 1.2 and no gate is
+driven by another gate. A bank gate's test enable is scan_en alone: it is
+open in shift and follows its enable in capture, so a fault on an enable
+still changes a captured value (Design Review, row R34).
+
+Two kinds of gate keep test_mode in their test enable, because they must
+run in capture as they did in 1.2: the out_clk gate, and the engines' own
+activity gates (test_mode or scan_en). The testbench's ring run raises
+test_mode for a while in operation, and in 1.2 the engine clocks ran
+throughout, which moved each engine's slot sequencer and, a millisecond
+later, the time of one ring response by a core cycle. With the engine gates
+on scan_en alone the outputs of that run were no longer equal to 1.2's
+(``make trace-compare``), although the run passed. The engine clock
+therefore still runs whenever test_mode is high, and inside an engine the
+condition that a bank gate's enable is ANDed with is the activity enable
+or test_mode. In capture a bank gate thus follows its own bank enable,
+while the engine's unbanked registers run as in 1.2. The FIFO readers'
+buffers load from the SRAM word read at the same edge, so their enable is
+registered a cycle ahead.
+
+.. list-table:: Clock gates of release 2.0 (synthesized netlist)
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Flops behind them
+   * - bank gates in the engines, 177 an engine
+     - 708
+     - 10,012
+   * - bank gates in the readers, train control, position unit, result
+       buffer and register file
+     - 125
+     - 1,993
+   * - engine gates (registers in no bank)
+     - 4
+     - 6,576
+   * - out_clk gate
+     - 1
+     - 65
+
+A bank gate clocks 6 to 20 flops. Where a bank is wider than 20 flops, its
+registers are split by bit range or by row, and a few small registers share
+a cluster with a neighbour on the same enable (the train configuration's
+step and set registers ride with the top byte of its weights). Each reader
+holds its buffers' row enables in a new 4-bit register, one cycle ahead of
+the SRAM word that they load, so the design has 20,027 registers, 8 more
+than 1.2. The readers' index registers stay ungated, since their flush
+depends on the same SRAM word. Removing the enable multiplexers takes
+synthesis from 149,312 to 125,568 logic cells.
