@@ -22,11 +22,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core ring and mesh
-# The ring is 10 um wide on both top metals, so the TopMetal2 parts keep the
-# 5 um gap that the kit asks between wide parallel lines.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
-  -core_offsets 5.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+  -core_offsets $ring_core_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring

@@ -56,13 +56,28 @@ set die_side 3006
 set core_utilization 66.0
 set core_utilization_max 70.0
 set layout_growth 1.08
-set core_offset 362.88
-set pad_ring_offset 140
 set macro_halo 20
 set min_channel 40
 set macro_pin_strip 60
 set region_density 0.75
 set min_column 300
+
+# Bands at the die edge
+# The pad ring offset holds the kit's seal ring (36.4 um), the 25 um that the
+# kit recommends between it and a wire-bonded pad opening, and the 70 um bond
+# pad. The core offset adds the 180 um IO row, a 5.64 um gap and the core ring
+# (Design Specification, section New outline).
+set pad_ring_offset 130
+set core_offset 332.64
+
+# Core ring
+# A ring side carries at most one supply pad's current, 34 mA at the fast
+# corner. At 5 um a ring takes 75 mA under the kit's TopMetal1 limit, and the
+# two rings may stand 2 um apart, because TM2.bR asks 5 um only beside
+# TopMetal2 lines wider than 5 um.
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_core_offset 5.0
 
 # Pads by side, in order from the south-west corner (west and east count
 # upward, south and north to the right). Supply pads are named by kind and
@@ -200,3 +215,13 @@ set cap_margin 30
 # this share of the standard-cell area.
 set hold_buffer_pattern {^hold\d+$}
 set hold_buffer_budget 0.02
+
+# Power recovery
+# After global routing, cells on paths with setup slack to spare at the slow
+# corner are sized down until each clock keeps recover_margin of its period
+# (0.32 ns on core_clk, 2 ns on the 40 ns shift clock). A single margin of
+# 0.32 ns given to the repair let shift paths fall to 1.07 ns, so the share
+# goes on top of the setup uncertainty of the constraints, which is
+# setup_uncertainty of the period for every clock of both modes.
+set recover_margin 0.05
+set setup_uncertainty 0.03
