@@ -168,8 +168,8 @@ $(RESULTS_DIR)/11_fill.def $(RESULTS_DIR)/11_fill.odb &: $(SUMS_DIR)/fill.sum
 
 # GDS
 # The DEF is streamed with the kit's cell, pad and SRAM layouts, the kit's seal ring is
-# drawn in the 70 um margin at the die edge, and Activ, GatPoly and metal fill are added
-# last.
+# drawn in the margin at the die edge outside the bond pads, and Activ, GatPoly and metal
+# fill are added last.
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist

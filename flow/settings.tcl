@@ -50,9 +50,10 @@ dict for {corner suffixes} $corner_suffixes {
 # A number in its place fixes the outline. The core offset is a multiple of
 # 30.24 um, so the 3.78 um rows and the 0.48/0.42 um tracks start on one
 # grid, and the die side is a whole number of microns, so the pad rows fill
-# with I/O fillers. The outline is fixed at RTL freeze from the routed area
-# of the first full pass (Design Specification, section Floorplan).
-set die_side 3006
+# with I/O fillers. The outline of release 2.0 is fixed at its RTL freeze
+# from the routed area of its first full pass, spares included (Design
+# Specification, section New outline).
+set die_side 2912
 set core_utilization 66.0
 set core_utilization_max 70.0
 set layout_growth 1.08
