@@ -576,8 +576,8 @@ gating_run = GATING_MODE=$(1) GATING_CORNER=$(2) GATING_DB=$(GATING_DB) GATING_S
 gate-clocks: $(GATING_DB) $(GATING_SPEF) scripts/gating_report.tcl $(flow_common)
 	status=0; \
 	$(call gating_run,func,slow,gating_func_slow) > /dev/null || status=$$?; \
-	sed -n '/^gate .* registers/,/^subtree other/p' $(REPORTS_DIR)/gating_func_slow.log; \
-	[ $$status -eq 0 ] && grep -q '^subtree other' $(REPORTS_DIR)/gating_func_slow.log
+	sed -n '/^gate .* registers/,/^subtree out_clk/p' $(REPORTS_DIR)/gating_func_slow.log; \
+	[ $$status -eq 0 ] && grep -q '^subtree out_clk' $(REPORTS_DIR)/gating_func_slow.log
 
 gating-report: $(GATING_DB) $(GATING_SPEF) scripts/gating_report.tcl $(flow_common)
 	@failed=0; \

@@ -45,9 +45,10 @@ proc timer_pin {inst pin} {
 
 # Clock gates
 # Any latch clock gate of the kit counts, and so does any cell with a gated
-# clock output whose name says it is a clock gate. Engine gates and the
-# out_clk gate are told apart by name.
-set engine_gate_pattern {^u_engine\d+[./]}
+# clock output whose name says it is a clock gate. The engines' activity
+# gates and the out_clk gate are told apart by name, and every other gate is
+# a bank gate.
+set engine_gate_pattern {^u_engine\d+[./]u_clock_gate[./]}
 set capture_gate_pattern {^u_clock_reset[./]u_out_clk_gate[./]}
 set gates [list]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -167,20 +168,20 @@ if {$mode eq "func"} {
         puts "NOTE [$gate getName] also drives [[$load getInst] getName]/[[$load getMTerm] getName]"
       }
     }
-    set group [expr {$kind eq "engine" ? "engine" : "other"}]
+    set group [expr {$kind eq "bank" ? "bank" : $kind}]
     dict lappend summary $group [list [lindex $delays 0] [lindex $delays end] $sink_count]
   }
   puts [join $rows \n]
-  foreach group {engine other} {
+  foreach group {bank engine out_clk} {
     if {![dict exists $summary $group]} {
-      puts [format "subtree %-6s gates: none" $group]
+      puts [format "subtree %-7s gates: none" $group]
       continue
     }
     set entries [dict get $summary $group]
     set sinks [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]]
     set low [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 0}]]
     set high [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
-    puts [format "subtree %-6s gates: %d, %d sinks, delay %.3f to %.3f ns" $group [llength $entries] $sinks $low $high]
+    puts [format "subtree %-7s gates: %d, %d sinks, delay %.3f to %.3f ns" $group [llength $entries] $sinks $low $high]
   }
 }
 
