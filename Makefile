@@ -274,6 +274,10 @@ exception-report: $(RESULTS_DIR)/10_route.odb scripts/exception_report.tcl
 .PHONY: spare-report
 spare-report: $(REPORTS_DIR)/spares.txt
 
+# The integration notes list the spares by type and place from the same report.
+doc/spares.rst: $(REPORTS_DIR)/spares.txt scripts/spare_table.py
+	python3 scripts/spare_table.py $< --out $@
+
 $(REPORTS_DIR)/spares.txt: $(RESULTS_DIR)/10_route.odb scripts/spare_report.tcl $(flow_common)
 	SPARE_DB=$< SPARE_REPORT=$@ $(call LAYOUT_STAGE,scripts/spare_report.tcl,spare_report)
 
@@ -428,14 +432,17 @@ equiv-layout: $(RESULTS_DIR)/10_route.v $(DESIGN_NETLIST)
 	$(PROVE_SYNTHESIS)
 	$(call PROVE_LAYOUT,$<)
 
-# The proof must also be seen to fail, on a copy of the routed netlist in which the first XOR or
-# XNOR gate of the output port is turned into the other one.
+# The proof must also be seen to fail, on a copy of the routed netlist with an inverter in front of
+# the D pin of the out_valid register, which is picked by its RTL name so that any layout has it.
+# The register drives its pad directly, so the fault shows at the pad from the first tick after
+# reset. A changed gate deeper in the logic, such as one bit of an address increment, can end
+# without an answer instead, because the difference then needs many ticks to reach a compared pin.
 EQUIV_CASES_DIR := $(BUILD_DIR)/equiv_cases
-INVERT_UNDER ?= u_output
 
-equiv-layout-bad: $(RESULTS_DIR)/10_route.v $(DESIGN_NETLIST) tests/cases/invert_gate.py
-	python3 tests/cases/invert_gate.py --netlist $< --under $(INVERT_UNDER) --out $(EQUIV_CASES_DIR)/inverted_gate.v
-	$(call REFUTE_LAYOUT,$(EQUIV_CASES_DIR)/inverted_gate.v)
+equiv-layout-bad: $(RESULTS_DIR)/10_route.v $(DESIGN_NETLIST) tests/cases/invert_register_input.py
+	python3 tests/cases/invert_register_input.py --netlist $< --register u_output.out_valid \
+		--out $(EQUIV_CASES_DIR)/inverted_input.v
+	$(call REFUTE_LAYOUT,$(EQUIV_CASES_DIR)/inverted_input.v)
 
 # Hand-off views
 # GDS, netlists, SPEF, constraints, abstract and timing models of the filled database that
