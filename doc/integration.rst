@@ -3,7 +3,8 @@ Fatsia-BPM integration notes
 ==============================
 
 Fatsia-BPM is a complete chip: one flat level of logic and twelve SRAMs
-inside its own pad ring, on a 3006 x 3006 um die in IHP SG13G2. The core
+inside its own pad ring, on a 2912 x 2912 um die in IHP SG13G2 (3006 um in
+releases 1.0 to 1.2). The core
 runs at 1.2 V and the pads at 3.3 V. It takes two dual-channel ADCs on the
 west and south sides, sends X, Y and intensity of every bunch on a 16-bit
 bus on the east side, and is set up through a serial register ring on the
@@ -25,6 +26,13 @@ and its hand-off views are built by ``make RELEASE=1.2 views`` from its
 release commit 47518f3, with the abstract and models committed in
 ``views/1.2`` of that commit.
 
+Release 2.0, which main holds and which is not yet signed off, keeps the
+function, the pads, their order and the SRAM arrangement of 1.2 on a
+smaller die. Where it changes what these notes say, they give 2.0: the
+pad coordinates (the pad tables are written from its routed layout), the
+clock gates and the spare cells (section Clock gates and spare cells). Its
+other figures follow when it is signed off.
+
 
 Pads
 ====
@@ -33,8 +41,10 @@ The die carries 79 pads: 53 signal pads and 26 supply pads, spread evenly
 along each side between the 180 um corner cells. Every pad is a kit IO
 cell (80 x 180 um) with a 70 x 70 um bond pad outside it, towards the die
 edge. The bond pads have their pin shapes on TopMetal2 and their centres
-105 um from the die edge, just inside the 70 um seal-ring margin. The
-smallest pitch is 90 um, on the east side with its 26 pads.
+95 um from the die edge, 60 um from it to their outer edge, which holds the
+kit's seal ring and the spacing that the kit recommends between it and a
+bonded pad opening (Design Specification, section New outline). The
+smallest pitch is 87 um, on the east side with its 26 pads.
 
 Coordinates are bond-pad centres in um from the lower-left corner of the
 die, seen from above (the layout as drawn, not mirrored). Pads are
@@ -408,6 +418,28 @@ each scan output repeating its input after that many cycles (1,661 to
 Only the shift is timed. A capture cycle (test_mode high,
 scan_en low) has no constraints of its own, and no test patterns have
 been generated (see Open items).
+
+
+Clock gates and spare cells
+===========================
+
+Release 2.0 clocks most holding registers through clock gates (kit cell
+sg13g2_slgcp_1, 838 in all): 833 bank gates of 6 to 20 flops each, one
+activity gate per engine and the out_clk gate (Design Specification,
+section Release 2.0). For a tester this changes little. In shift
+(scan_en high) every gate is open, so the chains shift as before. In
+capture (test_mode high, scan_en low) a bank gate follows its own enable,
+so a bank whose enable is low holds its value, while the engines' activity
+gates and the out_clk gate run as in release 1.2. ``make capture-hold``
+shows this on the routed netlist, and ``make gate-test-enable`` lists each
+gate's test-enable source. Capture patterns are still not generated (see
+Open items).
+
+The spare cells are for metal-only changes after tape-out. They are tied
+off and clocked from core_clk, carry no function and sit outside the scan
+chains.
+
+.. include:: spares.rst
 
 
 Power

@@ -1540,3 +1540,258 @@ the SRAM word that they load, so the design has 20,027 registers, 8 more
 than 1.2. The readers' index registers stay ungated, since their flush
 depends on the same SRAM word. Removing the enable multiplexers takes
 synthesis from 149,312 to 125,568 logic cells.
+
+Power recovery sizing
+---------------------
+
+After global routing the stage loads all three corners and, once the
+electrical and hold repair on the routes is done, sizes cells down within
+their footprint on paths whose setup slack at the slow corner exceeds 5%
+of their clock's period (0.32 ns on core_clk, 2 ns on the 40 ns shift
+clock). The share is added to the constraints' 3% setup uncertainty while
+the step runs, so the repair aims at zero slack and no path crosses the
+margin. Paths already under the margin keep their cells, and so do SRAM
+pins, clock drivers, the scan-enable and reset trees, pads and fixed cells
+(the spares among them). A buffer ahead of reset pins taken from buf_4 to
+buf_1 in a trial left its net with a coupling swing of 0.64 of the supply,
+hence the reset trees. Hold is repaired at every corner in both modes
+afterwards. On the baseline netlist the step downsized 2,656 cells and
+upsized 175, for 6,243 um2 (0.23%) and 1.1 mW with a vectorless activity
+(run record Power Recovery Sizing). The gated design leaves it less to
+do, since most of its setup margin sits in multipliers that stay under it.
+
+Spare cells
+-----------
+
+Spare groups for later metal-only changes stand on a 180 um grid over the
+four engine regions and the centre column, each of two scan flops, a NAND2,
+a NOR2, two inverters, a mux2, an a21oi and a buffer, named
+spare_<group>_<cell>. They are added once placement is legal, before the
+clock trees, fixed in place and kept out of repair and of the scan chains.
+Their inputs are tied, the resets high and the rest low, with at most 8
+pins on one tie cell (the sign-off fanout limit), and their outputs are
+left open. Each spare flop's clock pin joins core_clk, so the tree builder
+gives it a leaf like any register, and no check meets an unclocked or
+unconstrained flop. Grid points within 10 um of a macro halo are skipped.
+On the routed layout of 2.0 there are 112 groups with 1,456 cells and
+24,589 um2, 0.95% of the standard-cell area, counted apart from the
+function's cells. The integration notes list them by type and place.
+
+
+New outline
+-----------
+
+The first full pass of 2.0 (the gated RTL, its spare cells and the flow of
+2.0 on the 3006 um die of 1.x) routed 2.565 mm2 of standard cells and
+0.027 mm2 of spares beside the 0.738 mm2 of SRAMs, 64.1% of the old core
+(run record First Full Pass of Release 2.0). With that pass the RTL of 2.0
+is frozen, and the outline follows from 66% utilization of those cells,
+spares included:
+
+.. list-table:: Outline of release 2.0
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - routed cells, spares and SRAMs
+     - 3.330 mm2
+   * - core at 66%
+     - 5.046 mm2, 2246.4 um square
+   * - die, 2246.4 + 2 x 332.64 rounded up
+     - 2912 um, 8.48 mm2
+   * - release 1.x
+     - 3006 um, 9.04 mm2
+
+The pad ring, the pad order, the SRAM arrangement and the data flow stay
+those of 1.x and move in with the core edge. The die area is a goal of the
+sign-off configuration (at most 8,480,000 um2). Later RTL changes need a
+reason from a report, a review or a failing test.
+
+Bands outside the core
+~~~~~~~~~~~~~~~~~~~~~~
+
+Between the die edge and the core lie the seal ring, the bond pads, the IO
+row and the core power ring. Release 1.x gave them 362.88 um on each side
+(140 um outside the IO row, 180 um of IO row and 42.88 um for the ring and
+its gaps), sized like the reference platform. For release 2.0 each band is
+sized from the kit's rules and from the current that the core ring has to
+carry. Together the bands take 332.64 um. This is eleven steps of 30.24 um,
+so rows and tracks still start on the same grid, and the die shrinks by
+about 60 um for any core.
+
+.. list-table:: Bands from the die edge to the core edge
+   :header-rows: 1
+   :widths: 22 10 14 54
+
+   * - Band
+     - Width (um)
+     - From the edge (um)
+     - Reason
+   * - seal ring
+     - 36.4
+     - 0 to 36.4
+     - The kit's seal ring script leaves 25 um free inside the EdgeSeal
+       boundary at the die edge. It then draws a 4.2 um Passiv ring
+       (Seal.e), a 3.0 um space and a 4.2 um ring of Activ, all metals and
+       vias (Seal.a asks at least 3.5 um). The 45-degree corners reach
+       46.9 um in along the diagonal, well clear of the corner cells.
+   * - space to the bond pad
+     - 23.6
+     - 36.4 to 60
+     - The kit recommends 25 um from the seal ring to a wire-bonded pad
+       opening (Pad.dR, the hard limit Pad.d is 7.5 um). The opening of
+       bondpad_70x70 lies 2.135 um inside its metal, so the metal must stay
+       22.87 um from the ring. The remaining 0.74 um rounds the pad ring
+       offset up to a whole micron, because pads are placed on 1 um sites.
+   * - bond pad
+     - 70
+     - 60 to 130
+     - bondpad_70x70.
+   * - bond pad to IO row
+     - 0
+     - 130
+     - The bond pad overlaps the IO cell's pad pin, which lies on the
+       cell's outer edge, and is connected to it by abutment.
+   * - IO row
+     - 180
+     - 130 to 310
+     - IO cells are 80 x 180 um and corner cells 180 x 180 um.
+   * - gap to the core ring
+     - 5.64
+     - 310 to 315.64
+     - TM1.b asks 1.64 um from the ring to the TopMetal1 supply rail that
+       runs 2 um inside the IO row. The gap takes whatever the 30.24 um
+       step leaves over, and signals from the IO cells cross it below
+       TopMetal1.
+   * - core ring
+     - 12
+     - 315.64 to 327.64
+     - Two 5 um rings, 2 um apart (see below).
+   * - ring to core
+     - 5
+     - 327.64 to 332.64
+     - The ring's core offset stays at release 1.x's 5 um. TM2.b would allow
+       2 um, but the 30.24 um step leaves room for the wider gap.
+
+In the flow settings the first four bands form the pad ring offset (130 um)
+and all eight the core offset (332.64 um). Note that the bond pad and IO cell
+meet as in release 1.x, so the pad opening stands 8.1 um from the first Activ
+of the IO cell (2.135 um in the bond pad and 6.0 um in the cell). The kit
+recommends 11.2 um (Pad.d1R). The rule is not part of the main rule deck, and
+a gap would need a strap between bond pad and cell.
+
+Core ring
+^^^^^^^^^
+
+Every VDD and VSS pad sits near a corner of the die, two pairs at each corner.
+A ring side is fed from both of its ends and passes current on to the mesh
+stripes that end on it, so no piece of the ring carries more than the current
+of one supply pad. The IO cells, fillers and corner cells also carry core
+supply rails of their own (18 um of TopMetal1 for each net, with Metal3 to
+Metal5 below), which abut all round the IO row and are strapped to the ring at
+every pad. The ring shares the current with these rails, so taking all of it
+on the ring is on the safe side.
+
+The typical figure is the operating power over the back-to-back trains,
+258.2 mW less the 22.3 mW of the pads. The other corners are scaled by the
+energy per transition in the kit's Liberty files. For the flops' clock pins
+and the clock buffers, which draw most of the power, that energy is 0.78 to
+0.80 times the typical figure at the slow corner and 1.38 to 1.47 times at
+the fast corner. Logic gates span 0.79 to 0.85 and 1.29 to 1.70, and make up
+a tenth of the power. We take 0.85 and 1.5 for the whole core. Leakage stays
+under 1 mW at every corner.
+
+.. list-table:: Core supply current
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Corner
+     - Core power (mW)
+     - Current (mA)
+     - Per supply pad (mA)
+   * - slow, 1.08 V, 125 C
+     - 200.5
+     - 185.7
+     - 23.2
+   * - typical, 1.20 V, 25 C
+     - 235.9
+     - 196.6
+     - 24.6
+   * - fast, 1.32 V, -40 C
+     - 353.9
+     - 268.1
+     - 33.5
+
+The kit allows 15 mA per um of TopMetal1 width and 16 mA per um of
+TopMetal2, for 11 years at 105 C. The slow corner runs at 125 C, where we
+derate both by Black's law (current exponent 2, activation energy 0.7 eV,
+our assumption rather than a kit figure) to 8.7 and 9.3 mA/um. TopMetal1,
+with the lower limit, sets the width.
+
+.. list-table:: Least ring width for the current of one supply pad
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Case
+     - Limit (mA/um)
+     - Width (um)
+   * - fast corner current, limit at 105 C
+     - 15
+     - 2.2
+   * - slow corner current, limit at 125 C
+     - 8.7
+     - 2.7
+   * - fast corner current, limit at 125 C (no corner has both)
+     - 8.7
+     - 3.8
+
+We make the ring 5 um wide. It carries 75 mA at the kit's limit, and 44 mA
+derated to 125 C, which is 1.3 to 3.4 times the cases above. It is also the
+widest ring to which TM2.bR does not apply. That rule keeps TopMetal2 lines
+5 um apart only where one of them is wider than 5 um over more than 50 um,
+so the two rings can stand at TM2.b's 2 um (TM1.b is 1.64 um). A 6 um ring at
+2 um fails the TopMetal2 spacing check on the north and south sides. The pad
+straps, mesh stripes and pad cells are unchanged.
+
+The narrower ring raises the static drop a little. With placement-level
+power at the typical corner (a uniform activity of 0.2), the median drop on VDD rose from 1.62% (10 um
+ring, 3006 um die) to 1.81% (5 um ring, 2946 um die), and on VSS from 1.41%
+to 1.61%. Scaled the same way, the 1.63% of release 1.2 would become about
+1.8%, against a limit of 3%.
+
+Die size
+^^^^^^^^
+
+The die side is the core side plus twice 332.64 um, rounded up to a whole
+micron. The east side must also hold its 26 pads of 80 um with at least 1 um
+between neighbours and at both ends, which the IO fillers can fill, plus
+the pad ring offset and the corner cell at each end.
+
+.. list-table:: Die side
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Case
+     - Core (um)
+     - Die, release 1.x bands (um)
+     - Die, new bands (um)
+   * - the release 1.x core, 2280.00 x 2279.34 um
+     - 2280
+     - 3006
+     - 2946
+   * - 0.2 mm2 less standard-cell area, 2.492 mm2 of cells and 0.738 mm2
+       of SRAMs at 66%
+     - 2212.2
+     - 2938
+     - 2878
+   * - east side, 26 x 80 + 27 x 1 + 2 x (pad ring offset + 180)
+     -
+     - 2747
+     - 2727
+
+At 2946 um the core keeps its 603 rows and gains one site column
+(2280.48 x 2279.34 um), and the SRAMs stand where they stood at 3006 um,
+relative to the core edges. The die is still set by the core and not by the
+east pads. It would be pad-limited only below 2.07 mm2 of standard cells
+at 66%.
