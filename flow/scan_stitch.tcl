@@ -131,6 +131,24 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   dict set heads $chain [list $tree $members $place]
 }
 
+# The output registers are ordered with the largest core_clk tree, among
+# whose flops they lie. No functional path reaches them from the ring or ADC
+# clocks, so a chain that stepped into them from one of those trees would
+# leave a scan path that func mode times between unrelated clocks without a
+# bound. Lockup latches still go wherever the clock tree changes.
+set largest ""
+dict for {tree units} $units_by_tree {
+  if {$largest eq "" || [llength $units] > [llength [dict get $units_by_tree $largest]]} {
+    set largest $tree
+  }
+}
+foreach tree [dict keys $units_by_tree] {
+  if {[string match $scan_out_clk_tree $tree] && $tree ne $largest} {
+    dict set units_by_tree $largest [concat [dict get $units_by_tree $largest] [dict get $units_by_tree $tree]]
+    dict unset units_by_tree $tree
+  }
+}
+
 # Order
 # Trees follow each other from west to east by their centre. Inside a tree
 # the flops are visited in 30 um stripes that alternate in direction.

@@ -139,6 +139,8 @@ set scan_first_stage_patterns {*sync_stage1* *reset_stage1*}
 # The forwarding register drives the out_clk pad. A scan wire on its output
 # would load the forwarded clock, so it keeps its plain flop.
 set scan_exclude_patterns {u_clock_reset.fwd_q*}
+# Tree of the output registers, which chains enter from a core_clk tree only
+set scan_out_clk_tree {*u_out_clk_mux*}
 
 # Placement
 set place_density 0.72
