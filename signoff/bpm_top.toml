@@ -125,6 +125,19 @@ reason = "lockup latches between clock trees on the scan chains"
 module = "tap_access"
 reason = "The merge of a tap into its 64-bit SRAM word is a variable part-select, which the mutant build's netlist writer turns into a select with a negative start that the simulator reads as zero, so the unmutated design fails there; it is simulated as written."
 
+# Goals of release 2.0
+# The die follows from 66% utilization of the routed cells of the first full pass of 2.0, spares
+# included (2912 um), and the power over the back-to-back trains from the per-bank analysis of
+# release 1.2: 258.2 mW less the 49.3 mW that its gated banks are expected to save, rounded up
+# (Design Specification, section Release 2.0).
+[[goal]]
+figure = "die_area_um2"
+max = 8480000
+
+[[goal]]
+figure = "power_mw"
+max = 210
+
 [[rebuilt]]
 committed = "views/bpm_top.lef"
 built = "build/views/bpm_top.lef"
