@@ -199,3 +199,33 @@ the placed or routed design without fill cells.
      - 0 router; 0 counted deck markers (main rules and density)
      - 2,698,051
      - Release 1.2, section Release run
+   * - f72f293 (baseline of release 2.0, the folded RTL of 1.2)
+     - fill, routed sign-off groups, power
+     - 149,312
+     - +0.406 (func), +0.970 (shift), extracted
+     - 0.00
+     - -0.004 fast shift, 0.70% buffers
+     - 0
+     - 0 router; drc not run
+     - 2,702,707
+     - Baseline of Release 2.0
+   * - 0060455 with the gated RTL (first full pass of 2.0, 3006 um)
+     - fill
+     - 125,568
+     - +0.216 (func), +1.035 (shift), global routes
+     - not run
+     - +0.213 global routes
+     - 0
+     - 0 router; drc not run
+     - 2,565,052 and 27,223 of spares
+     - First Full Pass of Release 2.0 and the RTL Freeze
+   * - 34bec8a (release 2.0 on 2912 um)
+     - fill, routed sign-off groups, own checks, power
+     - 125,568
+     - +0.299 (func), +0.482 (shift), extracted
+     - 0.00
+     - +0.046 fast, 0.92% buffers
+     - 0
+     - 0 router; drc not run
+     - 2,581,136 and 24,589 of spares
+     - Closure of Release 2.0
