@@ -287,6 +287,97 @@ dict for {entry values} $sram_leads {
   puts [format "cts: SRAM %-7s %s lead %+.3f ns before, %+.3f ns after" $key $name $before $after]
 }
 
+# Test clocks in shift
+# In shift each clock mux passes core_clk from its test input, and the trees
+# behind the muxes are short, so their registers would see the clock about
+# 1 ns before the core_clk registers, beyond the port skew that sign-off
+# allows between registers on port paths. Each test input therefore moves
+# from the core_clk root to the core_clk tree net whose arrival, with the mux
+# and its tree, brings the mux's registers nearest to the mean arrival of
+# the core_clk registers. Only nets above every clock gate qualify, so the
+# trees still run in capture, and a net far from the mux costs its wire.
+set registers_by_tree [dict create]
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$inst getMaster] isBlock]
+      || [string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict lappend registers_by_tree [clock_tree $inst] $pin
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set core_tree ""
+dict for {tree pins} $registers_by_tree {
+  if {$core_tree eq "" || [llength $pins] > [llength [dict get $registers_by_tree $core_tree]]} {
+    set core_tree $tree
+  }
+}
+set core_mean [mean_arrival [dict get $registers_by_tree $core_tree]]
+
+set core_nets [list]
+set pending [list $core_root]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  lappend core_nets $net
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+      lappend pending [[$cell findITerm X] getNet]
+    }
+  }
+}
+
+dict for {clock root} $clock_roots {
+  if {$root eq $clock} {
+    continue
+  }
+  set mux [$block findInst $root]
+  set input [$mux findITerm A1]
+  set output [$mux findITerm X]
+  if {![dict exists $registers_by_tree $root]} {
+    puts "cts: $clock has no registers behind [$mux getName]"
+    continue
+  }
+  set tree_delay [expr {[mean_arrival [dict get $registers_by_tree $root]] - [pin_arrival $output rise]}]
+  set mux_delay [expr {[pin_arrival $output rise] - [pin_arrival [$mux findITerm A0] rise]}]
+  set target [expr {$core_mean - $tree_delay - $mux_delay}]
+  lassign [location $mux] mux_x mux_y
+  set best ""
+  set best_cost Inf
+  foreach net $core_nets {
+    if {[net_loads $net] >= $clock_fanout_limit} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set arrival [pin_arrival $input rise]
+      lassign [list $mux_x $mux_y] x y
+    } else {
+      set arrival [pin_arrival $driver rise]
+      lassign [location [$driver getInst]] x y
+    }
+    set wire [expr {$test_clock_wire_delay * [microns [expr {abs($x - $mux_x) + abs($y - $mux_y)}]] / 1000.0}]
+    set cost [expr {abs($arrival + $wire - $target)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  set before [pin_arrival $input rise]
+  $input disconnect
+  $input connect $best
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "cts: %s test input on %s, arrival %.3f ns before, %.3f ns after, aim %.3f ns (core mean %.3f, tree %.3f)" \
+    $clock [$best getName] $before [pin_arrival $input rise] $target $core_mean $tree_delay]
+}
+
 # Clock fanout
 set overloaded 0
 foreach net [$block getNets] {

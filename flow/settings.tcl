@@ -186,6 +186,8 @@ set clock_roots {
   out_clk_int u_clock_reset.u_out_clk_mux.u_mux
 }
 set clock_fanout_limit 8
+# Estimated delay of a clock wire per mm, for the taps of the test clocks
+set test_clock_wire_delay 0.15
 # A leaf cluster wider than this tends to straddle an SRAM, and its net is
 # then routed round the macro. Unbounded, such nets overflowed global
 # routing at the west core edge.
