@@ -10,7 +10,8 @@ read_spef $::env(VIEWS_SPEF)
 
 # A driver without parasitics passes only when its net has no load, because the extractor
 # skips a net without wires and such a net has none (unused SRAM outputs, clock buffers whose
-# loads moved). Any driver with a load and no parasitics, or with part of them, fails.
+# loads moved, the open outputs of the spare cells, whose net the timer names NULL). Any driver
+# with a load and no parasitics, or with part of them, fails.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set lines [split [sta::redirect_string_end] "\n"]
@@ -35,7 +36,7 @@ foreach line $lines {
     }
     set net [get_nets -quiet -of_objects $driver]
     set loads 0
-    if {$net ne ""} {
+    if {$net ne "" && $net ne "NULL"} {
       set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
       incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
     }
