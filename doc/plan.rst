@@ -1578,6 +1578,46 @@ On the routed layout of 2.0 there are 112 groups with 1,456 cells and
 function's cells. The integration notes list them by type and place.
 
 
+Test clocks in shift
+--------------------
+
+In shift every tree takes core_clk from the pad through its test mux. The
+ADC, ring and output trees are short, so with their test inputs on the
+core_clk root their port registers saw the clock about 1 ns before the
+core_clk registers (1.46 ns of port skew on the baseline and on the first
+layouts of 2.0, where the sign-off command allows 1.2 ns in shift). After
+the trees are built, each mux's test input moves to the ungated core_clk
+tree net whose arrival, with the mux and its own tree, brings the mux's
+registers nearest to the mean arrival of the core_clk registers, counting
+0.15 ns a mm for the wire to the mux. Nets behind a clock gate are passed
+over, so the trees run in capture as before. In func the test inputs are
+disabled, so nothing changes there.
+
+.. list-table:: Test-input taps at the tree stage (placement estimates, slow corner)
+   :header-rows: 1
+
+   * - Clock
+     - On the root (ns)
+     - Tapped (ns)
+     - Aim (ns)
+   * - adca_clk
+     - 0.593
+     - 1.457
+     - 1.680
+   * - adcb_clk
+     - 0.888
+     - 1.356
+     - 1.382
+   * - ring_clk
+     - 0.421
+     - 1.983
+     - 2.039
+   * - out_clk_int
+     - 0.780
+     - 1.688
+     - 1.785
+
+
 New outline
 -----------
 
