@@ -472,8 +472,12 @@ design as it stands and the run that shows it.
        capture simulation (test_mode 1, scan_en 0)
        in which a bank whose enable is low holds its value; scan flush
        through every chain.
-     - Open: the checks are being written; the RTL of 2.0 sets the test
-       enables as the fix says.
+     - Done on the layout of 2.0 (run record Closure of Release 2.0):
+       ``make gate-test-enable`` passes with 833 bank gates on scan_en
+       alone and fails on a bank gate tied to test_mode; ``make
+       capture-hold`` passes (0 of 12,005 loaded registers changed behind
+       the gates whose enable was low) and fails on that tied gate; scan
+       flush passes through all 16 chains. All run in CI.
    * - R35
      - medium
      - A saving of 25% of 258.2 mW would be 64.6 mW, but gating saves only
@@ -488,7 +492,10 @@ design as it stands and the run that shows it.
        12,057 flops in 54 banks behind 837 gates, 49.3 mW expected over the
        trains, goal 210 mW. Power by part over the trains on the baseline
        and on 2.0 against the expected saving per bank group.
-     - Analysis done; the comparison waits for the layout of 2.0.
+     - Done: over the trains 2.0 draws 184.91 mW against the baseline's
+       258.55 mW (clock trees 47.15 to 32.17, registers 123.69 to 67.45),
+       73.6 mW less where the analysis expected 49.3 mW (run record Closure
+       of Release 2.0).
    * - R36
      - medium
      - ``make RELEASE=1.1 views`` would extract c60d951, whose Makefile has
@@ -501,7 +508,8 @@ design as it stands and the run that shows it.
        models with those of the release.
      - ``make rebuild-1.1`` and ``make rebuild-1.2`` from a fresh clone
        (run record Releases Rebuilt from Their Commits).
-     - See the run record.
+     - Done: both rebuild to their recorded filled DEF and committed
+       abstract and models.
    * - R37
      - low
      - The budgets "at most 0.5 ns from a gate to its sinks" and "enable
@@ -519,4 +527,8 @@ design as it stands and the run that shows it.
      - Clock report listing every gate with its sinks and subtree delay at
        the slow corner; gating-check setup and hold slack by gate at every
        corner and mode.
-     - Open: waits for the layout of 2.0.
+     - Done: ``make gate-clocks`` lists all 838 gates (bank gate subtrees
+       0.332 to 0.660 ns, engine gates 0.658 to 1.254 ns at the slow
+       corner), and ``make gating-report`` passes at every corner and mode
+       (worst setup +1.173 ns, hold +0.282 ns) and fails on late enables.
+       Both run in CI.

@@ -108,14 +108,14 @@ gated design's spare setup margin lies mostly on paths that stay under 5%
 of the period, and the hold repair at three corners added hold buffers
 (1,843 against 1,338).
 
-The port skew of core_clk in shift fails:
+The port skew of core_clk in shift failed at 34bec8a:
 ``port_skew/shift/slow_1p08V_125C/core_clk: 1.4634 ns (at most 1.2),
 u_ring.request_data[14]$_DFFE_PN0P_/CLK at 1.022, mean 2.486``. The
 baseline fails the same way (1.444 ns, run record Spare Cells), so it
 comes from the fresh layout and not from 2.0's changes. In shift the ring
 and ADC trees hang on the core_clk pad through their test muxes, while the
-core registers see the clock about 2.5 ns after it. It stands in
-signoff/pending.
+core registers see the clock about 2.5 ns after it. It stood in
+signoff/pending until the taps below.
 
 Power
 -----
@@ -164,6 +164,14 @@ Power
      - 153.15
      - 224.76
 
+Over the whole run at the typical corner 2.0 draws 50.39 mW against the
+baseline's 67.15 mW: registers 17.53 (35.14), clock trees 16.03 (14.90),
+logic 3.30 (3.58), SRAMs 3.55 and pads 9.99. The clock trees draw 1.1 mW
+more than in the baseline over the whole run, because the bank gates take
+the engines' free-running clock, which runs while an idle engine's own gate
+is shut. The table expected 14.8 mW of saving over the whole run, and 16.8
+mW were measured.
+
 The slow and fast columns come from the layout of step 1, which differs
 from the final one only in the order of the scan chains. Static IR drop
 over the trains at the typical corner is 1.248% (15.0 mV) at worst,
@@ -177,3 +185,57 @@ where the table counted only the clock-pin energy of a holding flop
 registers lose so much more was not analysed. The goal of 210 mW stays as
 the analysis set it.
 
+Test-clock taps
+---------------
+
+At 0bf215c each test clock mux takes core_clk from the ungated core_clk
+tree net that brings its registers nearest to the core mean in shift
+(Design Specification, section Test clocks in shift). The layout was built
+again from the floorplan, since the settings changed, and the sign-off
+clocks and slack groups then passed every item; the pending row went::
+
+   fail pending/port_skew/shift/slow_1p08V_125C/core_clk: nothing fails under the pending row
+
+Every own check passed on this layout as well (``make gate-test-enable
+capture-hold scan-flush equiv-layout check pad-table-check clock-report
+hold-report gate-clocks gating-report``).
+
+.. list-table:: The layout of 0bf215c against that of 34bec8a
+   :header-rows: 1
+
+   * - Figure
+     - 34bec8a
+     - 0bf215c
+   * - setup func / shift, slow (ns)
+     - +0.299 / +0.482
+     - +0.328 / +0.737
+   * - hold func, slow / typ / fast (ns)
+     - +0.256 / +0.122 / +0.046
+     - +0.282 / +0.155 / +0.064
+   * - hold shift, slow / typ / fast (ns)
+     - +0.256 / +0.122 / +0.046
+     - +0.210 / +0.116 / +0.059
+   * - core_clk skew, insertion (ns)
+     - 0.550, 3.314
+     - 0.535, 3.303
+   * - hold buffers
+     - 1,843 (0.92%)
+     - 1,450 (0.73%)
+   * - standard cells (um2)
+     - 2,581,136
+     - 2,571,226
+   * - bank gate subtrees (ns)
+     - 0.332 to 0.665
+     - 0.332 to 0.660
+   * - gating checks, worst setup / hold (ns)
+     - +0.890 / +0.308
+     - +1.173 / +0.282
+   * - power over the trains, typical (mW)
+     - 185.14
+     - 184.91
+   * - static IR drop, worst rail
+     - 1.248%
+     - 1.249%
+
+With the ADC trees later in shift, the scan paths between the ADC and
+core_clk trees need fewer hold buffers (1,450 against 1,843).

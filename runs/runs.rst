@@ -229,3 +229,13 @@ the placed or routed design without fill cells.
      - 0 router; drc not run
      - 2,581,136 and 24,589 of spares
      - Closure of Release 2.0
+   * - 0bf215c (release 2.0, test-clock taps)
+     - fill, routed sign-off clocks and slack, own checks, power, IR
+     - 125,568
+     - +0.328 (func), +0.737 (shift), extracted
+     - 0.00
+     - +0.059 fast shift, 0.73% buffers
+     - 0
+     - 0 router; drc not run
+     - 2,571,226 and 24,589 of spares
+     - Closure of Release 2.0, section Test-clock taps
