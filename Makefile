@@ -870,17 +870,18 @@ routed-signoff: $(RESULTS_DIR)/11_fill.def
 # Every result is rebuilt from the committed files up to the GDS and the hand-off views, the
 # sign-off command judges all of it (the committed abstract and timing models against the ones
 # just built too), and the project's own checks run on the routed design: floorplan and scan,
-# the scan flush and the equivalence of the routed netlist, the four-state reset check, skew,
-# insertion delay and hold buffers with the extracted parasitics, the TopMetal2 spacing and the
-# read-back of every view.
+# the runs outside the sign-off list, the output traces against release 1.2, the scan flush and
+# the equivalence of the routed netlist, the four-state reset check, skew, insertion delay and
+# hold buffers with the extracted parasitics, the clock gates' test enables, capture, subtrees
+# and enable checks, the spare report, the TopMetal2 spacing and the read-back of every view.
 ROUTED_DB = $(RESULTS_DIR)/10_route.odb
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= $(THREADS)
 ROUTED_SPEF = $(VIEWS_DIR)/$(TOP).spef
-OWN_CHECKS = check bench-probes "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
+OWN_CHECKS = check bench-probes trace-compare "scan-flush NETLIST_DB=$(ROUTED_DB)" equiv-layout reset-check \
 	"clock-report CLOCK_DB=$(ROUTED_DB) CLOCK_SPEF=$(ROUTED_SPEF)" "hold-report HOLD_DB=$(ROUTED_DB) HOLD_SPEF=$(ROUTED_SPEF)" \
-	tm2-check views-check
+	gate-test-enable capture-hold gate-clocks gating-report spare-report tm2-check views-check
 
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/$(TOP).gds $(RESULTS_DIR)/11_fill.def views
