@@ -1557,8 +1557,8 @@ buf_1 in a trial left its net with a coupling swing of 0.64 of the supply,
 hence the reset trees. Hold is repaired at every corner in both modes
 afterwards. On the baseline netlist the step downsized 2,656 cells and
 upsized 175, for 6,243 um2 (0.23%) and 1.1 mW with a vectorless activity
-(run record Power Recovery Sizing). On the gated design it resized 2,124
-cells for 4,756 um2 (0.18%), since less of its logic has slack to spare
+(run record Power Recovery Sizing). On the layout of 2.0 it resized 2,861
+cells for 6,283 um2 (0.24%) and 0.8 mW with the same vectorless activity
 (run record Closure of Release 2.0).
 
 Spare cells

@@ -236,6 +236,15 @@ hold-report gate-clocks gating-report``).
    * - static IR drop, worst rail
      - 1.248%
      - 1.249%
+   * - power recovery, cells resized and area saved
+     - 2,124, 4,756 um2 (0.18%)
+     - 2,861, 6,283 um2 (0.24%)
+   * - power recovery, vectorless power at the typical corner
+     - not noted
+     - 376.24 to 375.41 mW
+   * - SRAM clock leads at the tree stage (placement estimates)
+     - not noted
+     - 0.201 to 0.324 ns (aim 0.2 to 0.4)
 
 With the ADC trees later in shift, the scan paths between the ADC and
 core_clk trees need fewer hold buffers (1,450 against 1,843).
