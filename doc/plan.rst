@@ -1557,7 +1557,7 @@ buf_1 in a trial left its net with a coupling swing of 0.64 of the supply,
 hence the reset trees. Hold is repaired at every corner in both modes
 afterwards. On the baseline netlist the step downsized 2,656 cells and
 upsized 175, for 6,243 um2 (0.23%) and 1.1 mW with a vectorless activity
-(run record Power Recovery Sizing). On the layout of 2.0 it resized 2,861
+(run record Power Recovery after Global Routing). On the layout of 2.0 it resized 2,861
 cells for 6,283 um2 (0.24%) and 0.8 mW with the same vectorless activity
 (run record Closure of Release 2.0).
 
@@ -1625,7 +1625,7 @@ New outline
 The first full pass of 2.0 (the gated RTL, its spare cells and the flow of
 2.0 on the 3006 um die of 1.x) routed 2.565 mm2 of standard cells and
 0.027 mm2 of spares beside the 0.738 mm2 of SRAMs, 64.1% of the old core
-(run record First Full Pass of Release 2.0). With that pass the RTL of 2.0
+(run record First Full Pass of Release 2.0 and the RTL Freeze). With that pass the RTL of 2.0
 is frozen, and the outline follows from 66% utilization of those cells,
 spares included:
 
