@@ -248,3 +248,41 @@ hold-report gate-clocks gating-report``).
 
 With the ADC trees later in shift, the scan paths between the ADC and
 core_clk trees need fewer hold buffers (1,450 against 1,843).
+
+Whole sign-off run
+------------------
+
+``make signoff THREADS=8 SIGNOFF_CORES=8`` ran on the CI clone of fd3c286
+after its CI had built the GDS and the views there (not at the release
+bars, and not from an empty build). The rtl group ended in ERROR::
+
+   error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2;
+     read_verilog: yosys exited with 1: rtl/pad_supply.sv:3: ERROR: syntax error
+
+The command's RTL reader turns an array whose rows several bank gates
+write, each row on its own gated clock, into a memory cell, and cannot map
+it; its plain-Verilog fallback cannot read the SystemVerilog wrappers. In
+1.2 each such array was written from one clock and read as registers. The
+same cause keeps the mutant proofs from setting aside the one survivor. The
+group stands in signoff/pending with a "tool:" reason, and ``make equiv``
+(the synthesized netlist proved equal to the RTL) stands in. Storing each
+gated row as a register of its own would remove the construct.
+
+.. code-block:: text
+
+   PASS lock, rebuilt, design, size, structure, placement, equiv, antenna, grid,
+        crossings, bench, parasitics, electrical, slack, corners, coverage, power,
+        macros, exceptions, constrained, clocks, sdc, ir, routing
+   PASS lvs          26 of 26 items passed
+   PASS gatesim      24 of 24 items passed
+   PASS mutants      3 of 3 items passed (survivor 19, as above)
+   N/A  frozen       the configuration freezes nothing
+   ERROR rtl         0 of 1 items passed
+   drc          not ended when the run was stopped, 80 minutes in: the back-end file
+                held 1,014 items (the kit's IO cells held 1,014 Pad.fR markers in 1.x,
+                not counted), the wells file 1,032, front-end, density and four
+                extra decks none; two extra decks were still running
+
+The run was stopped with the session before the drc group ended, so DRC of
+the new outline, whose bond pads stand 10 um nearer the seal ring, is not
+judged yet. The items in the back-end and wells files were not read.
