@@ -52,6 +52,7 @@ module bpm_top #(
   logic        rst_adca_n;
   logic        rst_adcb_n;
   logic        rst_out_n;
+  logic        clear_out;
   logic        rst_ring_n;
 
   // Capture and history buffers
@@ -670,6 +671,7 @@ module bpm_top #(
     .rst_adca_n   (rst_adca_n),
     .rst_adcb_n   (rst_adcb_n),
     .rst_out_n    (rst_out_n),
+    .clear_out    (clear_out),
     .rst_ring_n   (rst_ring_n)
   );
 
@@ -988,6 +990,7 @@ module bpm_top #(
   output_port u_output (
     .clk           (out_clk_int),
     .rst_n         (rst_out_n),
+    .clear         (clear_out),
     .out_data      (out_data_core),
     .out_valid     (out_valid_core),
     .train_ready   (results_train_ready),

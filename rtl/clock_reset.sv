@@ -25,6 +25,7 @@ module clock_reset (
   output logic       rst_adca_n,
   output logic       rst_adcb_n,
   output logic       rst_out_n,
+  output logic       clear_out,
   output logic       rst_ring_n
 );
 
@@ -155,11 +156,22 @@ module clock_reset (
 
   reset_sync u_reset_out (
     .clk       (out_clk_int),
-    .rst_in_n  (rst_pad_n & ~soft_active[3]),
+    .rst_in_n  (rst_pad_n),
     .rst_pad_n (rst_pad_n),
     .test_mode (test_mode),
     .rst_out_n (rst_out_n)
   );
+
+  // The output soft reset clears the output port synchronously on out_clk_int. An
+  // asynchronous clear from the core_clk register would change the bus between
+  // out_clk_int edges, outside the window that the receiver is given.
+  always_ff @(posedge out_clk_int or negedge rst_out_n) begin
+    if (!rst_out_n) begin
+      clear_out <= 1'b0;
+    end else begin
+      clear_out <= soft_active[3];
+    end
+  end
 
   reset_sync u_reset_ring (
     .clk       (ring_clk),

@@ -5,6 +5,7 @@
 module output_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear,
   output logic [15:0] out_data,
   output logic        out_valid,
   input  logic        train_ready,
@@ -29,6 +30,16 @@ module output_port (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_data <= '0;
+      out_valid <= 1'b0;
+      fetch <= 1'b0;
+      fetch_address <= '0;
+      send_bank <= 1'b0;
+      send_busy <= 1'b0;
+      send_done <= 1'b0;
+      slot <= SLOT_FIRST;
+      entry_rest <= '0;
+    end else if (clear) begin
       out_data <= '0;
       out_valid <= 1'b0;
       fetch <= 1'b0;
