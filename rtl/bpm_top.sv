@@ -972,6 +972,7 @@ module bpm_top #(
   result_buffer u_results (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .rst_hard_n    (rst_regs_n),
     .scan_en       (scan_en_pad),
     .res_valid     (res_valid),
     .res_data      (res_data),

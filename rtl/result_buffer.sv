@@ -9,6 +9,7 @@
 module result_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_hard_n,
   input  logic        scan_en,
   input  logic        res_valid,
   input  logic [47:0] res_data,
@@ -35,11 +36,29 @@ module result_buffer (
   assign res_ready = !bank_full[write_bank] && !(send_busy && send_bank == write_bank);
   assign write_go = res_valid && res_ready;
 
+  // Bank in flight
+  // A bank counts as in flight from the start of its sending until the output port
+  // reports it sent. Only rst_n clears the record, so it survives a core reset and an
+  // output reset, alone or together, and the bank is then sent again from its first word.
+  logic [1:0] bank_sending;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_sending
+    always_ff @(posedge clk or negedge rst_hard_n) begin
+      if (!rst_hard_n) begin
+        bank_sending[bank] <= 1'b0;
+      end else if (send_done && send_bank == bank) begin
+        bank_sending[bank] <= 1'b0;
+      end else if (send_busy && send_bank == bank) begin
+        bank_sending[bank] <= 1'b1;
+      end
+    end
+  end
+
   // The flag for the last entry of a bank is kept ready in a register, which takes
   // the address compare out of the path from the handshake to the bank select.
-  // The output port keeps sending through a core reset, so in the first cycle after
-  // the reset we move to the bank it is not sending. The port can not start on a
-  // bank while we choose, because the reset has cleared both full flags.
+  // A bank in flight stays full through a core reset, so in the first cycle after
+  // the reset we move to the other bank. The port can not start on a bank while we
+  // choose, because the reset has cleared both full flags.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bank <= 1'b0;
@@ -53,7 +72,7 @@ module result_buffer (
           write_bank <= !write_bank;
         end
       end else if (!bank_chosen) begin
-        write_bank <= send_busy && !send_bank;
+        write_bank <= bank_sending[0];
       end
     end
   end
@@ -77,9 +96,9 @@ module result_buffer (
   end
 
   // A bank being sent is never written, so setting and clearing one flag cannot meet.
-  // The core reset clears the flag of a bank that is still being sent, and we set it
-  // again in the first cycle after the reset. An output reset that cuts the send off
-  // then finds the bank full and sends it again from its first word.
+  // The core reset clears the flag of a bank in flight, and we set it again in the
+  // first cycle after the reset. An output reset that cuts the send off then finds the
+  // bank full and sends it again from its first word.
   for (genvar bank = 0; bank < 2; bank++) begin : g_full
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -88,7 +107,7 @@ module result_buffer (
         bank_full[bank] <= 1'b1;
       end else if (send_done && send_bank == bank) begin
         bank_full[bank] <= 1'b0;
-      end else if (!bank_chosen && send_busy && send_bank == bank) begin
+      end else if (!bank_chosen && bank_sending[bank]) begin
         bank_full[bank] <= 1'b1;
       end
     end
