@@ -59,22 +59,26 @@ module adc_capture (
   end
 
   // Trigger edge
-  sync_cell #(
-    .WIDTH (1)
-  ) u_trig_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .async_in (trig),
-    .sync_out (trig_sync)
-  );
+  // The synchronizer and trig_last have no reset and follow trig through a reset, so a
+  // trig that is already high when the side leaves reset is no edge. Events wait two
+  // more edges after the release, which drops a rise that the synchronizer still held
+  // from before it and leaves unknown stages of a clock stopped in reset unseen.
+  logic       trig_sync_stage1;
+  logic [1:0] trig_armed;
+
+  always_ff @(posedge clk) begin
+    trig_sync_stage1 <= trig;
+    trig_sync        <= trig_sync_stage1;
+    trig_last        <= trig_sync;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trig_last  <= 1'b0;
+      trig_armed <= '0;
       trig_event <= 1'b0;
     end else begin
-      trig_last  <= trig_sync;
-      trig_event <= trig_sync & ~trig_last;
+      trig_armed <= {trig_armed[0], 1'b1};
+      trig_event <= trig_sync & ~trig_last & trig_armed[1];
     end
   end
 
