@@ -224,8 +224,10 @@ bunch has I = 0x8000, and X or Y alone at 0x8000 means no position in that
 plane.
 
 Buffers alternate. The output of one train takes 9.8 us, well inside the
-20.5 us of the next. If both buffers were full, the next train would wait,
-which can not happen at the specified trigger rate.
+20.5 us of the next. Trains that start 1024 samples or more apart never find
+both buffers full. A train that starts soon after an abort can. It then
+waits for a buffer, and if a reader falls 256 samples behind meanwhile, it
+aborts as an overrun (STATUS[0] and [1] or [2]).
 
 
 Register ring
