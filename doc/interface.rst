@@ -515,7 +515,8 @@ q needs 19 bits only for a_line = h = -32768, where it is 2^17, and it must
 not wrap there. At a train start that is not contiguous the line is 0 and
 a_line(-1) is 0. At a contiguous start the old train's bunches count as
 bunches -256 to -1 of the new one, both in the line and in a_line(-1). The
-prediction of bunch -1 uses the old train's taps. A contiguous start whose
+prediction of bunch -1 uses the new train's taps, so a tap write performed
+between the two trains applies to it. A contiguous start whose
 tap set differs from the old train's clears the line and a_line(-1) in the
 engines as a start after a gap does, because window 0 would otherwise
 correct bunch -1 with the c of a set that did not predict it. The readers

@@ -227,7 +227,7 @@ matched filter turns window p+1 into a(p+1), so a bunch's amplitude is
 ready in the slot before its own lane pass. A train's first
 slot is slot -1, which computes a(0). Its lanes run only when the train
 continues the previous one, and they then add that train's last bunch with
-that train's tap set.
+the new train's tap set as it stands at the start.
 
 Tap layout
 ----------
