@@ -709,8 +709,9 @@ Contiguous trains
 -----------------
 
 If S_new = S_run + 1024 on both sides, the old train ended without an
-abort, and the new train is paired before the write index of either side
-reaches S_new + 512, the new train continues the old one. The engines keep
+abort, the new train is paired before the write index of either side
+reaches S_new + 512, and neither ADC domain nor the core has been reset
+since it ended, the new train continues the old one. The engines keep
 their prediction line and a_line of the last bunch, and the readers do not
 deliver samples S_new to S_new + 3 again, because they were the old train's
 last window. Any other start clears the line and the amplitudes.
