@@ -321,7 +321,8 @@ next one. "Live" fields act at once.
      -
    * - 0x0005
      - LMS_SKIPS
-     - [15:0] skipped pilot bunches
+     - [15:0] skipped pilot bunches, one count for each engine that skips
+       a bunch
      - RO
      - 0
      -
