@@ -446,7 +446,9 @@ has no effect. The soft resets are gated off in test_mode.
 A write of any value to STATUS clears the sticky bits. An event that sets a
 sticky bit in the same cycle as the clearing write leaves it set.
 TRIGGER_DROPS[15:0] and LMS_SKIPS[15:0] saturate at 0xFFFF, and
-TRIGGER_DROPS[31:16] wraps. The drop and skip counters take an event one core
+TRIGGER_DROPS[31:16] wraps. A paired trigger that is dropped counts one in
+TRIGGER_DROPS[15:0], and each unpaired event that is dropped counts one.
+The drop and skip counters take an event one core
 cycle after it reaches the register file, which no ring access can resolve.
 OFFSET values above 250 act as 250.
 
