@@ -450,7 +450,7 @@ TRIGGER_DROPS[31:16] wraps. A paired trigger that is dropped counts one in
 TRIGGER_DROPS[15:0], and each unpaired event that is dropped counts one.
 The drop and skip counters take an event one core
 cycle after it reaches the register file, which no ring access can resolve.
-OFFSET values above 250 act as 250.
+OFFSET values above 250 act as 250 and read back as written.
 
 Tap access
 ----------
