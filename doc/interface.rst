@@ -819,6 +819,12 @@ address or resource, and what happens.
      - Dropped and counted, like the held train that the abort drops. A
        trigger paired one cycle later starts a train. An abort by an ADC
        reset meets no pairing (see Reading and abort).
+   * - ADC reset (SOFT_RESET[0] or [1]) at the end of a running train while
+       another train is held
+     - The order is free. The reset reaches train_control through a
+       synchronizer, so the running train either ends or aborts. The held
+       train is then dropped by its start check on the restarted write
+       index, dropped with the abort, or starts and aborts at once.
    * - trigger event and a core reset (SOFT_RESET[2])
      - An event that arrives while the core is in reset is discarded without
        a count, except in the last two cycles of the reset, whose events leave
