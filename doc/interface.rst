@@ -511,7 +511,8 @@ Window n takes its residuals with the line as it stands after bunch n-2, and
 the share of bunch n-1 in the window (its taps 4 to 11) enters only through
 the correction term. a_line(n) equals a(n), except in a pilot train where
 abs(a(n)) is below LMS_THRESHOLD. That bunch adds nothing to the line and the
-next correction uses 0. The amplitude reported to the position unit is always
+next correction uses 0. A bunch whose a_line is 0 adds nothing to the line,
+also at an amplitude of 0, and can take a pending write-back. The amplitude reported to the position unit is always
 a(n).
 
 q needs 19 bits only for a_line = h = -32768, where it is 2^17, and it must
