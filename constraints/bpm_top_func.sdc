@@ -56,7 +56,8 @@ foreach adc {adca adcb} {
 }
 
 # Output bus
-# The receiver samples on out_clk at its pins with 3.0 ns setup and 1.0 ns hold.
+# The receiver samples on out_clk at its pins with 3.0 ns setup and 1.0 ns hold. The output soft
+# reset clears the bus registers through their data inputs, so these bounds hold for it too.
 set_output_delay -clock out_clk -max 5.8 [get_ports {out_data[*] out_valid}]
 set_output_delay -clock out_clk -min -1.0 [get_ports {out_data[*] out_valid}]
 

@@ -201,7 +201,9 @@ n = 0 to 255 the words X(n), Y(n) and I(n) in that order, one word per
 out_clk period without gaps, with out_valid high. Otherwise out_valid is
 low and out_data is 0. Data changes within 1.0 to 7.0 ns after a rising edge
 of out_clk (about 3 ns by design), and the receiver captures each word at the
-rising edge of out_clk that follows the change.
+rising edge of out_clk that follows the change. The output soft reset
+changes the bus within the same window, so a word that has started is
+always held for its whole out_clk period.
 
 .. list-table:: Output words
    :header-rows: 1
@@ -852,12 +854,15 @@ address or resource, and what happens.
 Resets
 ======
 
-Every reset asserts asynchronously and is released by a two-flop
-synchronizer in its own domain. No port accepts a transfer while the logic
+Every reset but the output soft reset asserts asynchronously and is
+released by a two-flop synchronizer in its own domain. The output soft
+reset acts on out_clk_int edges. No port accepts a transfer while the logic
 behind it is in reset. The capture writes nothing into its FIFO and makes no
 trigger event, out_valid is 0 and out_data is 0, and the ring shifts nothing
 with ring_out at 0. The first clock edge after a release is an ordinary edge,
-so a frame, trigger or sample that comes at that edge is taken.
+so a frame, trigger or sample that comes at that edge is taken. A trig that
+rose while its side was in reset, and is still high at the release, makes
+no event on that side.
 
 .. list-table::
    :header-rows: 1
@@ -905,13 +910,20 @@ so a frame, trigger or sample that comes at that edge is taken.
        is asynchronous and the release takes two to three cycles. The event
        synchronizers must not produce an event on release.
    * - SOFT_RESET[3] (output)
-     - Clears output_port and its send state. The out_clk divider and its
-       forwarding flop are reset by rst_n only, so out_clk keeps running,
-       with out_valid at 0. A buffer whose sending was cut off is sent again
+     - Clears output_port and its send state at the second out_clk_int edge
+       after the bit is set, so out_valid and out_data change only on
+       out_clk_int edges. The out_clk divider and its forwarding flop are
+       reset by rst_n only, so out_clk keeps running, with out_valid at 0. A
+       buffer whose last word the receiver has not captured is sent again
        from its first word after the reset, and the trains behind it wait as
-       usual.
-     - 32 core cycles. The logic needs less than one cycle. The release
-       takes two to three out_clk_int edges (at most 38.4 ns).
+       usual. A buffer whose last word was launched before the reset took
+       effect is complete and is not sent again.
+     - 32 core cycles. The port sends again from the second out_clk_int edge
+       after the pulse (at most 25.6 ns).
+
+Soft resets written together act as each does alone. With SOFT_RESET[2]
+and [3] together, the buffer being sent keeps its full flag and is sent
+again from X(0) once the output domain has left its reset.
 
 A tap read or any register access during a soft reset completes within the
 frame gap. The longest case is a tap read that waits for a core reset, about

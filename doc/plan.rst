@@ -609,7 +609,8 @@ Resets
 
 The rst_n pad resets all domains, and four soft resets from the register
 file reset one domain each. Every reset is released by a synchronizer in its
-domain. In test_mode the synchronizers are bypassed to rst_n and the soft
+domain, except the output soft reset, which clears output_port through the
+data inputs of its registers from clear_out, a register on out_clk_int. In test_mode the synchronizers are bypassed to rst_n and the soft
 resets are gated off, so scan shift can not fire a reset. What each reset
 does, its minimum length and the port behaviour are in the Interface
 Specification, section Resets.
@@ -637,8 +638,12 @@ Specification, section Resets.
    * - rst_out_n
      - out_clk_int
      - output_port, with the send state that drives the result buffer's
-       read side
-     - rst_n, SOFT_RESET[3]
+       read side, and clear_out
+     - rst_n
+   * - clear_out
+     - out_clk_int
+     - output_port, synchronous clear
+     - SOFT_RESET[3]
    * - rst_ring_n
      - ring_clk
      - register_ring
@@ -653,10 +658,28 @@ Specification, section Resets.
      - rst_n
 
 The divider and the forwarding flop keep running through an output soft
-reset, because the output domain's synchronizer needs out_clk_int edges to
-release it, and the receiver keeps its clock. The result buffer's SRAM input
-registers have no reset, so a core reset does not cut off a bank that the
-output port is still sending.
+reset, because the output port needs out_clk_int edges to leave it, and the
+receiver keeps its clock. An asynchronous clear from the core_clk soft-reset
+register would change out_valid and out_data between out_clk_int edges,
+inside the receiver's setup window and on a path that the timer does not
+follow. Through clear_out the bus changes only on out_clk_int edges, on
+paths that the output delays of the output bus bound like any other.
+
+The result buffer's SRAM input registers have no reset, so a core reset
+does not cut off a bank that the output port is still sending. The result
+buffer also keeps a record of the bank in flight, from the start of its
+sending to send_done, which only rst_n clears. After a core reset it sets
+that bank's full flag again and writes the other one, so a bank survives a
+core reset and an output reset in one write and is sent again from its
+first word.
+
+The trigger synchronizer of each ADC side and the register that holds its
+last value have no reset and follow trig through the side's reset, so a
+trig that is already high at the release is no rising edge. Two armed bits,
+cleared by the reset, hold off events for the first two edges after it. A
+rise that the synchronizer still carried from inside the reset is dropped
+that way, and a trig that rises at the first edge after the release is
+taken.
 
 
 Floorplan
