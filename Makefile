@@ -772,31 +772,37 @@ bank-activity-bad:
 # Every sign-off run and every run outside the list is simulated with this tree's testbench on the
 # RTL of release 1.2, patched from its own commit (make RELEASE=1.2), and on a candidate RTL. Each
 # output port of the top must change to the same value at the same time in both, and every run
-# must pass on both. The runs go three at a time with one simulation thread each.
+# must pass on both, except where the accepted list names a run, a port and the time of its first
+# difference, or a run that fails on 1.2, together with the mend of 2.0 that makes it. A named
+# difference that does not appear exactly there fails too. The runs go three at a time with one
+# simulation thread each.
 .PHONY: trace-compare trace-compare-bad trace-reference
 TRACE_DIR := $(BUILD_DIR)/trace_compare
 TRACE_REFERENCE ?= build/release-1.2/build/eco2/src/design.json
 TRACE_CANDIDATE ?= design.json
 TRACE_JOBS ?= 3
+TRACE_ACCEPTED ?= tests/trace_compare/accepted.txt
 
 trace-reference:
 	$(MAKE) --no-print-directory RELEASE=1.2 build/eco2/design.json
 
-# $(call trace_compare,candidate design,output folder)
+# $(call trace_compare,candidate design,output folder,accepted differences)
 trace_compare = nice $(PYTHON_EXE) scripts/trace_compare.py --reference $(TRACE_REFERENCE) --candidate $(1) \
 	--bench design.json --models $(KIT_MODELS) --probe-runs "$(PROBE_RUNS)" --jobs $(TRACE_JOBS) \
+	--accepted $(3) \
 	--simulate '$(call SIMULATE,{files},{plusargs} +period_ns=6.4)' --out $(2)
 
 trace-compare trace-compare-bad: THREADS = 1
 
 trace-compare: trace-reference
 	@mkdir -p $(TRACE_DIR)
-	$(call trace_compare,$(TRACE_CANDIDATE),$(TRACE_DIR)/runs) 2>&1 | tee $(TRACE_DIR)/trace_compare.log
+	$(call trace_compare,$(TRACE_CANDIDATE),$(TRACE_DIR)/runs,$(TRACE_ACCEPTED)) 2>&1 | tee $(TRACE_DIR)/trace_compare.log
 
 # The comparison must also be seen to fail. The candidate is a copy of rtl/ whose clock divider
 # resets fwd_q to 1, so out_clk is high instead of low while rst_n is asserted. The testbench
 # samples only the rising edges of out_clk and passes every run on this copy, so each run must
-# fail on out_clk alone, first at the rst_n pulse of 600 ns.
+# fail on out_clk, first at the rst_n pulse of 600 ns. The first accepted difference is moved by
+# 1 ps in the list given to it, so that difference must fail as well, and nothing else.
 TRACE_BAD_DIR := $(BUILD_DIR)/trace_compare_bad
 
 trace-compare-bad: trace-reference
@@ -805,11 +811,19 @@ trace-compare-bad: trace-reference
 	cp -r rtl design.json $(TRACE_BAD_DIR)/candidate/
 	perl -0777 -pi -e 's/(if \(!rst_divider_n\) begin\s+fwd_q <= )1'"'"'b0;/$${1}1'"'"'b1;/ == 1 or die "no reset of fwd_q\n"' \
 		$(TRACE_BAD_DIR)/candidate/rtl/clock_reset.sv
-	! $(call trace_compare,$(TRACE_BAD_DIR)/candidate/design.json,$(TRACE_BAD_DIR)/runs) > $(TRACE_BAD_DIR)/trace_compare.log 2>&1
+	perl -ne 'if (/^(\w+)\s+(\w+)\s+(\d+)\s/) { print "$$1 $$2 $$3\n"; exit }' $(TRACE_ACCEPTED) > $(TRACE_BAD_DIR)/moved.txt
+	[ -s $(TRACE_BAD_DIR)/moved.txt ] || { echo "FAIL no timed difference in $(TRACE_ACCEPTED) to move"; exit 1; }
+	perl -pe 'if (!$$moved && s/^(\w+\s+\w+\s+)(\d+)/$$1 . ($$2 + 1)/e) { $$moved = 1 }' $(TRACE_ACCEPTED) \
+		> $(TRACE_BAD_DIR)/accepted.txt
+	! $(call trace_compare,$(TRACE_BAD_DIR)/candidate/design.json,$(TRACE_BAD_DIR)/runs,$(TRACE_BAD_DIR)/accepted.txt) \
+		> $(TRACE_BAD_DIR)/trace_compare.log 2>&1
 	cat $(TRACE_BAD_DIR)/trace_compare.log
+	read -r run port stamp < $(TRACE_BAD_DIR)/moved.txt; \
 	expected='^FAIL .*: out_clk differs first at 600000 ps, reference 0, candidate 1$$'; \
+	moved="^FAIL (probes )?\+test=$$run: $$port differs first at $$stamp ps, "; \
 	grep -q '^FAIL +test=normal: out_clk differs' $(TRACE_BAD_DIR)/trace_compare.log && \
-	[ "$$(grep -c '^FAIL ' $(TRACE_BAD_DIR)/trace_compare.log)" = "$$(grep -Ec "$$expected" $(TRACE_BAD_DIR)/trace_compare.log)" ] && \
+	[ "$$(grep -Ec "$$moved" $(TRACE_BAD_DIR)/trace_compare.log)" = 1 ] && \
+	[ "$$(grep -c '^FAIL ' $(TRACE_BAD_DIR)/trace_compare.log)" = "$$(( $$(grep -Ec "$$expected" $(TRACE_BAD_DIR)/trace_compare.log) + 1 ))" ] && \
 	grep -Eq '^0 passed, [1-9][0-9]* failed$$' $(TRACE_BAD_DIR)/trace_compare.log
 
 # Reset check

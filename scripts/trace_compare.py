@@ -190,6 +190,36 @@ def first_difference(reference, candidate):
     return None
 
 
+# Accepted differences
+def read_accepted(path):
+    """Named differences as {(run, port): (time in ps, reason)}; the port 'reference-fails' accepts a
+    reference run that does not pass, with the time left as '-'."""
+    accepted = {}
+    if not path:
+        return accepted
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split('#', 1)[0].strip()
+            if not text:
+                continue
+            fields = text.split(None, 3)
+            if len(fields) < 4:
+                raise SystemExit(f'FAIL line {number} of {path} needs a run, a port, a time and a reason: {text!r}')
+            run, port, stamp, reason = fields
+            if port == 'reference-fails':
+                if stamp != '-':
+                    raise SystemExit(f'FAIL line {number} of {path}: a failing reference run takes the time -')
+                stamp = None
+            elif not stamp.isdigit():
+                raise SystemExit(f'FAIL line {number} of {path}: time {stamp!r} is not a number of ps')
+            else:
+                stamp = int(stamp)
+            if (run, port) in accepted:
+                raise SystemExit(f'FAIL line {number} of {path} names {run} {port} again')
+            accepted[run, port] = (stamp, reason)
+    return accepted
+
+
 # Runs
 def quiet_cpus(count):
     """The given number of CPUs, of those this process may use, that were least busy over half a second."""
@@ -263,6 +293,7 @@ def main():
     parser.add_argument('--cpus', type=int, default=0, help='CPUs that the simulations may use, 0 for all')
     parser.add_argument('--timeout', type=float, default=900, help='seconds for one simulation')
     parser.add_argument('--out', required=True, help='folder for file lists, logs and traces')
+    parser.add_argument('--accepted', help='differences that the candidate is meant to have, one a line')
     args = parser.parse_args()
     begin = time.monotonic()
 
@@ -270,6 +301,7 @@ def main():
         if word not in shlex.split(args.simulate):
             raise SystemExit(f'FAIL the simulator command has no word {word}')
 
+    accepted = read_accepted(args.accepted)
     designs = {'reference': load_design(args.reference), 'candidate': load_design(args.candidate)}
     bench = load_design(args.bench)
     bench['bench_files'] = [bench['root'] / name for name in bench['bench']['files']]
@@ -305,6 +337,10 @@ def main():
     names = [run_name(plusargs, probes) for plusargs, probes in runs]
     if len(set(names)) != len(names):
         raise SystemExit(f'FAIL two runs share a name: {names}')
+    port_names = {name for name, _, _ in ports} | {'reference-fails'}
+    for run, port in accepted:
+        if run not in names or port not in port_names:
+            raise SystemExit(f'FAIL the accepted difference {run} {port} names no run or port of this comparison')
 
     for side in SIDES:
         (out / side).mkdir(exist_ok=True)
@@ -338,15 +374,24 @@ def main():
 
     # Comparison
     failures = []
+    notes = []
     rows = []
     for index, (plusargs, probes) in enumerate(runs):
         name = names[index]
         label = ('probes ' if probes else '') + plusargs
         result = {}
         seconds = {}
+        named = 0
         for side in SIDES:
             problem, seconds[side] = jobs[index, side].result()
             log = out / side / f'{name}.log'
+            if problem and side == 'reference' and (name, 'reference-fails') in accepted:
+                named += 1
+                notes.append(f'{label}: reference run fails, {problem}, as accepted: '
+                             f'{accepted[name, "reference-fails"][1]}')
+                problem = None
+            elif not problem and side == 'reference' and (name, 'reference-fails') in accepted:
+                failures.append(f'{label}: reference run passes, where a failure is accepted')
             if problem:
                 failures.append(f'{label}: {side} run fails, {problem} (see {log})')
                 result[side] = None
@@ -366,11 +411,22 @@ def main():
             verdict = 'identical'
             for name_port, _, _ in ports:
                 difference = first_difference(reference[name_port], candidate[name_port])
-                if difference:
+                expected = accepted.get((name, name_port))
+                if difference and expected and difference[0] == expected[0]:
+                    named += 1
+                    notes.append(f'{label}: {name_port} differs first at {difference[0]} ps, as accepted: '
+                                 f'{expected[1]}')
+                elif difference:
                     stamp, left, right = difference
                     failures.append(f'{label}: {name_port} differs first at {stamp} ps, '
                                     f'reference {left}, candidate {right}')
                     verdict = 'differs'
+                elif expected:
+                    failures.append(f'{label}: {name_port} is equal, where a difference at {expected[0]} ps '
+                                    f'is accepted')
+                    verdict = 'differs'
+            if verdict == 'identical' and named:
+                verdict = 'accepted'
             if reference_end != candidate_end:
                 failures.append(f'{label}: run ends at {reference_end} ps on the reference, '
                                 f'{candidate_end} ps on the candidate')
@@ -381,9 +437,11 @@ def main():
     print(f'{"run":<{width}}  {"reference s":>11}  {"candidate s":>11}  {"changes":>8}  result')
     for label, left, right, count, verdict in rows:
         print(f'{label:<{width}}  {left:>11.1f}  {right:>11.1f}  {count:>8}  {verdict}')
+    for note in notes:
+        print(f'ACCEPTED {note}')
     for failure in failures:
         print(f'FAIL {failure}')
-    passed = sum(1 for row in rows if row[4] == 'identical')
+    passed = sum(1 for row in rows if row[4] in ('identical', 'accepted'))
     print(f'{len(rows)} runs, {args.jobs} side by side: simulations {wall:.0f} s at {cores:.1f} cores on average, '
           f'{time.monotonic() - begin:.0f} s in all')
     print(f'{passed} passed, {len(rows) - passed} failed')
