@@ -700,12 +700,12 @@ bench: $(BUILD_DIR)/bench/files.f
 
 # Runs outside the sign-off list
 # The sign-off testbench holds twelve runs at most, each well under a second of simulated
-# time. These runs are longer or put their stimulus on exact cycles of train_control, which
-# they find through signals inside the design. The sign-off testbench may hold no such
-# reference, so they are compiled with BENCH_PROBES and run here. Without the define the
-# white-box runs fail.
+# time. These runs are longer or put their stimulus on exact cycles of train_control, the
+# soft resets or the output clock, which they find through signals inside the design. The
+# sign-off testbench may hold no such reference, so they are compiled with BENCH_PROBES and
+# run here. Without the define the white-box runs fail.
 PROBE_RUNS := +test=abort_pairing +test=core_reset_event +test=abort_overrun +test=abort_adc_reset \
-	+test=start_after_wrap
+	+test=start_after_wrap +test=output_reset_window +test=reset_core_output +test=trigger_in_reset
 
 .PHONY: bench-probes
 bench-probes: $(BUILD_DIR)/bench/files.f

@@ -192,8 +192,9 @@ def first_difference(reference, candidate):
 
 # Accepted differences
 def read_accepted(path):
-    """Named differences as {(run, port): (time in ps, reason)}; the port 'reference-fails' accepts a
-    reference run that does not pass, with the time left as '-'."""
+    """Named differences as {(run, port): (time in ps, reason)}. The port 'reference-fails' accepts a
+    reference run that does not pass, with the time left as '-', and the port 'end' a run that ends at
+    another time on the candidate than at the given one on the reference."""
     accepted = {}
     if not path:
         return accepted
@@ -337,7 +338,7 @@ def main():
     names = [run_name(plusargs, probes) for plusargs, probes in runs]
     if len(set(names)) != len(names):
         raise SystemExit(f'FAIL two runs share a name: {names}')
-    port_names = {name for name, _, _ in ports} | {'reference-fails'}
+    port_names = {name for name, _, _ in ports} | {'reference-fails', 'end'}
     for run, port in accepted:
         if run not in names or port not in port_names:
             raise SystemExit(f'FAIL the accepted difference {run} {port} names no run or port of this comparison')
@@ -427,9 +428,19 @@ def main():
                     verdict = 'differs'
             if verdict == 'identical' and named:
                 verdict = 'accepted'
-            if reference_end != candidate_end:
+            expected = accepted.get((name, 'end'))
+            if reference_end != candidate_end and expected and expected[0] == reference_end:
+                named += 1
+                notes.append(f'{label}: run ends at {reference_end} ps on the reference, {candidate_end} ps on '
+                             f'the candidate, as accepted: {expected[1]}')
+                if verdict == 'identical':
+                    verdict = 'accepted'
+            elif reference_end != candidate_end:
                 failures.append(f'{label}: run ends at {reference_end} ps on the reference, '
                                 f'{candidate_end} ps on the candidate')
+                verdict = 'differs'
+            elif expected:
+                failures.append(f'{label}: run ends at {reference_end} ps on both, where another end is accepted')
                 verdict = 'differs'
         rows.append((label, seconds['reference'], seconds['candidate'], count, verdict))
 

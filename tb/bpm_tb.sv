@@ -3616,6 +3616,436 @@ module bpm_tb;
 
 `endif
 
+  // Output and ADC soft resets placed on exact core edges
+  // The probes only place the resets and sort the sweep points. The checks are on the output bus, the
+  // receiver, STATUS and the counters.
+`ifdef BENCH_PROBES
+
+  // Output bus timing
+  bit      bus_timing_watch = 1'b0;
+  realtime out_clk_rise = 0.0;
+  longint  bus_changes = 0;
+
+  always @(posedge out_clk) out_clk_rise = $realtime;
+
+  always @(out_valid or out_data) begin
+    real delay;
+    delay = $realtime - out_clk_rise;
+    if (bus_timing_watch) begin
+      bus_changes++;
+      if (delay < 1.0 || delay > 7.0)
+        fail($sformatf("output bus: out_valid %b out_data 0x%04h changed %0.1f ns after the rising edge of out_clk, outside 1.0 to 7.0 ns",
+                       out_valid, out_data, delay));
+    end
+  end
+
+  // Sends as the receiver takes them: the launch of the last X(0), the words of the current send, and the
+  // words and end of the last send
+  realtime             send_launch = 0.0;
+  bit                  sending = 1'b0;
+  int                  send_words = 0;
+  logic [WORDS*16-1:0] send_data;
+  int                  ended_words = 0;
+  logic [WORDS*16-1:0] ended_data;
+  realtime             ended_at = 0.0;
+
+  always @(posedge out_valid) send_launch = $realtime;
+
+  always @(posedge out_clk) begin
+    if (out_valid === 1'b1) begin
+      send_words = sending && send_words < WORDS ? send_words + 1 : 1;
+      send_data[16*(send_words-1) +: 16] = out_data;
+      sending = 1'b1;
+    end else if (sending) begin
+      ended_words = send_words;
+      ended_data = send_data;
+      ended_at = $realtime;
+      sending = 1'b0;
+    end
+  end
+
+  // Sends that a reset cut, kept until their train has come out whole. Each must match it up to the cut, so
+  // every send of a buffer starts from X(0).
+  typedef struct {
+    int                  number;
+    int                  words;
+    logic [WORDS*16-1:0] data;
+  } cut_send_t;
+
+  cut_send_t cut_sends [$];
+
+  function automatic void keep_cut();
+    cut_send_t cut;
+    if (expected.size() == 0)
+      return;
+    cut.number = expected[0].number;
+    cut.words = ended_words;
+    cut.data = ended_data;
+    cut_sends.push_back(cut);
+  endfunction
+
+  function automatic void check_cuts();
+    foreach (cut_sends[i]) begin
+      cut_send_t cut = cut_sends[i];
+      if (!received.exists(cut.number))
+        continue;
+      for (int w = 0; w < cut.words; w++)
+        if (cut.data[16*w +: 16] !== received[cut.number][16*w +: 16]) begin
+          fail($sformatf("a send of train %0d cut after %0d words has 0x%04h at word %0d, the whole train 0x%04h",
+                         cut.number, cut.words, cut.data[16*w +: 16], w, received[cut.number][16*w +: 16]));
+          break;
+        end
+    end
+    cut_sends.delete();
+  endfunction
+
+  // Rise of SOFT_RESET[3], the words the receiver had taken by then, and whether out_clk_int rose on the same
+  // core edge
+  realtime output_reset_rise = 0.0;
+  int      output_reset_words = 0;
+  bit      output_reset_on_edge = 1'b0;
+  realtime out_clk_int_rise = 0.0;
+
+  always @(posedge dut.u_clock_reset.out_clk_int) out_clk_int_rise = $realtime;
+
+  always @(posedge dut.u_clock_reset.soft_reset[3]) begin
+    output_reset_rise = $realtime;
+    output_reset_words = sending ? send_words : 0;
+    #(1.0);
+    output_reset_on_edge = out_clk_int_rise == output_reset_rise;
+  end
+
+  // Waits up to a limit for the first output word of a send launched after a given moment
+  task automatic wait_launch(input realtime after, input real limit, output bit seen);
+    realtime since = $realtime;
+    while (send_launch <= after && $realtime - since < limit)
+      #(5.0);
+    seen = send_launch > after;
+  endtask
+
+  function automatic string edge_text(input bit on_edge);
+    return on_edge ? "with an out_clk_int edge" : "between out_clk_int edges";
+  endfunction
+
+  // Delay from the ring edge that takes SOFT_RESET to the rise of SOFT_RESET[3], for a ring edge mid-way
+  // between core edges. The first point guesses it and measures it.
+  real output_reset_latency = 0.0;
+  int  output_cuts = 0;
+
+  // Send to cut next: the one that sends a cut buffer again, or else the send of a new train
+  task automatic send_to_cut(output realtime launch);
+    int      start_a;
+    int      start_b;
+    realtime since;
+    bit      seen;
+    if (expected.size() > 0) begin
+      wait_launch(output_reset_rise, 20000.0, seen);
+      if (seen) begin
+        launch = send_launch;
+        return;
+      end
+      fail($sformatf("output reset after %0d words of a send: the cut buffer was not sent again within 20 us",
+                     output_reset_words));
+      lose_train(1'b1);
+    end
+    quick_train($realtime + 300.0, start_a, start_b);
+    since = $realtime;
+    wait_launch(since, 60000.0, seen);
+    if (!seen)
+      fail("bench: the send of a new train did not start");
+    launch = send_launch;
+  endtask
+
+  // One output reset whose SOFT_RESET[3] is planned to rise on the launch edge of a given word of a send, or
+  // one core edge later. The ring clock is moved so that the frame is taken mid-way between core edges. A
+  // frame can be placed from two ring periods on, so in a send that has just begun the earliest reset lands
+  // at about word 400.
+  task automatic output_reset_point(input realtime launch, input int word, input bit between_edges, input bit calibrate,
+                                    output int words_before, output bit on_edge, output int received);
+    realtime target;
+    realtime taken;
+    realtime frame_start;
+    realtime previous = output_reset_rise;
+    words_before = -1;
+    on_edge = 1'b0;
+    received = -1;
+
+    target = launch + real'(word) * 2.0 * core_period + (between_edges ? core_period : 0.0);
+    taken = target - (calibrate ? 3.5 * core_period : output_reset_latency);
+    taken += core_period / 2.0 - core_phase_of(taken);
+    frame_start = taken - 48.5 * ring.period;
+    if (frame_start < $realtime + 2.0 * ring.period + 1.0) begin
+      fail($sformatf("bench: the send started too late to place a reset at word %0d", word));
+      return;
+    end
+    wait_until(frame_start - 3.0 * ring.period);
+    align_ring(frame_start);
+    wait_until(frame_start - 1.0);
+    monitor.allow_cut = 1'b1;
+    write_reg(REG_SOFT_RESET, 32'h8);
+    monitor.allow_cut = 1'b0;
+    if (output_reset_rise == previous) begin
+      fail("bench: SOFT_RESET[3] did not rise");
+      return;
+    end
+    if (calibrate) begin
+      output_reset_latency = output_reset_rise - taken;
+      note($sformatf("calibration: SOFT_RESET[3] rises %0.1f ns after the ring edge that takes the write",
+                     output_reset_latency));
+    end
+    words_before = output_reset_words;
+    on_edge = output_reset_on_edge;
+    if (ended_at > output_reset_rise)
+      received = ended_words;
+    else
+      fail($sformatf("output reset after %0d words of a send, %s: the send did not end", words_before,
+                     edge_text(on_edge)));
+
+    if (received >= 0 && received < WORDS) begin
+      output_cuts++;
+      keep_cut();
+      note($sformatf("SOFT_RESET[3] rose after %0d words, %s; the receiver took %0d words, so the buffer must be sent again",
+                     words_before, edge_text(on_edge), received));
+    end else if (received == WORDS) begin
+      note($sformatf("SOFT_RESET[3] rose after %0d words, %s; the receiver took all %0d words, so the buffer must not be sent again",
+                     words_before, edge_text(on_edge), received));
+      wait_until(output_reset_rise + 5000.0);
+      if (send_launch > output_reset_rise)
+        fail($sformatf("output reset after %0d words, %s: all %0d words were taken, but the buffer was sent again",
+                       words_before, edge_text(on_edge), WORDS));
+    end
+  endtask
+
+  task automatic test_output_reset_window();
+    int      start_a;
+    int      start_b;
+    int      words_before;
+    bit      on_edge;
+    int      received;
+    bit      middle_hits [2] = '{1'b0, 1'b0};
+    bit      end_hits [3][2];
+    bit      received_hits [3] = '{1'b0, 1'b0, 1'b0};
+    realtime launch;
+    power_on(200.0, 1.0);
+    bus_timing_watch = 1'b1;
+    foreach (end_hits[i, j])
+      end_hits[i][j] = 1'b0;
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+
+    // Halfway through the send of a new train, on both kinds of core edge. The first point measures the delay
+    // of the reset, and the next one takes the other kind of edge.
+    for (int attempt = 0; attempt < 3 && !(middle_hits[0] && middle_hits[1]); attempt++) begin
+      send_to_cut(launch);
+      output_reset_point(launch, 416, middle_hits[1], attempt == 0, words_before, on_edge, received);
+      middle_hits[on_edge] = 1'b1;
+      drain();
+      check_cuts();
+    end
+    if (!middle_hits[0] || !middle_hits[1])
+      fail($sformatf("bench: no output reset in the middle of a send rose %s", edge_text(!middle_hits[1])));
+
+    // Around the last word, each core edge from the launch of word 762 to one edge after the send
+    for (int word = 762; word <= WORDS; word++)
+      for (int between_edges = 0; between_edges < 2; between_edges++) begin
+        send_to_cut(launch);
+        output_reset_point(launch, word, between_edges, 1'b0, words_before, on_edge, received);
+        if (words_before >= WORDS - 3 && words_before < WORDS)
+          end_hits[words_before - (WORDS - 3)][on_edge] = 1'b1;
+        if (received >= WORDS - 3 && received < WORDS)
+          received_hits[received - (WORDS - 3)] = 1'b1;
+      end
+    drain();
+    for (int i = 0; i < 3; i++) begin
+      for (int kind = 0; kind < 2; kind++)
+        if (!end_hits[i][kind])
+          fail($sformatf("bench: no output reset rose after %0d words %s", WORDS - 3 + i, edge_text(kind)));
+      if (!received_hits[i])
+        fail($sformatf("bench: no output reset left the receiver with %0d words", WORDS - 3 + i));
+    end
+    check_cuts();
+
+    // A train after the sweep, and every train out exactly once
+    quick_train($realtime + 300.0, start_a, start_b);
+    drain();
+    if (trains_checked != trains_expected)
+      fail($sformatf("output resets: %0d trains came out whole, %0d were started", trains_checked, trains_expected));
+    if (monitor.abandoned != output_cuts)
+      fail($sformatf("output resets: the receiver abandoned %0d sends, the resets cut %0d", monitor.abandoned,
+                     output_cuts));
+    note($sformatf("%0d output resets cut a send, %0d bus changes timed", output_cuts, bus_changes));
+    check_status_marks(32'h0, STICKY_BITS | RUNNING | HELD, "the output resets");
+    check_counters_after("the output resets");
+  endtask
+
+  // Core and output reset in one write, at a given word of a send
+  task automatic core_output_reset(input int word, input realtime send_delay);
+    int      start_a;
+    int      start_b;
+    int      cuts = monitor.abandoned;
+    int      checked = trains_checked;
+    realtime taken;
+    realtime previous = output_reset_rise;
+    string   what = $sformatf("SOFT_RESET = 0xC planned at word %0d of a send", word);
+
+    quick_train($realtime + 300.0, start_a, start_b);
+    wait_frame_slot(train_end(start_a, start_b) + send_delay + real'(word) * 2.0 * core_period - 100.0, taken);
+    monitor.allow_cut = 1'b1;
+    write_reg(REG_SOFT_RESET, 32'hC);
+    monitor.allow_cut = 1'b0;
+    core_reset();
+    if (output_reset_rise == previous || output_reset_words == 0 || output_reset_words >= WORDS)
+      fail($sformatf("bench: %s did not come during the send", what));
+    else
+      note($sformatf("SOFT_RESET = 0xC rose after %0d words of the send", output_reset_words));
+    if (ended_at > output_reset_rise && ended_words < WORDS)
+      keep_cut();
+    drain();
+    check_cuts();
+    if (monitor.abandoned != cuts + 1)
+      fail($sformatf("%s: the receiver abandoned %0d sends, expected 1", what, monitor.abandoned - cuts));
+    if (trains_checked != checked + 1)
+      fail($sformatf("%s: %0d trains came out whole, expected 1", what, trains_checked - checked));
+    check_status_marks(32'h0, STICKY_BITS | RUNNING | HELD, what);
+    check_counters_after(what);
+  endtask
+
+  task automatic test_reset_core_output();
+    int      start_a;
+    int      start_b;
+    int      words [3] = '{40, 384, 700};
+    bit      seen;
+    realtime send_delay;
+    power_on(200.0, 1.0);
+    bus_timing_watch = 1'b1;
+
+    // Delay from a train's last sample to its first output word
+    single_train($realtime + 300.0, start_a, start_b);
+    wait_launch($realtime, 60000.0, seen);
+    send_delay = send_launch - train_end(start_a, start_b);
+    drain();
+
+    foreach (words[i])
+      core_output_reset(words[i], send_delay);
+    quick_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_no_abort("the train after the core and output resets");
+    check_counters_after("the train after the core and output resets");
+  endtask
+
+  // Rises of SOFT_RESET[0] and [1], and the releases of both ADC domains
+  realtime adc_reset_rise [2] = '{0.0, 0.0};
+  realtime adc_release [2] = '{0.0, 0.0};
+
+  always @(posedge dut.u_clock_reset.soft_reset[0]) adc_reset_rise[0] = $realtime;
+  always @(posedge dut.u_clock_reset.soft_reset[1]) adc_reset_rise[1] = $realtime;
+  always @(posedge dut.u_clock_reset.rst_adca_n) adc_release[0] = $realtime;
+  always @(posedge dut.u_clock_reset.rst_adcb_n) adc_release[1] = $realtime;
+
+  // trig rises about 150 ns into the reset pulse of one side and stays high for 2 us. The side in reset must
+  // make no event, so the other side's event is dropped alone and nothing starts.
+  task automatic trigger_during_reset(input int adc);
+    string       side = adc ? "B" : "A";
+    string       what = $sformatf("trig rising during the ADC %s reset", side);
+    realtime     since = $realtime;
+    realtime     rise;
+    longint      words = monitor.words_seen;
+    int          marks [2];
+    fork
+      write_reg(REG_SOFT_RESET, adc == 0 ? 32'h1 : 32'h2);
+      begin
+        wait (adc_reset_rise[adc] > since);
+        rise = clear_time($realtime + 150.0);
+        wait_until(rise);
+        adc_a.forget_marks();
+        adc_b.forget_marks();
+        trig = 1'b1;
+        #(2000.0);
+        trig = 1'b0;
+        #(25.0);
+      end
+    join
+    adc_reset(adc);
+    if (adc_release[adc] < rise)
+      fail($sformatf("bench: ADC %s left its reset before trig rose", side));
+    marks[0] = adc_a.marks.size() > 0 ? int'(adc_a.marks[0]) : -1;
+    marks[1] = adc_b.marks.size() > 0 ? int'(adc_b.marks[0]) : -1;
+    if (marks[1 - adc] < 0)
+      fail($sformatf("bench: trig was not seen by ADC %s", adc ? "A" : "B"));
+    count[1 - adc] = (count[1 - adc] + 1) & 3;
+    event_mark[1 - adc] = marks[1 - adc];
+    note($sformatf("trig rose %0.1f ns into the ADC %s reset pulse, %0.1f ns before the side left reset", rise -
+                   adc_reset_rise[adc], side, adc_release[adc] - rise));
+    lone_drop();
+    check_status_marks(32'h0, STICKY_BITS | RUNNING | HELD, what);
+    check_counters_after(what);
+    wait_until(rise + 100000.0);
+    if (monitor.words_seen != words)
+      fail($sformatf("%s: %0d output words in the 100 us after it, expected none", what, monitor.words_seen - words));
+  endtask
+
+  // trig rises between the release of one side and that side's first edge after it, so both sides must take it
+  task automatic trigger_after_release(input int adc);
+    string   side = adc ? "B" : "A";
+    string   what = $sformatf("trig at the first edge after the ADC %s release", side);
+    realtime since = $realtime;
+    realtime when = 0.0;
+    int      first;
+    int      marks [2];
+    int      mark;
+    fork
+      write_reg(REG_SOFT_RESET, adc == 0 ? 32'h1 : 32'h2);
+      begin
+        wait (adc_release[adc] > since);
+        adc_reset(adc);
+        first = mark_for(adc, $realtime + 0.5) - 3;
+        for (realtime t = rise_time(adc, first) - 2.0; t > adc_release[adc] + 2.0 && when == 0.0; t -= 0.5)
+          if (clear_time(t) == t)
+            when = t;
+        if (when == 0.0) begin
+          fail($sformatf("bench: no trig time before the first ADC %s edge after its release is clear of ADC %s",
+                         side, adc ? "A" : "B"));
+        end else begin
+          note($sformatf("trig rises %0.1f ns after the ADC %s release, %0.1f ns before its next edge",
+                         when - adc_release[adc], side, rise_time(adc, first) - when));
+          fire(when, 100.0, marks[0], marks[1]);
+        end
+      end
+    join
+    if (when == 0.0)
+      return;
+    mark = marks[adc];
+    if (mark != first + 3)
+      fail($sformatf("bench: %s marks sample %0d, planned %0d", what, mark, first + 3));
+    if (!pairs())
+      fail($sformatf("bench: %s did not pair", what));
+    check_marks(marks[0], marks[1]);
+    if (((mark + delta[adc]) & 3) != 3)
+      fail($sformatf("%s: ADC %s marks index %0d mod 4, expected 3", what, side, (mark + delta[adc]) & 3));
+    expect_train(next_train(start_for(0, marks[0]), start_for(1, marks[1]), 1'b0));
+    drain();
+    check_no_abort(what);
+    check_counters_after(what);
+  endtask
+
+  task automatic test_trigger_in_reset();
+    int start_a;
+    int start_b;
+    power_on(200.0, 1.0);
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    for (int adc = 0; adc < 2; adc++) begin
+      trigger_during_reset(adc);
+      trigger_after_release(adc);
+    end
+    single_train($realtime + 300.0, start_a, start_b);
+    drain();
+    check_no_abort("the train after the ADC resets");
+    check_counters_after("the train after the ADC resets");
+  endtask
+
+`endif
+
   // Watchdog
   // The run over several laps of the write index gets 4 ms.
   realtime watchdog_time = 3.0e6;
@@ -3670,8 +4100,12 @@ module bpm_tb;
       "start_after_wrap": test_start_after_wrap();
       "abort_overrun": test_abort_overrun();
       "abort_adc_reset": test_abort_adc_reset();
+      "output_reset_window": test_output_reset_window();
+      "reset_core_output": test_reset_core_output();
+      "trigger_in_reset": test_trigger_in_reset();
 `else
-      "abort_pairing", "core_reset_event", "abort_overrun", "abort_adc_reset":
+      "abort_pairing", "core_reset_event", "abort_overrun", "abort_adc_reset", "output_reset_window",
+      "reset_core_output", "trigger_in_reset":
         fail($sformatf("test %s needs the dut probes, which this build leaves out (define BENCH_PROBES)", test_name));
       "start_after_wrap":
         fail($sformatf("test %s runs outside the sign-off list and builds only with BENCH_PROBES", test_name));
