@@ -22,6 +22,10 @@ Design Specification, the integration notes, the RTL of release 1.2 and the
 kit's Liberty before any of it was built. Their figures marked as estimates
 are the review's own.
 
+Rows R38 to R40 are reset faults that releases 1.0 to 1.2 share, found
+by simulating their RTL against the Interface Specification. Release 2.0
+mends them in the RTL, and its layout is built with the mends.
+
 Every testbench run listed passes, and the workload run prints
 ``FIGURE bunch_cycles 12.5``. The layout figures come from the first full
 pass to the GDS (run record First full pass to the GDS) unless a row says
@@ -532,3 +536,61 @@ design as it stands and the run that shows it.
        corner), and ``make gating-report`` passes at every corner and mode
        (worst setup +1.173 ns, hold +0.282 ns) and fails on late enables.
        Both run in CI.
+   * - R38
+     - high
+     - The output soft reset cleared out_valid and out_data asynchronously
+       from the core_clk soft-reset register, on any core_clk edge. In half
+       of all writes of SOFT_RESET = 0x8 the bus changed 9.6 ns after an
+       out_clk rise, inside the receiver's 3.0 ns setup window, on a path
+       that the timer does not follow. On the core edge after the launch of
+       I(255), out_valid fell before the receiver captured it while
+       send_done had already freed the bank, so 767 words arrived and the
+       buffer was never sent again.
+     - The soft-reset bit is taken into clear_out, a register on
+       out_clk_int, which clears the output port through the data inputs
+       of its registers. The bus changes only on out_clk_int edges, on
+       paths that the output delays bound, and a launched word is held for
+       its whole out_clk period.
+     - Run output_reset_window (``make bench-probes``): every change of the
+       bus 1.0 to 7.0 ns after an out_clk rise, output resets in the middle
+       of a send at both parities of core_clk against out_clk_int and at
+       every core edge from the launch of word 762 to one edge after the
+       send. A cut buffer must come again whole from X(0), and one whose 768
+       words were all taken must not. Sign-off slack of the output bus at
+       every corner in both modes.
+     - Fixed in 2.0. The run fails on 1.2 and passes on 2.0 (``make
+       trace-compare`` runs it on both).
+   * - R39
+     - high
+     - SOFT_RESET = 0xC written while a buffer was being sent: the core
+       reset cleared both full flags, and the restore in the first cycle
+       after it looked at send_busy, which the output reset of the same
+       write had cleared. The bank was forgotten and the train lost, with
+       nothing in STATUS.
+     - The result buffer keeps a record of the bank in flight, from the
+       start of its sending to send_done, which only rst_n clears. The
+       restore after a core reset and the next write bank read it.
+     - Run reset_core_output (``make bench-probes``): 0xC at words 40, 384
+       and 700 of a send, each buffer sent again from X(0) equal to the
+       model, and the next train correct.
+     - Fixed in 2.0. The run fails on 1.2 and passes on 2.0 (``make
+       trace-compare``).
+   * - R40
+     - high
+     - SOFT_RESET = 0x1 (or 0x2), trig rising 150 ns into the pulse and
+       held 2 us. The synchronizer and trig_last of the side in reset were
+       cleared by that reset, so the high trig looked like a rising edge
+       after the release. That side made an event about 15 samples after
+       the other side's, the two paired, and a train started whose planes
+       were about 15 samples apart.
+     - The trigger synchronizer and trig_last have no reset and follow trig
+       through a reset. Two armed bits, cleared by the reset, hold off
+       events for two edges after the release, and a trig that rises at
+       the first edge after it is taken.
+     - Run trigger_in_reset (``make bench-probes``): trig rising 150 ns
+       into an ADC A, then B, reset pulse. No event on the side in reset,
+       one drop, no start and no output for 100 us. A trig between the
+       release and the side's next edge is taken by both sides, with a
+       correct train.
+     - Fixed in 2.0. The run fails on 1.2 and passes on 2.0 (``make
+       trace-compare``).
