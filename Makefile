@@ -146,16 +146,28 @@ $(RESULTS_DIR)/9_groute.odb: $(SUMS_DIR)/groute.sum
 	$(call LAYOUT_STAGE,flow/global_route.tcl,9_groute)
 
 # Detailed routing
-# The stage writes its database before it counts router violations, unrouted
-# nets and antenna violations, and the target fails unless all three are 0.
+# The routed design is extracted as sign-off extracts it, in OpenROAD from the DEF, and the
+# paths under the setup margin are sized and their nets routed again. The last stage writes
+# its database before it counts router violations, unrouted nets and antenna violations, and
+# the target fails unless all three are 0.
 route_inputs = $(RESULTS_DIR)/9_groute.odb $(SDC_FUNC) $(SDC_SHIFT) flow/detail_route.tcl $(flow_common)
+route_extract_inputs = $(RESULTS_DIR)/10_routed.def flow/route_extract.tcl $(flow_common)
+route_repair_inputs = $(RESULTS_DIR)/10_routed.odb $(RESULTS_DIR)/10_routed.spef $(SDC_FUNC) $(SDC_SHIFT) \
+	flow/route_repair.tcl $(flow_common)
 
 .PHONY: route
 route: $(RESULTS_DIR)/10_route.odb
 	@awk '{ print } $$2 != "0" { failed = 1 } END { exit failed || NR != 3 }' $(REPORTS_DIR)/10_route_summary.txt
 
-$(RESULTS_DIR)/10_route.odb: $(SUMS_DIR)/route.sum
-	$(call LAYOUT_STAGE,flow/detail_route.tcl,10_route)
+$(RESULTS_DIR)/10_routed.odb $(RESULTS_DIR)/10_routed.def &: $(SUMS_DIR)/route.sum
+	$(call LAYOUT_STAGE,flow/detail_route.tcl,10_routed)
+
+$(RESULTS_DIR)/10_routed.spef: $(SUMS_DIR)/route_extract.sum
+	$(OPENROAD) flow/route_extract.tcl > $(REPORTS_DIR)/10_routed_extract.log 2>&1 || \
+		{ tail -n 20 $(REPORTS_DIR)/10_routed_extract.log; exit 1; }
+
+$(RESULTS_DIR)/10_route.odb: $(SUMS_DIR)/route_repair.sum
+	$(call LAYOUT_STAGE,flow/route_repair.tcl,10_route)
 
 # Filler cells
 fill_inputs = $(RESULTS_DIR)/10_route.odb flow/fill.tcl $(flow_common)

@@ -121,6 +121,17 @@ set antenna_cell sg13g2_antennanp
 set antenna_pin A
 set antenna_margin 30
 
+# Setup repair on the extracted routes
+# The estimates of the earlier stages take the platform's nominal layer RC at
+# every corner, while sign-off times the slow corner with 1.12 times the
+# capacitance of the kit's nominal extraction rules. After detailed routing,
+# the paths under route_setup_margin of setup slack at that capacitance are
+# sized and their nets routed again. The margin covers the new routes of those
+# nets.
+set rcx_rules [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
+set route_slow_capacitance 1.12
+set route_setup_margin 0.1
+
 # Filler cells
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
