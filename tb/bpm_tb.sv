@@ -1465,6 +1465,8 @@ module bpm_tb;
   // The switch is made while core_clk is low, which gives no clock tree an extra rising edge. out_data
   // then carries the scan chain outputs and is not checked.
   task automatic capture_mode_access();
+    logic [31:0] data;
+    bit done;
     @(negedge core_clk);
     checking_output = 1'b0;
     test_mode = 1'b1;
@@ -1478,6 +1480,34 @@ module bpm_tb;
     wait_fresh();
     if (ring.not_done > 0)
       fail($sformatf("capture mode: %0d ring responses were not done", ring.not_done));
+
+    // Pad reset in capture mode
+    // The reset synchronizers are bypassed to rst_n, so both ADC domains leave reset at its release
+    // and count their write indices alike. A trigger then marks the same index on both sides, and
+    // STATUS[9:6] shows equal marks.
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    #(200.0);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    ring.forget();
+    forget_registers();
+    #(3000.0);
+    ring.access(1'b0, REG_STATUS, 32'h0, data, done);
+    write_reg(REG_CONTROL, 32'h1);
+    #(3000.0);
+    @(negedge core_clk);
+    trig = 1'b1;
+    #(2000.0);
+    trig = 1'b0;
+    #(3000.0);
+    read_reg(REG_TRIGGER_DROPS, data);
+    if (data === 32'h0)
+      fail("capture mode: the trigger after rst_n paired nothing, TRIGGER_DROPS reads 0");
+    read_reg(REG_STATUS, data);
+    if (data[7:6] !== data[9:8])
+      fail($sformatf("capture mode: STATUS 0x%08h after rst_n and a trigger, marks A %0d and B %0d differ",
+                     data, data[7:6], data[9:8]));
   endtask
 
   task automatic test_resets();
