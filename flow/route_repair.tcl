@@ -37,10 +37,106 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin -sequence size -skip_last_gasp
 
+# Clock skew on the extracted routes
+# The tree builder balances with placement estimates, and its buf_1 stages
+# gain the most delay from the slow-corner capacitance. On the first layout
+# of the reset mends, two buf_1 above the gate of a train_control bank put
+# its 17 registers 0.07 ns behind every other core_clk register, and the
+# skew with the SRAM pins came to 0.614 ns. Where a clock's sinks spread
+# over more than route_clock_skew, the slowest buf_1 or buf_2 on the clock
+# path of the latest sink is sized up one step, and the step is kept only
+# if the spread shrinks.
+proc clock_sink_groups {} {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_register_clock==1" *] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+      continue
+    }
+    set clock [lindex $clocks 0]
+    set scale [expr {[get_property $clock period] / [$clock period]}]
+    lassign [lmap edge [$clock waveform] {expr {$edge * $scale}}] rise_time fall_time
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    set inverted [expr {abs(($rise - $fall_time) - ($fall - $rise_time)) < abs(($rise - $rise_time) - ($fall - $fall_time))}]
+    dict lappend groups [list [get_name $clock] $inverted [expr {$inverted ? $fall_time : $rise_time}]] $pin
+  }
+  return $groups
+}
+
+proc clock_spread {key pins} {
+  set offset [lindex $key 2]
+  set sinks [lsort -real -index 0 [lmap pin $pins {list [expr {[get_property $pin arrival_max_rise] - $offset}] $pin}]]
+  return [list [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}] [lindex $sinks end 1]]
+}
+
+proc clock_path_buffers {pin} {
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  set buffers [list]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      lappend buffers $cell
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
+
+set clock_sized 0
+set tried [dict create]
+dict for {key pins} [clock_sink_groups] {
+  lassign [clock_spread $key $pins] spread latest
+  puts [format "route_repair: %s %s sinks spread %.3f ns before sizing" [lindex $key 0] \
+    [expr {[lindex $key 1] ? "fall" : "rise"}] $spread]
+  for {set round 0} {$spread > $route_clock_skew && $round < 20} {incr round} {
+    set slowest ""
+    set slowest_delay 0.0
+    foreach cell [clock_path_buffers $latest] {
+      set master [[$cell getMaster] getName]
+      if {[dict exists $tried $cell] || $master ni {sg13g2_buf_1 sg13g2_buf_2}} {
+        continue
+      }
+      set input [get_pins [$cell getName]/A]
+      set output [get_pins [$cell getName]/X]
+      set delay [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+      if {$delay > $slowest_delay} {
+        set slowest $cell
+        set slowest_delay $delay
+      }
+    }
+    if {$slowest eq ""} {
+      break
+    }
+    dict set tried $slowest 1
+    set master [[$slowest getMaster] getName]
+    set larger [dict get {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4} $master]
+    replace_cell [$slowest getName] $larger
+    lassign [clock_spread $key $pins] new_spread new_latest
+    if {$new_spread < $spread} {
+      puts [format "route_repair: %s %s to %s, spread %.3f ns" [$slowest getName] $master $larger $new_spread]
+      incr clock_sized
+      set spread $new_spread
+      set latest $new_latest
+    } else {
+      replace_cell [$slowest getName] $master
+    }
+  }
+}
+
+# Legalization of the sized cells
 set changed [list]
 foreach inst [$block getInsts] {
   if {![dict exists $masters $inst]} {
-    error "setup repair added [$inst getName], which sizing alone can not do"
+    error "the repair added [$inst getName], which sizing alone can not do"
   }
   if {[$inst getMaster] ne [dict get $masters $inst]} {
     lappend changed $inst
@@ -73,7 +169,7 @@ foreach net [dict keys $nets] {
   }
 }
 global_route -end_incremental
-puts "route_repair: sized [llength $changed] cells, [dict size $nets] nets routed again"
+puts "route_repair: sized [llength $changed] cells, $clock_sized of them clock buffers, [dict size $nets] nets routed again"
 report_setup sized
 
 lassign [split $signal_layers -] bottom_layer top_layer

@@ -131,6 +131,9 @@ set antenna_margin 30
 set rcx_rules [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
 set route_slow_capacitance 1.12
 set route_setup_margin 0.1
+# The spread of each clock's sinks, SRAM pins included, that the same step
+# keeps under the 0.6 ns skew limit, with room for the new routes.
+set route_clock_skew 0.55
 
 # Filler cells
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
