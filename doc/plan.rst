@@ -1452,7 +1452,8 @@ Release 2.0
 ===========
 
 Release 2.0 is a derivative of release 1.2 with the same function, equal
-at every output port in every cycle, that spends less power and less die.
+at every output port in every cycle where none of its three reset mends
+acts (section Resets), that spends less power and less die.
 Inside an active engine of 1.2 every register is clocked in every cycle,
 although most of them load once a slot of 12 cycles or less, and each
 register that holds its value does so through an enable multiplexer. 2.0
@@ -1462,8 +1463,9 @@ takes a smaller outline at the same 66% utilization. Every limit of
 release 1.x applies unchanged.
 
 The sources of 2.0 start from those of 1.2, with the patches of 1.1 and
-1.2 applied once (commit f72f293), and the testbench of 1.2 is locked with
-its reference model. The first layout of 2.0 is that RTL, unchanged, on the
+1.2 applied once (commit f72f293). The testbench of 1.2 with its reference
+model carries over, and gains runs for the three reset mends of 2.0
+(section Resets). The first layout of 2.0 is that RTL, unchanged, on the
 outline of 1.x with the flow of 2.0. It is the baseline of every
 before-and-after figure (run record Baseline of Release 2.0).
 
@@ -1583,6 +1585,22 @@ upsized 175, for 6,243 um2 (0.23%) and 1.1 mW with a vectorless activity
 (run record Power Recovery after Global Routing). On the layout of 2.0 it resized 2,861
 cells for 6,283 um2 (0.24%) and 0.8 mW with the same vectorless activity
 (run record Closure of Release 2.0).
+
+Repair on the extracted routes
+------------------------------
+
+Every stage up to global routing estimates wires with the platform's
+nominal layer RC at every corner, while sign-off extracts the routed design
+with the kit's nominal rules and times the slow corner at 1.12 times that
+capacitance. Long nets from small gates lose the most. On the first layout
+with the reset mends one path had +0.64 ns by the global-route estimate and
+-0.164 ns at sign-off, and two buf_1 stages of the core_clk tree put a
+train_control bank 0.07 ns behind the other registers. After detailed
+routing the design is therefore extracted as sign-off extracts it, and the
+route stage sizes the cells of every path under 0.1 ns of setup slack at
+the slow corner and, while a clock's sinks spread over 0.55 ns, the slowest
+buf_1 or buf_2 on the path of its latest sink. Every other cell stays
+locked, and only the nets of the sized cells are routed again.
 
 Spare cells
 -----------
