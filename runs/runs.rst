@@ -239,3 +239,23 @@ the placed or routed design without fill cells.
      - 0 router; drc not run
      - 2,571,226 and 24,589 of spares
      - Closure of Release 2.0, section Test-clock taps
+   * - 945adb8 (release 2.0 with the reset mends)
+     - fill, routed sign-off groups
+     - 135,642 cells in synthesis, 20,034 registers (733ad16: 135,686, 20,027)
+     - -0.164 (func), extracted
+     - -0.16
+     - +0.054 fast
+     - 0
+     - 0 router; drc not run
+     - 2.5896e6 with the spares (sign-off cell area)
+     - Reset Mends of Release 2.0
+   * - 983fd6b (route stage with setup and clock-buffer repair)
+     - fill, GDS, whole sign-off run, CI
+     - 135,642 cells in synthesis, 20,034 registers
+     - +0.106 (func), +0.643 (shift), extracted
+     - 0.00
+     - +0.054 fast, 0.72% buffers
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 2,564,975 and 24,589 of spares
+     - Reset Mends of Release 2.0
