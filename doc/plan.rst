@@ -673,13 +673,13 @@ that bank's full flag again and writes the other one, so a bank survives a
 core reset and an output reset in one write and is sent again from its
 first word.
 
-The trigger synchronizer of each ADC side and the register that holds its
-last value have no reset and follow trig through the side's reset, so a
-trig that is already high at the release is no rising edge. Two armed bits,
-cleared by the reset, hold off events for the first two edges after it. A
-rise that the synchronizer still carried from inside the reset is dropped
-that way, and a trig that rises at the first edge after the release is
-taken.
+The trigger synchronizer of each ADC side (the synchronizer wrapper with
+its reset left out) and the register that holds its last value have no
+reset and follow trig through the side's reset, so a trig that is already
+high at the release is no rising edge. Two armed bits, cleared by the
+reset, hold off events for the first two edges after it. A rise that the
+synchronizer still carried from inside the reset is dropped that way, and a
+trig that rises at the first edge after the release is taken.
 
 
 Floorplan

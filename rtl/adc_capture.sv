@@ -63,13 +63,20 @@ module adc_capture (
   // trig that is already high when the side leaves reset is no edge. Events wait two
   // more edges after the release, which drops a rise that the synchronizer still held
   // from before it and leaves unknown stages of a clock stopped in reset unseen.
-  logic       trig_sync_stage1;
   logic [1:0] trig_armed;
 
+  sync_cell #(
+    .WIDTH (1),
+    .RESET (1'b0)
+  ) u_trig_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (trig),
+    .sync_out (trig_sync)
+  );
+
   always_ff @(posedge clk) begin
-    trig_sync_stage1 <= trig;
-    trig_sync        <= trig_sync_stage1;
-    trig_last        <= trig_sync;
+    trig_last <= trig_sync;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
