@@ -259,3 +259,13 @@ the placed or routed design without fill cells.
      - 0 router; 0 sign-off DRC
      - 2,564,975 and 24,589 of spares
      - Reset Mends of Release 2.0
+   * - 003896f (trigger synchronizer behind its wrapper)
+     - fill, GDS, whole sign-off run
+     - 135,642 cells in synthesis, 20,034 registers
+     - +0.221 (func), +0.665 (shift), extracted
+     - 0.00
+     - +0.041 fast shift, 0.74% buffers
+     - 0
+     - 0 router; 0 sign-off DRC
+     - 2,569,588 and 24,589 of spares
+     - Trigger Synchronizer Wrapper

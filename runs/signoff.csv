@@ -1,18 +1,18 @@
 name,figure,value
 bpm_top,bench_bunch_cycles,12.5
-bpm_top,cell_area_um2,2.58956e+06
+bpm_top,cell_area_um2,2.59418e+06
 bpm_top,core_area_um2,5.04389e+06
 bpm_top,die_area_um2,8.47974e+06
-bpm_top,excepted_endpoints,370
+bpm_top,excepted_endpoints,368
 bpm_top,exceptions,10
-bpm_top,hold_slack_ns,0.053501
+bpm_top,hold_slack_ns,0.041027
 bpm_top,max_delays_ns,6.4
 bpm_top,period_ns,6.4
-bpm_top,power_mw,185
-bpm_top,setup_slack_ns,0.106173
+bpm_top,power_mw,184.881
+bpm_top,setup_slack_ns,0.221075
 bpm_top,synth_cells,135604
-bpm_top,timed_endpoints,85058
-bpm_top,wire_length_um,8.23031e+06
+bpm_top,timed_endpoints,85050
+bpm_top,wire_length_um,8.56651e+06
 bpm_top_eco1,bench_bunch_cycles,12.5
 bpm_top_eco1,cell_area_um2,2.69778e+06
 bpm_top_eco1,core_area_um2,5.1969e+06
