@@ -106,7 +106,10 @@ of 24, bench 18 of 18, crossings 10 of 10, equiv 6 of 6 and mutants (29 of
 30, 19 of 20, the same two survivors) passed. The drc group passed in
 2 h 40 min with 0 counted markers, and the 1,014 Pad.fR markers inside the
 kit's IO cells are not counted. Every own check that ``make signoff`` runs
-after the command passed in the same build.
+after the command passed in the same build. CI on a fresh clone of 00018cc,
+with an empty HOME, passed 41 of 41 steps in 34 minutes and routed the same
+layout (the route stage again sized seven clock buffers, setup func +0.220
+ns).
 
 What failed or went unchecked
 -----------------------------
