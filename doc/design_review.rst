@@ -111,7 +111,9 @@ otherwise.
      - Configuration shadowed at train start, c recomputed after any write
        to m or a tap, no start on a stale c.
      - Bench ``config``: m written between trains, amplitudes against the
-       model, tap set changed during a train.
+       model, tap set changed during a train, and position thresholds apart
+       in back-to-back trains, where the next train starts before the
+       position unit takes the last bunch of the one before.
      - Passes.
    * - R8
      - medium

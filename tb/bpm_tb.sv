@@ -1936,6 +1936,18 @@ module bpm_tb;
     write_control(1'b1, 1'b0, 0);
     check_counters();
 
+    // Back to back with thresholds apart: the middle train's threshold is above every plane sum, so all
+    // its X and Y are 0x8000, while the trains on either side give positions. The next train starts a few
+    // cycles before the position unit takes the last bunch of the one before, and that bunch must still be
+    // judged against its own train's threshold.
+    chain_start(start_a, start_b);
+    write_reg(REG_POSITION_THRESHOLD, 32'h1_FFFF);
+    contiguous_train(1'b0, 100.0, start_a, start_b);
+    write_reg(REG_POSITION_THRESHOLD, 150);
+    contiguous_train(1'b0, 100.0, start_a, start_b);
+    drain();
+    check_counters();
+
     weight_write_sweep();
     check_counters();
   endtask
